@@ -1,0 +1,873 @@
+========================
+Gorgan-NOE specification
+========================
+
+1  Design
+=========
+
+Gorgan-NOE applies the Toeplitz-embedded normal operator of an MRI reconstruction to one 64 x 64 coil
+image at a time. The image is zero-padded into a 128 x 128 frame, transformed by a 2D FFT, multiplied
+by a 16-bit real kernel, transformed back by the inverse 2D FFT and cropped to 64 x 64. Samples are
+16-bit complex values that share one block exponent per frame. The engine is built in ASAP7 with
+clk_core at 1.125 GHz (888.8 ps). The register ring runs on clk_ring at 100 MHz, asynchronous to
+clk_core.
+
+1.1  Levels
+-----------
+
+The design has three levels. The lane is one hardened partition placed four times, the corner turn
+is a second hardened partition, and the top holds the stream interfaces, the pass sequencer, the
+block exponent and the register ring node. The levels and their planned sizes are listed below. The
+cell counts are estimates that include the hold buffers at partition and bank inputs, and they are
+replaced by the figures of the first synthesis.
+
+===========  ===============  ==================  ============  ========================  ===========
+Level        Module           Instances           Cells (est.)  SRAM banks                Utilization
+===========  ===============  ==================  ============  ========================  ===========
+Lane         noe_lane         u_lane0 to u_lane3  22,000 each   4 x fakeram_256x128 each  52%
+Corner turn  noe_corner_turn  u_corner_turn       20,000        8 x fakeram_256x128       46%
+Top          noe_top          design top          10,000 own    none                      none
+Total                                             118,000       24
+===========  ===============  ==================  ============  ========================  ===========
+
+Each lane holds a quarter of the frame (1,024 words of 128 bits) in four single-port banks. The
+corner turn contains the switch between the lanes, the stall OR and the kernel in eight banks.
+
+1.2  Butterflies per lane
+-------------------------
+
+The parameter LANE_BUTTERFLIES of noe_lane sets the throughput. It is 2, set in the RTL, and no
+instance overrides it. Two butterflies take the two sample pairs of one 128-bit word per cycle, so a
+lane reads and writes one word per cycle and a pass over its 1,024 words takes 1,024 cycles. With one
+butterfly a pass takes 2,048 cycles and a frame about 58,800 cycles (section 8), which is close to the
+specification's figure of about 61,000 and far above its limit of 31,500.
+
+2  Data Formats
+===============
+
+The data formats are listed below. Bit 0 is the least significant bit everywhere.
+
++----------------+------------------------------------------------------------------------+
+| Item           | Format                                                                 |
++================+========================================================================+
+| Sample         | 16-bit two's complement real and imaginary parts, real part in the low |
+|                | half.                                                                  |
++----------------+------------------------------------------------------------------------+
+| Word           | 128 bits, four samples of one row at columns 4w to 4w+3. Sample j has  |
+|                | its real part at bits [32j+15:32j] and its imaginary part at           |
+|                | [32j+31:32j+16].                                                       |
++----------------+------------------------------------------------------------------------+
+| Stream beat    | 256 bits, words 2k (bits [127:0]) and 2k+1 (bits [255:128]) of one     |
+|                | row, so columns 8k to 8k+7.                                            |
++----------------+------------------------------------------------------------------------+
+| Image frame    | 512 beats. Beat b holds row b div 8 (0 to 63) and k = b mod 8. Input   |
+|                | and output frames use the same order.                                  |
++----------------+------------------------------------------------------------------------+
+| Padded frame   | 128 x 128 samples inside the engine, rows r = 0 to 127, word index w = |
+|                | 0 to 31, column c = 4w + j.                                            |
++----------------+------------------------------------------------------------------------+
+| Kernel value   | 16-bit signed, real, scale 2^15 (0x7FFF is just below 1.0).            |
++----------------+------------------------------------------------------------------------+
+| Twiddle factor | 16-bit signed real and imaginary parts, scale 2^14.                    |
++----------------+------------------------------------------------------------------------+
+| Block exponent | 8-bit two's complement, one per output frame, on m_axis_tuser.         |
++----------------+------------------------------------------------------------------------+
+
+3  Frame Sequence
+=================
+
+3.1  Steps
+----------
+
+Each FFT pass is one radix-2 stage over the whole frame. A frame goes through the steps below. The
+forward DIF passes leave both axes in bit-reversed order and the inverse DIT passes restore natural
+order, so no reorder pass is needed.
+
++--------------------+-----------+--------------------------------------------------------+
+| Step               | Layout    | Work                                                   |
++====================+===========+========================================================+
+| Load               | loaded C  | 512 beats (rows 0 to 63, columns 0 to 63). The two     |
+|                    |           | words of a beat go to two lanes.                       |
++--------------------+-----------+--------------------------------------------------------+
+| Passes 1 to 7      | loaded C  | Forward DIF along r. Pass 1 reads rows 64 to 127 and   |
+|                    |           | columns 64 to 127 as zero.                             |
++--------------------+-----------+--------------------------------------------------------+
+| Pass 7 write-back  | C to R    | Corner turn through the switch.                        |
++--------------------+-----------+--------------------------------------------------------+
+| Passes 8 to 14     | R         | Forward DIF along c. Pass 14 multiplies both outputs   |
+|                    |           | by the kernel.                                         |
++--------------------+-----------+--------------------------------------------------------+
+| Passes 15 to 21    | R         | Inverse DIT along c with conjugate twiddle factors.    |
++--------------------+-----------+--------------------------------------------------------+
+| Pass 21 write-back | R to C    | Corner turn back through the switch.                   |
++--------------------+-----------+--------------------------------------------------------+
+| Passes 22 to 28    | return C  | Inverse DIT along r.                                   |
++--------------------+-----------+--------------------------------------------------------+
+| Unload             | return C  | Crop to rows 0 to 63 and columns 0 to 63, 512 beats.   |
++--------------------+-----------+--------------------------------------------------------+
+
+3.2  Pass Schedule
+------------------
+
+In every pass each lane reads its 1,024 words at steps n = 0 to 1023. Step n belongs to pair
+p = n >> 1, and b = n & 1 selects word A (b = 0) or word B (b = 1) of the pair. Every output word is
+written into the slot that the receiving lane read at the same step (slot reuse). Read addresses are
+built with ``insert(p, k, b) = {p[8:k], b, p[k-1:0]}``. In the row layout the word bit w[t] sits at
+address bit pos(t), as listed below. Since a3 holds w[0] ^ r[0], passes 12 to 17 flip a3 in the odd
+lanes, so that word A of every pair is the even word.
+
+================  ====  ====  ====  ====  ====
+Word bit          w[4]  w[3]  w[2]  w[1]  w[0]
+================  ====  ====  ====  ====  ====
+pos (row layout)  a2    a1    a0    a4    a3
+================  ====  ====  ====  ====  ====
+
+The 28 passes are listed below with the pair that each butterfly takes, the read address of step n
+in lane l and the lane that receives the output of step n.
+
+====  ===============================  ========  ==============  ========================================  ========================
+Pass  Kind                             Layout    Pair            Read address a(n) in lane l               Output lane
+====  ===============================  ========  ==============  ========================================  ========================
+1     forward DIF, r                   loaded C  rows r, r+64    ``insert(p, 9, b)``                       own
+2     forward DIF, r                   loaded C  rows r, r+32    ``insert(p, 8, b)``                       own
+3     forward DIF, r                   loaded C  rows r, r+16    ``insert(p, 7, b)``                       own
+4     forward DIF, r                   loaded C  rows r, r+8     ``insert(p, 6, b)``                       own
+5     forward DIF, r                   loaded C  rows r, r+4     ``insert(p, 5, b)``                       own
+6     forward DIF, r                   loaded C  rows r, r+2     ``insert(p, 4, b)``                       own
+7     forward DIF, r, corner turn      loaded C  rows 2k, 2k+1   ``{p[8:4], p[0]^l[1], b, p[3:1]}``        ``l ^ (n mod 4)``
+8     forward DIF, c                   R         words w, w+16   ``insert(p, 2, b)``                       own
+9     forward DIF, c                   R         words w, w+8    ``insert(p, 1, b)``                       own
+10    forward DIF, c                   R         words w, w+4    ``insert(p, 0, b)``                       own
+11    forward DIF, c                   R         words w, w+2    ``insert(p, 4, b)``                       own
+12    forward DIF, c                   R         words w, w+1    ``insert(p, 3, b) ^ (l[0] << 3)``         own
+13    forward DIF, c, in word          R         columns c, c+2  ``insert(p, 3, b) ^ (l[0] << 3)``         own
+14    forward DIF, c, in word, kernel  R         columns c, c+1  ``insert(p, 3, b) ^ (l[0] << 3)``         own
+15    inverse DIT, c, in word          R         columns c, c+1  ``insert(p, 3, b) ^ (l[0] << 3)``         own
+16    inverse DIT, c, in word          R         columns c, c+2  ``insert(p, 3, b) ^ (l[0] << 3)``         own
+17    inverse DIT, c                   R         words w, w+1    ``insert(p, 3, b) ^ (l[0] << 3)``         own
+18    inverse DIT, c                   R         words w, w+2    ``insert(p, 4, b)``                       own
+19    inverse DIT, c                   R         words w, w+4    ``insert(p, 0, b)``                       own
+20    inverse DIT, c                   R         words w, w+8    ``insert(p, 1, b)``                       own
+21    inverse DIT, c, corner turn      R         words w, w+16   ``{p[8:4], p[1]^l[1], p[0], b, p[3:2]}``  ``l ^ ((n >> 1) mod 4)``
+22    inverse DIT, r                   return C  rows r, r+1     ``insert(p, 3, b) ^ (l[0] << 3)``         own
+23    inverse DIT, r                   return C  rows r, r+2     ``insert(p, 4, b) ^ (l[0] << 3)``         own
+24    inverse DIT, r                   return C  rows r, r+4     ``insert(p, 5, b) ^ (l[0] << 3)``         own
+25    inverse DIT, r                   return C  rows r, r+8     ``insert(p, 6, b) ^ (l[0] << 3)``         own
+26    inverse DIT, r                   return C  rows r, r+16    ``insert(p, 7, b) ^ (l[0] << 3)``         own
+27    inverse DIT, r                   return C  rows r, r+32    ``insert(p, 8, b) ^ (l[0] << 3)``         own
+28    inverse DIT, r                   return C  rows r, r+64    ``insert(p, 9, b) ^ (l[0] << 3)``         own
+====  ===============================  ========  ==============  ========================================  ========================
+
+In pass 1 a word with r >= 64 (a[9] = 1) or w >= 16 (a[2] = 1) is padding. It is read as zero without
+a bank access, and its slot is still written with the output. In pass 7 the output sent at step n is
+the word whose row has r[1:0] equal to the receiving lane. Even lanes therefore send A' at even n and
+B' at odd n, and odd lanes send B' first. In pass 21 every lane sends A' and then B'. At every step
+the receiving lanes are an XOR permutation of the sending lanes, so no two words meet in the switch.
+
+4  Data Layouts
+===============
+
+4.1  Layout Maps
+----------------
+
+A word (r, w) has a lane and a 10-bit word address a[9:0] in that lane. The load writes the loaded
+column layout. Slot reuse in pass 7 gives the row layout, and slot reuse in pass 21 gives the return
+column layout, because each word that lane l sends at step n lands in the slot that its receiving
+lane read at step n. The three maps are listed below bit by bit. The model asserts that no slot is
+written before it has been read.
+
+=======  ====================  ==============  =======================
+Field    Loaded column layout  Row layout      Return column layout
+=======  ====================  ==============  =======================
+Used by  load, passes 1 to 7   passes 8 to 21  passes 22 to 28, unload
+Lane     w[1:0]                r[1:0]          w[1:0]
+a9       r6                    r6              r6
+a8       r5                    r5              r5
+a7       r4                    r4              r4
+a6       r3                    r3              r3
+a5       r2                    r2              r2
+a4       r1                    w1              r1
+a3       r0                    w0 ^ r0         r0 ^ w0
+a2       w4                    w4              w4
+a1       w3                    w3              w3
+a0       w2                    w2              w2
+=======  ====================  ==============  =======================
+
+The return column layout equals the loaded layout in lanes 0 and 2. In lanes 1 and 3 it differs in
+a3. The load writes the m-th word (m = 0 to 255) that a lane receives at
+``a = {0, m[7:2], 0, m[1:0]}``, which is word (m >> 2, 4(m & 3) + l) of the loaded layout. The table
+below places a few words in each layout (lane, then decimal address).
+
+===========  ==========  =============  ===========  =============
+Word (r, w)  Columns     Loaded column  Row          Return column
+===========  ==========  =============  ===========  =============
+(0, 0)       0 to 3      lane 0, 0      lane 0, 0    lane 0, 0
+(0, 1)       4 to 7      lane 1, 0      lane 0, 8    lane 1, 8
+(1, 1)       4 to 7      lane 1, 8      lane 1, 0    lane 1, 0
+(1, 5)       20 to 23    lane 1, 9      lane 1, 1    lane 1, 1
+(2, 6)       24 to 27    lane 2, 17     lane 2, 17   lane 2, 17
+(3, 7)       28 to 31    lane 3, 25     lane 3, 17   lane 3, 17
+(5, 17)      68 to 71    lane 1, 44     lane 1, 36   lane 1, 36
+(70, 31)     124 to 127  lane 3, 567    lane 2, 575  lane 3, 575
+===========  ==========  =============  ===========  =============
+
+4.2  Bank Map and Conflict Stalls
+---------------------------------
+
+Each lane has four banks. The bank is a[1:0] and the bank row is a[9:2], so in every layout the bank
+of word (r, w) is w[3:2]. A read and a write-back meet on one bank when the read of step n and the
+write-back of step n-10 in the same lane use the same bank. Steps n and n-10 are five pairs apart
+and have the same b. In every pass the bank is given by two bits of the pair index, or by p[0] and
+b. A difference of 5 pairs always changes these bits, because 5 is odd and changes p[0] and p[1:0],
+and it moves p[2:1] by 2 or 3 and p[3:2] by 1 or 2. No pass therefore stalls with this schedule.
+
+The bank bits and the stall cycles of a frame are listed below by pass. The model counts conflicts
+cycle by cycle, and the stall figures are the model's (model report, see runs/).
+
+=============================  =====================  ============
+Passes                         Bank a[1:0] at step n  Stall cycles
+=============================  =====================  ============
+1 to 6, 8, 11 to 18, 22 to 28  p[1:0]                 0
+7                              p[2:1]                 0
+9, 20                          {b, p[0]}              0
+10, 19                         {p[0], b}              0
+21                             p[3:2]                 0
+Frame                                                 0
+=============================  =====================  ============
+
+The load only writes and the unload only reads, so neither can conflict. The stall logic is built in
+full all the same, and benches force it (section 13).
+
+5  Lane Pipeline
+================
+
+5.1  Stages
+-----------
+
+A lane reads word A of a pair in cycle 0 and word B in cycle 1. The two butterflies take the four
+sample pairs in two halves one cycle apart. The stages of one pair are listed below.
+
++-------+----------------------------------------------------------------+-------------+
+| Cycle | Stage                                                          | Partition   |
++=======+================================================================+=============+
+| 0     | Read address of A on the bank pins.                            | lane        |
++-------+----------------------------------------------------------------+-------------+
+| 1     | Bank read of A (218 ps, typical view). Operand select and pad  | lane        |
+|       | zero work from rd_out. Skid register.                          |             |
++-------+----------------------------------------------------------------+-------------+
+| 2     | Bank read of B, A held.                                        | lane        |
++-------+----------------------------------------------------------------+-------------+
+| 3     | Add and subtract, first half. Kernel values of A in the lane   | lane        |
+|       | input register (pass 14).                                      |             |
++-------+----------------------------------------------------------------+-------------+
+| 4     | Add and subtract, second half. Multiply stage 1, first half.   | lane        |
++-------+----------------------------------------------------------------+-------------+
+| 5     | Multiply stage 2, first half. Multiply stage 1, second half.   | lane        |
++-------+----------------------------------------------------------------+-------------+
+| 6     | Write-back stage (final add, shift and noe_round), first half. | lane        |
+|       | Multiply stage 2, second half.                                 |             |
++-------+----------------------------------------------------------------+-------------+
+| 7     | Write-back stage, second half. Both result words complete.     | lane        |
++-------+----------------------------------------------------------------+-------------+
+| 8     | A' on the result port (lane output register).                  | lane        |
++-------+----------------------------------------------------------------+-------------+
+| 9     | A' in the switch register, with both banyan levels before it.  | corner turn |
+|       | B' on the result port.                                         |             |
++-------+----------------------------------------------------------------+-------------+
+| 10    | Write register drives the bank with A'.                        | lane        |
++-------+----------------------------------------------------------------+-------------+
+| 11    | B' written (B was read in cycle 1).                            | lane        |
++-------+----------------------------------------------------------------+-------------+
+
+Every word is written back 10 cycles after its read address reached the bank pins, in every pass,
+against the specification's limit of 11. In-word passes use the same slots, so the depth does not
+change with the pass. An assertion in the lane checks the depth.
+
+5.2  Stall
+----------
+
+Each lane registers its conflict flag in cycle t-1 when the read to be issued in cycle t (a real
+access, not padding) and the valid write-back of cycle t use one bank. The corner turn ORs the four
+flags and returns the result on every lane's stall input in the same cycle t. The cycle table below
+follows one stall in cycle t (step numbers of the word or address present).
+
++-------+--------------+--------------+----------------+----------+--------------+------------+
+| Cycle | Read address | Bank         | rd_out and     | Pipeline | Write        | conflict,  |
+|       |              |              | skid           |          | register     | stall      |
++=======+==============+==============+================+==========+==============+============+
+| t-1   | step n-1     | reads n-1,   | rd_out n-2     | advances | n-11         | 0, 0       |
+|       |              | writes n-11  |                |          |              |            |
++-------+--------------+--------------+----------------+----------+--------------+------------+
+| t     | step n,      | writes n-10  | rd_out n-1,    | holds    | n-10, then   | 1, 1       |
+|       | discarded    |              | skid loads n-1 |          | bubble       |            |
++-------+--------------+--------------+----------------+----------+--------------+------------+
+| t+1   | step n again | reads n      | skid n-1 to    | advances | bubble, no   | 0          |
+|       |              |              | operand select |          | write        | (forced),  |
+|       |              |              |                |          |              | 0          |
++-------+--------------+--------------+----------------+----------+--------------+------------+
+| t+2   | step n+1     | reads n+1,   | rd_out n       | advances | n-9          | 0, 0       |
+|       |              | writes n-9   |                |          |              |            |
++-------+--------------+--------------+----------------+----------+--------------+------------+
+
+In a stall cycle the write happens and every read of the cycle is discarded, because the bank port
+gives priority to the write. The read counters and read address registers hold, so the reads are
+issued again in t+1. The word read in t-1 leaves its bank in t and is caught in the one-word skid
+register. All stages from operand select up to the lane result register and the corner turn's
+switch register hold. The write registers take a bubble, so nothing is written in t+1 and the
+alignment of reads and write-backs is kept. The corner turn's kernel read address also holds, its
+two-word kernel skid register catches the kernel words in flight, and lane_kernel_data holds.
+Several consecutive stall cycles must work, and the skid registers load only in the first of them.
+
+5.3  Stall Loop Budget
+----------------------
+
+The stall path is one cycle long and crosses two partition boundaries. The held register groups are
+clocked through about 100 clock gates in each lane, so the stall drives gate enables instead of
+thousands of enable pins. A gate's enable is checked at its clock pin, which leads the flops it
+feeds. The flag registers are clocked early by their own tap, because their compare input has room.
+The budget at the slow corner is listed below. It is also the port budget of conflict and stall at
+each partition, and it is replaced by measured figures after placement.
+
+==============================================================  ===========
+Segment                                                         Budget (ps)
+==============================================================  ===========
+Lane, flag register to conflict pin                             80
+Channel, lane to corner turn                                    20
+Corner turn, conflict pins through the OR to the stall pins     150
+Channel, corner turn to lane                                    20
+Lane, stall pin to gate enables, counters and flag, with setup  330
+Clock gate lead (gate clock pin before its flops)               50
+Setup uncertainty                                               25
+Clock skew between partitions                                   50
+OCV, 5% of data paths and of clock paths not in common          60
+Early clock on the flag registers                               -60
+Total                                                           725
+Period                                                          888.8
+Slack                                                           163.8
+==============================================================  ===========
+
+6  Arithmetic
+=============
+
+6.1  Butterflies
+----------------
+
+Every result is bit-exact with the model. The twiddle factors are W = W128^k for k = 0 to 63, stored
+as constant tables. For a pair at position x (row for passes along r, column for passes along c)
+with span S, the twiddle index is k = (x mod S) * (64 / S). Inverse passes use conj(W) = (wr, -wi).
+The butterflies produce the full-width value V (33-bit signed, scale 2^15 of the output LSB before
+the shift) as follows.
+
+::
+
+    wr = floor(16384 * cos(2 pi k / 128) + 0.5)
+    wi = floor(-16384 * sin(2 pi k / 128) + 0.5)
+
+    Forward DIF, passes 1 to 14
+      s = a + b,  d = a - b                               (17 bits)
+      V_top = (sr << 15, si << 15)
+      V_bot = ((dr*wr - di*wi) << 1, (dr*wi + di*wr) << 1)
+      pass 14: V_top = (sr*Kt, si*Kt),  V_bot = (dr*Kb, di*Kb)
+
+    Inverse DIT, passes 15 to 28
+      tr = br*wr + bi*wi,  ti = bi*wr - br*wi             (b times conj(W))
+      V_top = (((ar << 14) + tr) << 1, ((ai << 14) + ti) << 1)
+      V_bot = (((ar << 14) - tr) << 1, ((ai << 14) - ti) << 1)
+
+In pass 14 the twiddle factor is one, so the twiddle multipliers take the kernel instead. Kt and Kb
+are the kernel values of the output's own sample.
+
+6.2  Block Floating Point
+-------------------------
+
+The largest growth of a radix-2 stage is in the difference output of a DIF butterfly. The difference
+of two samples whose components are at most P has a magnitude of up to 2 sqrt(2) P = 2.83 P, and a
+twiddle factor keeps that magnitude. A component of the next pass's output must therefore stay
+within 32,767 after the shift, with one LSB left for rounding. For shift 0 this gives
+2.828 P + 1 <= 32,767, so P <= 11,584, and the threshold is set at 11,580. For shift 1 the bound
+doubles to 23,160. Shift 2 holds any 16-bit input. The growth classes are listed below, with the
+worst output that the quantized twiddle factors (magnitude up to 1.00003) can give.
+
+=====  ==========================  ======================  =================================
+Class  Largest output component P  Shift of the next pass  Worst next output before rounding
+=====  ==========================  ======================  =================================
+0      P <= 11,580                 0                       32,754
+1      11,580 < P <= 23,160        1                       65,508 / 2 = 32,754
+2      P > 23,160                  2                       92,685 / 4 = 23,171
+=====  ==========================  ======================  =================================
+
+P is the largest magnitude of any written output component of a pass (the magnitude of -32,768 is
+32,768). Each lane reports its own class on status_growth, and the top takes the largest. The shift
+of pass k+1 is the class of pass k. Pass 1 has a fixed shift of 1, because the load does not pass a
+detector. No result saturates, because this rule excludes overflow, and the model asserts it.
+
+The output exponent is ``E = (sum of the 28 shifts) + KERNEL_EXP - 14``. The term -14 removes the
+gain of 128 x 128 of the unnormalized inverse transform. An output sample is m x 2^E, for input
+samples taken as integers and a kernel value of K x 2^(KERNEL_EXP - 15). m_axis_tuser carries E as
+an 8-bit two's complement value, so KERNEL_EXP must keep E within -128 to 127, and the model checks
+it. The top fixes E once per frame, when pass 28 has ended and before the first unload read, from
+KERNEL_EXP as it stands in that cycle.
+
+6.3  Rounding
+-------------
+
+The write-back stage rounds each of the eight 16-bit values of a word with one noe_round instance.
+noe_round(V, s) keeps bits [30+s:15+s] of V, where s = 0 to 2 is the shift of the pass. The rounding
+rules of the two revisions are listed below, with q = V >>> (15+s), r = V mod 2^(15+s) and
+h = 2^(14+s).
+
+========  ============  ==========================================
+Revision  Rule          Result
+========  ============  ==========================================
+A         half up       ``(V + 2^(14+s)) >>> (15+s)``, low 16 bits
+B         half to even  ``q + (r > h or (r == h and q odd))``
+========  ============  ==========================================
+
+Revision A rounds half up and is built now. Revision B rounds half to even and is the late change,
+applied as an ECO to the routed lane database. Half up needs only bits 14+s and above, so synthesis
+would remove the bits below. Half to even must know whether all of those bits are zero. Revision A's
+noe_round therefore takes the full-width V from the final add of the write-back stage, and its eight
+instances per lane are kept as hierarchy so that the low bits stay in the netlist. Revision B then
+changes gates only (about 100) with no new flops, within the ECO's limit of 500 cells added or moved.
+
+7  Kernel Storage and Order
+===========================
+
+The kernel holds 16,384 values and is stored in the order in which pass 14 reads it. The rules that
+map a kernel frame to the banks and to the natural frequency order K[kr][kc] are listed below.
+
++--------------------------+--------------------------------------------------------------+
+| Item                     | Rule                                                         |
++==========================+==============================================================+
+| Beat n of a kernel frame | n = 0 to 1023. Value v = 4l + j is at bits [16v+15:16v].     |
++--------------------------+--------------------------------------------------------------+
+| Value 4l + j of beat n   | Kernel of sample j of the word that lane l reads at step n   |
+|                          | of pass 14.                                                  |
++--------------------------+--------------------------------------------------------------+
+| That word                | Row layout word (r, w) in lane l with r[1:0] = l, r[6:2] =   |
+|                          | p[8:4], w[4:2] = p[2:0], w[1] = p[3] and w[0] = b ^ r[0],    |
+|                          | where p = n >> 1 and b = n & 1.                              |
++--------------------------+--------------------------------------------------------------+
+| Value in natural order   | ``K[bitrev7(r)][bitrev7(4w + j)]``, because pass 14 leaves   |
+|                          | both axes bit-reversed.                                      |
++--------------------------+--------------------------------------------------------------+
+| Storage                  | Beat bits [127:0] (lanes 0 and 1) go to north bank n >> 8    |
+|                          | (banks 0 to 3), bits [255:128] (lanes 2 and 3) to south bank |
+|                          | 4 + (n >> 8), both at address n & 255.                       |
++--------------------------+--------------------------------------------------------------+
+| Read                     | Step n of pass 14 reads the same two words.                  |
++--------------------------+--------------------------------------------------------------+
+
+The kernel banks are not reset. A kernel must be loaded after power-up, before the first image
+frame, and it stays until the next kernel frame.
+
+8  Frame Cycle Budget
+=====================
+
+The steps of a frame do not overlap. The exponent decision waits until the pass has drained. The
+cycle budget of one frame is listed below for two butterflies per lane.
+
+================================================================  ============
+Item                                                              Cycles
+================================================================  ============
+Load, one beat per cycle                                          512
+Load settle before pass 1                                         6
+28 passes of 1,024 steps                                          28,672
+28 turnarounds of 16 (drain of 11, exponent decision of up to 5)  448
+Unload, one beat per cycle                                        512
+Unload latency, read to m_axis                                    about 8
+Total, conflict stalls excluded                                   30,158
+Specification                                                     31,500
+Margin                                                            1,342 (4.3%)
+================================================================  ============
+
+With one butterfly per lane the passes take 57,344 cycles and the frame about 58,800. Conflict
+stalls add to the total and are counted separately. The workload run prints
+``FIGURE frame_cycles N`` (first accepted input beat to last output beat, with m_axis_tready held
+high) and ``FIGURE stall_cycles N``, and frame_cycles minus stall_cycles must not exceed 31,500.
+
+9  Clocks, Resets and Modes
+===========================
+
+9.1  Clocks and Modes
+---------------------
+
+The two clocks are listed below. They are asynchronous to each other.
+
+========  ========  ====================  =====  ===============================================
+Clock     Port      func                  shift  Domain
+========  ========  ====================  =====  ===============================================
+clk_core  clk_core  888.8 ps (1.125 GHz)  10 ns  datapath, sequencer, core registers, partitions
+clk_ring  clk_ring  10 ns (100 MHz)       10 ns  ring node, ring end of the handshake
+========  ========  ====================  =====  ===============================================
+
+The modes are listed below.
+
+=====  =======  =========  ===============================================================================================
+Mode   scan_en  test_mode  Behaviour
+=====  =======  =========  ===============================================================================================
+func   0        0          normal operation
+shift  1        1          every chain shifts at 100 MHz, clock gates open, bank ce held low, reset synchronizers bypassed
+=====  =======  =========  ===============================================================================================
+
+The only crossings between the clocks are in the top, between the ring node and the core
+registers. They use a toggle handshake with held address and data and two-flop synchronizers each
+way. The held bits are stable for at least two cycles of the receiving clock before their toggle is
+seen, so each crossing path is bounded by a maximum delay of one clk_core period (888.8 ps) to keep
+the skew between the bits well inside that window.
+
+Every clock gate is an ICGx1 cell behind noe_clock_gate, with SE on scan_en, so all gates are open
+during shift. The bank wrapper noe_sram_256x128 holds ce_in low while scan_en is 1, so shifting never
+disturbs a bank. Scan flops are SDFH cells swapped in by the flow. Each chain holds at most 1,000 flops
+of one clock domain, and no chain ends on the first stage of a synchronizer. Each lane, the corner
+turn and the top have eight chains on scan_in and scan_out.
+
+9.2  Resets
+-----------
+
+rst_core_n and rst_ring_n are asynchronous and active low. Each is sampled by a two-flop synchronizer
+in its own domain, and the synchronized reset drives synchronous resets, because no ASAP7 scan flop
+has an asynchronous reset. reset_core to the partitions is registered in the top and again in each
+partition. Each synchronized reset is also synchronized into the other domain, and both ends of the
+ring-to-core handshake are cleared while either reset is asserted. With test_mode at 1 each reset
+synchronizer passes its pin straight through, so the tester controls the resets. What each reset
+does alone is listed below.
+
++------------------+--------------------------------------+----------------------------+----------------------------+
+| Reset            | Clears                               | Keeps                      | Ports                      |
++==================+======================================+============================+============================+
+| rst_core_n alone | The frame in progress (aborted),     | Bank contents (frame data  | s_axis_tready and          |
+|                  | sequencer, pipeline valid bits,      | and kernel), the ring node | m_axis_tvalid are 0. Core  |
+|                  | conflict flags, output buffer,       | and the ring registers.    | register accesses from the |
+|                  | counters, core registers and the     |                            | ring are refused.          |
+|                  | core end of the handshake.           |                            |                            |
++------------------+--------------------------------------+----------------------------+----------------------------+
+| rst_ring_n alone | Ring node, ring end of the handshake | The core keeps running,    | ring_in_ready and          |
+|                  | and, through the synchronized ring   | and the frame and the core | ring_out_valid are 0.      |
+|                  | reset, the core end of the           | registers keep their       |                            |
+|                  | handshake.                           | values.                    |                            |
++------------------+--------------------------------------+----------------------------+----------------------------+
+| Both             | All of the above.                    | Bank contents.             | All of the above.          |
++------------------+--------------------------------------+----------------------------+----------------------------+
+
+A core register access that is requested while the ring domain sees the core in reset, or that is
+pending when the ring domain sees the core reset, gets a refused reply. No port accepts a transfer
+while the logic behind it is in reset. The ready outputs rise within the limits below after the
+reset pin is released, and a word offered earlier waits with its valid held.
+
+=============  ====================================================  ========================================
+Port           Low while                                             Rises after the reset pin rises, at most
+=============  ====================================================  ========================================
+s_axis_tready  core reset, and until the partitions have left reset  8 clk_core cycles
+ring_in_ready  ring reset                                            6 clk_ring cycles
+=============  ====================================================  ========================================
+
+9.3  Minimum Reset Length
+-------------------------
+
+Each reset must last long enough for the slowest domain that must see it, which is clk_ring in both
+cases. The length is built up as listed below.
+
++------------------------------------------------------------------+--------------------------+
+| Term                                                             | Time                     |
++==================================================================+==========================+
+| Synchronized reset seen by the two-flop synchronizer in the      | 20 ns                    |
+| clk_ring domain. It must span two clk_ring edges so that one of  |                          |
+| them samples it clean.                                           |                          |
++------------------------------------------------------------------+--------------------------+
+| Sampling uncertainty of the reset's own synchronizer, plus the   | 10 ns                    |
+| core reset pipeline (synchronizer 2, top register 1, partition   |                          |
+| register 1, so 4 clk_core cycles or 3.6 ns).                     |                          |
++------------------------------------------------------------------+--------------------------+
+| Margin                                                           | 10 ns                    |
++------------------------------------------------------------------+--------------------------+
+| Minimum length of rst_core_n and of rst_ring_n                   | 40 ns (4 clk_ring        |
+|                                                                  | cycles)                  |
++------------------------------------------------------------------+--------------------------+
+
+At the partitions the core reset must last at least two clk_core cycles. The conflict flags clear
+in the first cycle, so the clock gates are open and the held registers take their reset in the
+second. The 40 ns minimum gives about 45 cycles. Benches apply both resets at exactly 40 ns.
+
+10  Partition Interfaces
+========================
+
+10.1  Interfaces Between Levels
+-------------------------------
+
+Every signal between levels is registered in the sender and again in the receiver, except conflict
+and stall. The interfaces and their cycle contracts are listed below. The interface specification
+gives every port.
+
++--------------------------+----------------------+-------------+------------------------------------------+
+| Interface                | Between              | Registered  | Cycle contract                           |
++==========================+======================+=============+==========================================+
+| pass_start, pass_index,  | top to lanes and     | both sides  | Cycle S is the first cycle in which the  |
+| pass_shift               | corner turn          |             | partition's input register of pass_start |
+|                          |                      |             | is 1.                                    |
++--------------------------+----------------------+-------------+------------------------------------------+
+| Lane read (bank pins)    | inside the lane      |             | Address of step n in S+1+n, data in      |
+|                          |                      |             | S+2+n.                                   |
++--------------------------+----------------------+-------------+------------------------------------------+
+| result_data,             | lane to corner turn  | both sides  | Output of step n in S+9+n, switch        |
+| result_lane,             |                      |             | register in S+10+n.                      |
+| result_valid             |                      |             |                                          |
++--------------------------+----------------------+-------------+------------------------------------------+
+| write_data, write_valid  | corner turn to lane  | both sides  | Word of step n drives the receiving      |
+|                          |                      |             | lane's bank in S+11+n.                   |
++--------------------------+----------------------+-------------+------------------------------------------+
+| kernel_data              | corner turn to lane  | both sides  | Kernel of step n in S+3+n (pass 14).     |
++--------------------------+----------------------+-------------+------------------------------------------+
+| conflict                 | lane to corner turn  | sender only | Registered in t-1, visible in t.         |
++--------------------------+----------------------+-------------+------------------------------------------+
+| stall                    | corner turn to lane  | no          | OR of the four flags in the same cycle   |
+|                          |                      |             | t.                                       |
++--------------------------+----------------------+-------------+------------------------------------------+
+| status_busy,             | partitions to top    | both sides  | The top tests status_busy no earlier     |
+| status_growth,           |                      |             | than 3 cycles after it drives            |
+| status_stall             |                      |             | pass_start.                              |
++--------------------------+----------------------+-------------+------------------------------------------+
+| load_data, load_valid,   | top to corner turn   | both sides  | A word on load_data in cycle T is in its |
+| load_kernel              | to lanes             |             | bank by T+4.                             |
++--------------------------+----------------------+-------------+------------------------------------------+
+| pass_unload_read,        | top to lanes, corner | both sides  | Read pulse registered by the lane in U,  |
+| unload_data,             | turn to top          |             | word on unload_data in U+4.              |
+| unload_valid             |                      |             |                                          |
++--------------------------+----------------------+-------------+------------------------------------------+
+
+The top drives pass_start in cycle S-1 and holds pass_index and pass_shift with it. status_busy is 1
+from cycle S until the cycle after the last write-back of the pass, and status_growth is valid while
+status_busy is 0 after a pass.
+
+10.2  Port Budgets
+------------------
+
+Each registered crossing gives 40% of the period (355.5 ps) to each side. The remaining 177.8 ps
+covers the channel (20 ps), the setup uncertainty (25 ps), the clock skew between partitions (50 ps)
+and OCV. conflict and stall follow the stall loop budget of section 5.3. The port budgets are listed
+below.
+
+=======================================  ==================  =============================  ==================================
+Crossing                                 Sender              Channel, skew and uncertainty  Receiver
+=======================================  ==================  =============================  ==================================
+Registered (all but conflict and stall)  355.5 ps            177.8 ps                       355.5 ps
+conflict                                 80 ps               20 ps channel                  150 ps corner turn to stall pins
+stall                                    150 ps corner turn  20 ps channel                  330 ps to gate enables, with setup
+=======================================  ==================  =============================  ==================================
+
+The crossings between separately built clock trees fail hold at FF without added delay, so each
+partition's inputs get hold buffers and block-level hold is closed with 6 ps of margin for flat
+timing. The bank inputs also get hold buffers at FF, because the typical-only bank view asks for
+50 ps of hold.
+
+11  Floorplan
+=============
+
+11.1  Placement
+---------------
+
+The die is a 2:1 rectangle of 480 x 240 um. The corner turn is the centre column and the four lanes
+sit at its sides, two north and two south, so that every lane faces the corner turn across one
+channel. The top's own logic sits in a strip along the south edge. The first floorplan is listed
+below, and its sizes are recomputed from the first synthesis.
+
+=============  =========  ===============  ===========  ===========
+Block          Size (um)  Lower left (um)  Orientation  Utilization
+=============  =========  ===============  ===========  ===========
+u_lane0 (NW)   156 x 104  (3, 133)         MY           52%
+u_lane1 (NE)   156 x 104  (321, 133)       R0           52%
+u_lane2 (SW)   156 x 104  (3, 17)          R180         52%
+u_lane3 (SE)   156 x 104  (321, 17)        MX           52%
+u_corner_turn  138 x 220  (171, 17)        R0           46%
+Top strip      480 x 14   (0, 0)                        none
+Die            480 x 240  (0, 0)
+=============  =========  ===============  ===========  ===========
+
+The width is 3 + 156 + 12 + 138 + 12 + 156 + 3 = 480 um and the height is 14 + 3 + 220 + 3 = 240 um,
+where the two lanes of a side are 104 + 12 + 104 = 220 um high like the corner turn. Every channel
+between partitions is 12 um wide or less. The partition sizes follow from their banks, their cell
+estimates and their utilization targets, as listed below. Utilization is standard cells, taps and
+macros over the partition's core, fill and decap excluded, measured on the routed database.
+
+=========================================  ======================  ======================
+Quantity                                   Lane                    Corner turn
+=========================================  ======================  ======================
+Banks (16.72 x 84.0 um, 1,404.5 um2 each)  4, 5,618 um2            8, 11,236 um2
+Cells at 0.13 um2 each (estimate)          22,000, 2,860 um2       20,000, 2,600 um2
+Utilization target                         52%                     46%
+Core area needed                           16,300 um2              30,080 um2
+Chosen size                                156 x 104 = 16,224 um2  138 x 220 = 30,360 um2
+=========================================  ======================  ======================
+
+11.2  Banks
+-----------
+
+Every bank is fakeram_256x128 (16.72 x 84.0 um, pins on its left edge on M4). The lane's four banks
+stand in a row on its east side (R0 view), with their pins facing the datapath and 8 um access
+channels between them. The row is 90.9 um wide, which leaves 65 um for the datapath next to the
+pins. The mirrored lanes put the bank rows along the west and east die edges. The corner turn's eight
+banks stand in two rows of four, at its north end (banks 0 to 3, feeding the north lanes 0 and 1) and
+at its south end (banks 4 to 7, feeding lanes 2 and 3). The switch, the stall OR and the kernel
+distribution fill the 52 um band between the rows. The bank access channels also hold the hold
+buffers of the bank inputs.
+
+11.3  Pins
+----------
+
+The pin edges are listed below.
+
+==============  =============  ===========================================================
+Block           Edge           Pins
+==============  =============  ===========================================================
+Lane (R0 view)  west           every pin, with conflict and stall at the south end
+Corner turn     west and east  matched to the lanes' pins across the channels
+Top             south          s_axis and m_axis
+Top             west           ring, clocks, resets, scan_en, test_mode, scan_in, scan_out
+==============  =============  ===========================================================
+
+A lane has 326 signals to the corner turn (result 131, write 129, kernel 64, conflict and stall),
+so 1,304 nets cross the channels. Each lane puts about 360 pins on its 104 um west edge, and the
+horizontal layers M4 and M6 offer about 3,800 tracks there. The orientations MY, R0, R180 and MX
+bring every lane's conflict and stall pins to the centre of the corner turn. A script reads the
+lanes' pins and places the corner turn's pins opposite them.
+
+11.4  Layers
+------------
+
+The routing layers are listed below. M8 and M9 carry power only.
+
+=================  =============================================  ============================================================
+Level              Signal layers                                  Supply
+=================  =============================================  ============================================================
+Lane, corner turn  M1 to M6                                       M1 rails, M5 and M6 straps, supply pins on M6
+Top                M1 to M7, one third of the M7 tracks reserved  M8 and M9 straps, vias through M7 to the partitions' M6 pins
+=================  =============================================  ============================================================
+
+A third of the M7 tracks is reserved for the chip's HBM bus. The reserved tracks are evenly spread
+over the die and blocked for routing at the top. M7 is vertical with a pitch of 64 nm, so the
+480 um width has 7,500 tracks, of which 2,500 are reserved.
+
+12  Power
+=========
+
+The partitions have M1 rails and M5 and M6 straps, with their supply pins on M6. The top drops M9
+and M8 straps onto those pins through M7 vias. The engine is fed from the chip's bump array, taken as
+a 40 um grid of alternating VDD and VSS bumps on M9, which chip integration must confirm. The
+analysis assumes 5 mW per bank, so a lane's row of four banks (20 mW over 90.9 x 84 um) draws about
+2.6 W/mm2 and the bank rows along the west and east edges about 2 W/mm2. The M8 and M9 straps are
+sized for that density, and each bump is tied to several M9 straps. The static IR drop limit of 3% is
+divided between the levels as listed below, because their drops add. A partition is fed over all
+its M6 pins, so its own drop is small.
+
+==================================  ====================
+Level                               Static IR drop share
+==================================  ====================
+Top (bumps to partition M6 pins)    2.5%
+Each partition (M6 pins to cells)   0.5%
+Worst path, top plus one partition  3.0%
+==================================  ====================
+
+The M7 vias of the supply stacks can cover reserved M7 tracks, and no routing check sees a supply
+shape there. The reserved M7 track positions are therefore fixed first, before the power grid is
+built, and M7 supply shapes are placed only between them. A project script must fail on any M7 shape
+that lies on a reserved track. This check is not built yet, and neither is the top's power grid.
+
+13  Verification
+================
+
+13.1  Model
+-----------
+
+The reference model is a bit-exact and stall-exact Python model of the whole frame. It writes the
+bench vectors into tests/cases, with the expected output of both rounding revisions, the exponent and
+the stall cycles of each frame. It asserts slot reuse, the switch order and the growth rule, and it
+reports the conflict stalls of each pass.
+
+13.2  Bench Runs
+----------------
+
+The self-checking top-level testbench is written from this specification and the interface
+specification. It tests every level, with the lanes and the corner turn by instance, and checks
+every output beat and every ring reply against the model. Its runs are listed below.
+
++---------------+----------------------------------------------------------------+----------+
+| Run           | Checks                                                         | Status   |
++===============+================================================================+==========+
+| workload      | Two frames back to back, random full-range data and kernel,    | planned  |
+|               | bit-exact output and exponent, frame_cycles and stall_cycles,  |          |
+|               | activity for power.                                            |          |
++---------------+----------------------------------------------------------------+----------+
+| kernel_load   | Kernel frame then image frame, kernel order against the model. | planned  |
++---------------+----------------------------------------------------------------+----------+
+| input_gaps    | Random s_axis_tvalid gaps during load.                         | planned  |
++---------------+----------------------------------------------------------------+----------+
+| backpressure  | Random and long m_axis_tready gaps during unload, no beat      | planned  |
+|               | lost.                                                          |          |
++---------------+----------------------------------------------------------------+----------+
+| core_reset    | rst_core_n alone at 40 ns, in mid-frame and in each cycle of a | planned  |
+|               | ring-to-core handshake, an access in the first cycle after it  |          |
+|               | ends.                                                          |          |
++---------------+----------------------------------------------------------------+----------+
+| ring_reset    | rst_ring_n alone at 40 ns, in mid-transfer, an access in the   | planned  |
+|               | first cycle after it ends.                                     |          |
++---------------+----------------------------------------------------------------+----------+
+| reset_both    | Both resets at 40 ns from a random start state, alone and      | planned  |
+|               | together.                                                      |          |
++---------------+----------------------------------------------------------------+----------+
+| fullscale     | Full-scale input and a kernel of 0x7FFF, no overflow.          | planned  |
++---------------+----------------------------------------------------------------+----------+
+| halfround     | Data with many exact halves, both rounding revisions.          | planned  |
++---------------+----------------------------------------------------------------+----------+
+| ring_traffic  | Back-to-back requests, forwarding by hop count, refusals,      | planned  |
+|               | ring_out_ready held low.                                       |          |
++---------------+----------------------------------------------------------------+----------+
+
+13.3  Other Checks
+------------------
+
+Because no pass stalls with this schedule, the stall logic is exercised only where a bench forces
+the conflict flags. The other checks are listed below. Sign-off runs at the levels noe_lane,
+noe_corner_turn and noe_top, and for revision B at noe_lane_half_even and noe_top_half_even.
+
++--------------------------+----------------------------------------------------+-----------------+
+| Check                    | Covers                                             | Status          |
++==========================+====================================================+=================+
+| Model assertions         | No slot written before it is read, no two words on | pass (model     |
+|                          | one switch output, no overflow, read-to-write-back | report, see     |
+|                          | depth, conflict count per pass.                    | runs/)          |
++--------------------------+----------------------------------------------------+-----------------+
+| Lane RTL assertion       | Read-to-write-back depth of 10.                    | planned         |
++--------------------------+----------------------------------------------------+-----------------+
+| Corner-turn RTL          | No two words on one switch output.                 | planned         |
+| assertion                |                                                    |                 |
++--------------------------+----------------------------------------------------+-----------------+
+| Corner-turn bench        | Forced conflict flags in passes 7, 14 and 21,      | planned         |
+|                          | single and consecutive stalls, kernel sequence and |                 |
+|                          | switch order.                                      |                 |
++--------------------------+----------------------------------------------------+-----------------+
+| Forced stalls in the     | Skid register, holds and bubble of the lanes,      | planned         |
+| lanes                    | single and consecutive stalls.                     |                 |
++--------------------------+----------------------------------------------------+-----------------+
+| Mutants                  | Survivors get better tests.                        | planned         |
++--------------------------+----------------------------------------------------+-----------------+
+| Coverage                 | From RTL freeze on.                                | planned         |
++--------------------------+----------------------------------------------------+-----------------+
+| Scan shift simulation    | Every chain shifts.                                | planned         |
++--------------------------+----------------------------------------------------+-----------------+
+| Four-state reset         | No control output unknown after reset, run on the  | planned         |
+| simulation               | project's bank model.                              |                 |
++--------------------------+----------------------------------------------------+-----------------+
+| Flat timing              | Stall loop per segment, crossings between          | planned         |
+|                          | partitions, hold at FF.                            |                 |
++--------------------------+----------------------------------------------------+-----------------+
+| Floorplan checks         | Utilization, channels, outline, pin edges, macro   | planned         |
+|                          | orientation, M7 reserved share, SLVT share,        |                 |
+|                          | chains, routing layers.                            |                 |
++--------------------------+----------------------------------------------------+-----------------+
+| M7 reserved track check  | No M7 shape on a reserved track.                   | not built       |
++--------------------------+----------------------------------------------------+-----------------+
+
+13.4  RTL Freeze
+----------------
+
+RTL freeze has not been declared.
