@@ -1,0 +1,31 @@
+# -----------------------------------------------------------------------------
+# noe_corner_turn.toml : sign-off configuration of noe_corner_turn
+# -----------------------------------------------------------------------------
+include = "signoff/noe_corner_turn.limits.toml"
+design  = "designs/noe_corner_turn.json"
+
+[files]
+synth = "build/flow/noe_corner_turn/results/1_synth.v"
+odb   = "build/flow/noe_corner_turn/results/6_final.odb"
+gds   = "build/flow/noe_corner_turn/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/noe_corner_turn.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/noe_corner_turn.shift.sdc"]
+
+# Own bank model: the kit's model ORs each write into the word
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Corner turn alone with forced conflicts in passes 7, 14 and 21 (R4)
+[[extra_bench]]
+top      = "noe_corner_turn_tb"
+files    = ["rtl/noe_banyan_element.sv", "rtl/noe_banyan.sv", "rtl/noe_sram_256x128.sv",
+            "rtl/noe_clock_gate.sv", "rtl/noe_kernel_store.sv", "rtl/noe_corner_turn.sv",
+            "tests/noe_corner_turn_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
