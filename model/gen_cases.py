@@ -114,16 +114,89 @@ def case_files(name):
     }
 
 
+# ------------------------------------------------------------------------------
+# Lane vectors
+# ------------------------------------------------------------------------------
+def lane_vectors():
+    # Full-scale image of random signs with the random kernel, so every shift
+    # occurs and the kernel values differ from step to step
+    lanes = (0, 1)
+    checked = (1, 7, 12, 14, 17, 21, 22, 28)
+    crossing = (7, 21)
+    offset = 0xCBF29CE484222325
+    prime = 0x100000001B3
+    mask = (1 << 64) - 1
+
+    images, _, _ = fullscale()
+    _, kernel, kernel_exp = workload()
+    beats = model.image_to_beats(images[1])
+    kernel_beats = model.kernel_beats_from_natural(kernel)
+    frame = model.run_frame(beats, kernel_beats, kernel_exp, "half_up",
+                            trace_passes=tuple(range(1, model.PASSES + 1)))
+    loaded = model.pack_words(model.load_frame(beats))
+    print(f"lane vectors: shifts {''.join(str(s) for s in frame['shifts'])}")
+
+    files = {}
+    for lane in lanes:
+        half = lane & 1
+        load, results, writes, meta = [], [], [], []
+        for m in range(256):
+            word = beats[2 * m + (lane >> 1), 8 * half:8 * half + 8]
+            model.require(np.array_equal(word, loaded[lane, model.load_address(m)]), "lane load word mismatch")
+            load.append(model.word_hex(word) + "\n")
+
+        for number in range(1, model.PASSES + 1):
+            trace = frame["traces"][number]
+            data = trace["result_data"][lane]
+            destination = trace["result_lane"][lane]
+            if number in crossing:
+                writes += [model.word_hex(word) + "\n" for word in trace["write_data"][lane]]
+            else:
+                model.require((destination == lane).all(), f"pass {number}: lane {lane} sends to another lane")
+                model.require(np.array_equal(trace["write_data"][lane], data),
+                              f"pass {number}: lane {lane} receives a word it did not send")
+
+            # Signature of the result sequence, 32-bit chunks then the destination
+            signature = offset
+            for word, target in zip(data.astype(np.int64), destination):
+                chunks = [int(word[2 * i]) | (int(word[2 * i + 1]) << 16) for i in range(4)] + [int(target)]
+                for chunk in chunks:
+                    signature = ((signature ^ chunk) * prime) & mask
+
+            slot = checked.index(number) if number in checked else 0xFF
+            if number in checked:
+                results += [f"{int(target):x}{model.word_hex(word)}\n" for word, target in zip(data, destination)]
+            meta.append(f"{frame['shifts'][number - 1]:02x}{frame['lane_classes'][number - 1][lane]:02x}"
+                        f"{slot:02x}{signature:016x}\n")
+
+        kernel_step = frame["traces"][14]["kernel_data"][lane]
+        unload = [model.word_hex(frame["out_beats"][2 * j + (lane >> 1), 8 * half:8 * half + 8]) + "\n"
+                  for j in range(256)]
+        files[f"lane_{lane}.load.hex"] = "".join(load)
+        files[f"lane_{lane}.result.hex"] = "".join(results)
+        files[f"lane_{lane}.write.hex"] = "".join(writes)
+        files[f"lane_{lane}.kernel.hex"] = "".join("".join(f"{int(value):04x}" for value in reversed(values)) + "\n"
+                                                  for values in kernel_step)
+        files[f"lane_{lane}.unload.hex"] = "".join(unload)
+        files[f"lane_{lane}.meta.hex"] = "".join(meta)
+    return files
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the testbench vectors")
     parser.add_argument("--check", action="store_true", help="compare with tests/cases instead of writing")
     parser.add_argument("--directory", default=CASES)
+    parser.add_argument("--lanes", action="store_true", help="lane testbench vectors instead of the cases")
     arguments = parser.parse_args()
 
+    if arguments.lanes:
+        generated = [lane_vectors()]
+    else:
+        generated = (case_files(name) for name in CASE_TABLE)
     failures = 0
     total = 0
-    for name in CASE_TABLE:
-        for file_name, text in case_files(name).items():
+    for files in generated:
+        for file_name, text in files.items():
             path = os.path.join(arguments.directory, file_name)
             total += len(text)
             if arguments.check:

@@ -1,0 +1,32 @@
+# -----------------------------------------------------------------------------
+# noe_lane.toml : sign-off configuration of noe_lane
+# -----------------------------------------------------------------------------
+include = "signoff/noe_lane.limits.toml"
+design  = "designs/noe_lane.json"
+
+[files]
+synth = "build/flow/noe_lane/results/1_synth.v"
+odb   = "build/flow/noe_lane/results/6_final.odb"
+gds   = "build/flow/noe_lane/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/noe_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/noe_lane.shift.sdc"]
+
+# Own bank model: the kit's model ORs each write into the word
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Lane alone, with the stalls that the full design never produces
+[[extra_bench]]
+top      = "noe_lane_tb"
+files    = ["rtl/noe_clock_gate.sv", "rtl/noe_sram_256x128.sv", "rtl/noe_lane_register.sv",
+            "rtl/noe_twiddle_rom.sv", "rtl/noe_round.sv", "rtl/noe_butterfly.sv",
+            "rtl/noe_lane_address.sv", "rtl/noe_lane.sv", "tests/noe_lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+lane=1 +seed=3"]
+timescale = "1ns/1ps"
