@@ -187,7 +187,9 @@ module noe_lane #(
     logic stall_q;
     logic skid_load;
 
-    assign pipe_static    = busy | setup.unload_mode | reset_q;
+    // The delay line also runs in load, so that the valid bits of the last
+    // unload reads drain before pass 1 of the next frame
+    assign pipe_static    = busy | setup.unload_mode | setup.load_mode | reset_q;
     assign kernel_static  = busy & setup.kernel;
     assign write_static   = busy | setup.load_mode;
     assign advance        = ~stall & pipe_static;
