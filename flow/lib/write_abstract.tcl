@@ -1,0 +1,31 @@
+# -----------------------------------------------------------------------------
+# write_abstract.tcl : LEF and timing view of a partition
+# -----------------------------------------------------------------------------
+# Run through ORFS's run target with one corner in CORNERS: with several
+# loaded, every view gets the slow corner's clock-to-output. ABSTRACT_SOURCE
+# names the database (3_place until the partitions are routed).
+source $::env(SCRIPTS_DIR)/load.tcl
+set stem   $::env(ABSTRACT_SOURCE)
+set corner $::env(CORNERS)
+
+# write_timing_model counts the clock port's driving cell into every arc, so
+# the views are written from the constraints without port drivers.
+set source [open $::env(RESULTS_DIR)/$stem.sdc]
+set lines  [split [read $source] "\n"]
+close $source
+set filtered [open $::env(RESULTS_DIR)/${stem}_abstract.sdc w]
+foreach line $lines {
+    if {![string match set_driving_cell* $line]} {
+        puts $filtered $line
+    }
+}
+close $filtered
+
+load_design $stem.odb ${stem}_abstract.sdc
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}

@@ -1,0 +1,74 @@
+# -----------------------------------------------------------------------------
+# config.mk : engine top-level settings for ORFS
+# -----------------------------------------------------------------------------
+export NOE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+
+export PLATFORM    = asap7
+export DESIGN_NAME = noe_top
+# The constraints leave the test pins free when the flow reads them
+export NOE_FLOW    = 1
+
+# =============================================================================
+# Sources and constraints
+# =============================================================================
+# The partitions come as hard blocks from their own runs; their Liberty views
+# make synthesis keep them as black boxes, so their sources stay out.
+export VERILOG_FILES = $(addprefix $(NOE_ROOT)/rtl/, \
+                         noe_sync.sv noe_reset_sync.sv noe_clock_gate.sv \
+                         noe_stream_in.sv noe_stream_out.sv noe_sequencer.sv \
+                         noe_core_registers.sv noe_ring_node.sv noe_top.sv)
+export SDC_FILE      = $(NOE_ROOT)/constraints/noe_top.func.sdc
+
+NOE_BLOCKS       = $(NOE_ROOT)/build/flow/noe_lane/results/noe_lane \
+                   $(NOE_ROOT)/build/flow/noe_corner_turn/results/noe_corner_turn
+export ADDITIONAL_LEFS = $(addsuffix .lef,$(NOE_BLOCKS))
+export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(NOE_BLOCKS))
+
+# =============================================================================
+# Libraries and corners
+# =============================================================================
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(NOE_BLOCKS))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(NOE_BLOCKS))
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc -booth
+export ABC_AREA               = 1
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+# Two lanes and the corner turn across, 12 um channels and a 2.16 um margin;
+# the top's own logic stands in a strip along the south edge.
+export DIE_AREA           = 0 0 496.176 259.440
+export CORE_AREA          = 1.080 1.080 495.072 258.120
+export FOOTPRINT_TCL      = $(NOE_ROOT)/flow/noe_top/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(NOE_ROOT)/flow/lib/scan_swap.tcl
+export PDN_TCL            = $(NOE_ROOT)/flow/noe_top/pdn.tcl
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 1
+export MACRO_PLACE_HALO   = 1 1
+
+# =============================================================================
+# Placement
+# =============================================================================
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(NOE_ROOT)/flow/lib/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(NOE_ROOT)/flow/lib/place_repair.tcl
+export SCAN_PORTS            = 40 41 42 43 44 45 46 47
+export SCAN_MAX_LENGTH       = 1000
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
+export SCAN_SYNC_FIRST       = *.stage1* *.reset_meta*
+
+# =============================================================================
+# Routing
+# =============================================================================
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,13 @@
+stage,level,WNS,TNS,hold,overflow,DRC count,area,commit
+synth,noe_lane,-603.3,-105906.4,,,,3456,none
+synth,noe_corner_turn,,,,,,1142,none
+synth,noe_lane,-469.5,-75829.5,,,,3356,none
+synth,noe_lane,-364.7,-32757.3,,,,3298,none
+synth,noe_lane,-371.6,-26362.6,,,,3350,none
+synth,noe_lane,-184.8,-5686.7,,,,4298,none
+place,noe_lane,-137.0,-26249.3,-4.6,,,4088,none
+synth,noe_corner_turn,,,,,,1207,none
+place,noe_lane,-19.5,-119.7,-2.9,,,5256,none
+place,noe_corner_turn,-88.8,-73472.7,-10.8,,,1733,none
+place,noe_lane,-19.6,-118.2,-2.3,,,5256,none
+place,noe_corner_turn,-73.3,-87578.5,-8.1,,,1752,none
