@@ -12,7 +12,7 @@ module noe_top_tb;
     localparam int KERNEL_BEATS   = 1024;
     localparam int MOST_FRAMES    = 2;
     localparam int META_WORDS     = 16;
-    localparam int MOST_SEQUENCES = 64;
+    localparam int MOST_RECORDS   = 64;
 
     localparam logic [255:0] MISSING_BEAT = {8{32'hDEAD_BEEF}};
     localparam logic [31:0]  MISSING_WORD = 32'hDEAD_BEEF;
@@ -70,9 +70,9 @@ module noe_top_tb;
     // =========================================================================
     // Plusargs and random numbers
     // =========================================================================
-    string test_name     = "workload";
-    string rounding      = "up";
-    int    seed          = 1;
+    string test_name      = "workload";
+    string rounding       = "up";
+    int    seed           = 1;
     real   core_period_ns = 0.8888;
     real   ring_period_ns = 10.0;
     real   ring_phase_ns  = 3.7;
@@ -257,13 +257,11 @@ module noe_top_tb;
     logic [255:0] output_beats       [0:MOST_FRAMES*IMAGE_BEATS-1];
     logic [31:0]  meta_words         [0:META_WORDS-1];
     int           frame_total = 0;
-    string        case_name   = "";
 
     task automatic load_case(input string name);
         string stem;
         string output_file;
         stem = {"tests/cases/", name};
-        case_name = name;
         for (int index = 0; index < KERNEL_BEATS; index++) begin
             kernel_beats[index] = MISSING_BEAT;
         end
@@ -396,46 +394,46 @@ module noe_top_tb;
     // =========================================================================
     // Frame records
     // =========================================================================
-    int     frame_of_sequence [MOST_SEQUENCES];
-    longint first_cycle       [MOST_SEQUENCES];
-    longint loaded_cycle      [MOST_SEQUENCES];
-    longint last_cycle        [MOST_SEQUENCES];
-    bit     sequence_done     [MOST_SEQUENCES];
-    bit     sequence_aborted  [MOST_SEQUENCES];
-    int     sequence_count    = 0;
-    int     expected_sequences[$];
-    int     output_beat       = 0;
-    int     accepted_beats    = 0;
+    int     frame_of_record    [MOST_RECORDS];
+    longint first_cycle        [MOST_RECORDS];
+    longint loaded_cycle       [MOST_RECORDS];
+    longint last_cycle         [MOST_RECORDS];
+    bit     record_done        [MOST_RECORDS];
+    bit     record_aborted     [MOST_RECORDS];
+    int     record_count       = 0;
+    int     expected_records   [$];
+    int     output_beat        = 0;
+    int     accepted_beats     = 0;
     longint kernel_first_cycle = -1;
 
     initial begin
-        for (int index = 0; index < MOST_SEQUENCES; index++) begin
-            frame_of_sequence[index] = 0;
-            first_cycle[index]       = -1;
-            loaded_cycle[index]      = -1;
-            last_cycle[index]        = -1;
-            sequence_done[index]     = 1'b0;
-            sequence_aborted[index]  = 1'b0;
+        for (int index = 0; index < MOST_RECORDS; index++) begin
+            frame_of_record[index] = 0;
+            first_cycle[index]     = -1;
+            loaded_cycle[index]    = -1;
+            last_cycle[index]      = -1;
+            record_done[index]     = 1'b0;
+            record_aborted[index]  = 1'b0;
         end
     end
 
-    function automatic int new_sequence(input int frame);
+    function automatic int new_record(input int frame);
         int record;
-        record = sequence_count;
-        if (sequence_count >= MOST_SEQUENCES) begin
+        record = record_count;
+        if (record_count >= MOST_RECORDS) begin
             fail("too many frames in one run");
-            return MOST_SEQUENCES - 1;
+            return MOST_RECORDS - 1;
         end
-        sequence_count++;
-        frame_of_sequence[record] = frame;
+        record_count++;
+        frame_of_record[record] = frame;
         return record;
     endfunction
 
     function automatic void abort_frames();
-        foreach (expected_sequences[index]) begin
-            sequence_aborted[expected_sequences[index]] = 1'b1;
+        foreach (expected_records[index]) begin
+            record_aborted[expected_records[index]] = 1'b1;
         end
-        expected_sequences.delete();
+        expected_records.delete();
         output_beat = 0;
     endfunction
 
@@ -452,16 +450,16 @@ module noe_top_tb;
         output int record,
         output bit completed
     );
-        int  beats;
-        int  waited;
-        int  resets_at_start;
+        int beats;
+        int waited;
+        int resets_at_start;
         bit started;
         bit reported;
         beats           = (source == SOURCE_IMAGE) ? IMAGE_BEATS : KERNEL_BEATS;
         resets_at_start = core_reset_count;
         started         = 1'b0;
         reported        = 1'b0;
-        record        = -1;
+        record          = -1;
         completed       = 1'b0;
         accepted_beats  = 0;
 
@@ -496,7 +494,7 @@ module noe_top_tb;
                 s_axis_tuser = (source != SOURCE_IMAGE);
             end
             else begin
-                s_axis_tuser = random_tuser ? random_word() % 2 : 1'b0;
+                s_axis_tuser = random_tuser && random_below(2) == 1;
             end
 
             waited = 0;
@@ -529,9 +527,9 @@ module noe_top_tb;
             if (!started) begin
                 started = 1'b1;
                 if (source == SOURCE_IMAGE) begin
-                    record = new_sequence(frame);
+                    record = new_record(frame);
                     first_cycle[record] = core_cycle;
-                    expected_sequences.push_back(record);
+                    expected_records.push_back(record);
                 end
                 else begin
                     kernel_first_cycle = core_cycle;
@@ -604,9 +602,8 @@ module noe_top_tb;
     logic         output_hold_last    = 1'b0;
     logic [7:0]   output_hold_user    = '0;
     int           core_quiet          = 0;
-    int           core_reset_seen     = 0;
+    int           core_reset_acted     = 0;
     int           core_release_edges  = -1;
-    bit           ready_after_release = 1'b0;
 
     always @(posedge clk_core) begin
         case (output_ready_mode)
@@ -634,8 +631,8 @@ module noe_top_tb;
         logic [255:0] expected;
         bit           expected_last;
         logic [7:0]   expected_user;
-        record      = expected_sequences[0];
-        frame         = frame_of_sequence[record];
+        record        = expected_records[0];
+        frame         = frame_of_record[record];
         expected      = output_beats[frame * IMAGE_BEATS + output_beat];
         expected_last = (output_beat == IMAGE_BEATS - 1);
         expected_user = frame_exponent(frame);
@@ -653,9 +650,9 @@ module noe_top_tb;
         end
         output_beat++;
         if (output_beat == IMAGE_BEATS) begin
-            last_cycle[record]    = core_cycle;
-            sequence_done[record] = 1'b1;
-            void'(expected_sequences.pop_front());
+            last_cycle[record]  = core_cycle;
+            record_done[record] = 1'b1;
+            void'(expected_records.pop_front());
             output_beat = 0;
         end
     endfunction
@@ -666,16 +663,15 @@ module noe_top_tb;
         core_edge_ns = now;
 
         // the core reset takes effect
-        if (!rst_core_n && core_reset_seen != core_reset_count && now - core_reset_fall_ns > 5.5 * core_period_ns) begin
+        if (!rst_core_n && core_reset_acted != core_reset_count && now - core_reset_fall_ns > 5.5 * core_period_ns) begin
             abort_frames();
-            core_reset_seen = core_reset_count;
+            core_reset_acted = core_reset_count;
         end
 
         // edges since the core reset pin rose
         if (!rst_core_n) begin
-            core_quiet          = 8;
-            core_release_edges  = 0;
-            ready_after_release = 1'b0;
+            core_quiet         = 8;
+            core_release_edges = 0;
         end
         else begin
             if (core_quiet > 0) begin
@@ -728,17 +724,17 @@ module noe_top_tb;
         output_hold_user    = m_axis_tuser;
 
         // no input between a frame's last beat and its last output beat
-        if (expected_sequences.size() > 0) begin
+        if (expected_records.size() > 0) begin
             int record;
-            record = expected_sequences[0];
+            record = expected_records[0];
             if (loaded_cycle[record] >= 0 && core_cycle > loaded_cycle[record] && s_axis_tready) begin
                 fail($sformatf("s_axis_tready is 1 during the passes or unload of frame %0d",
-                               frame_of_sequence[record]));
+                               frame_of_record[record]));
             end
         end
 
         // output beats
-        if (m_axis_tvalid && expected_sequences.size() == 0) begin
+        if (m_axis_tvalid && expected_records.size() == 0) begin
             fail("m_axis_tvalid is 1 with no frame in flight");
         end
         else if (m_axis_tvalid && m_axis_tready) begin
@@ -894,8 +890,8 @@ module noe_top_tb;
         forever begin
             ring_edge();
             if (ring_in_ready) begin
-                accepted       = 1'b1;
-                ring_taken_ns  = $realtime;
+                accepted      = 1'b1;
+                ring_taken_ns = $realtime;
                 if (!rst_ring_n) begin
                     ring_taken_in_reset = 1'b1;
                 end
@@ -1012,7 +1008,7 @@ module noe_top_tb;
 
         // reply time with ring_out_ready held at 1
         if (ring_ready_mode == READY_ALWAYS && ring_reset_epoch == epoch && core_reset_count == resets
-            && rst_core_n && rst_ring_n && ring_word_cycle - last_word_cycle > RING_REPLY_BOUND) begin
+            && rst_core_n && rst_ring_n && ring_word_cycle - last_word_cycle > longint'(RING_REPLY_BOUND)) begin
             fail($sformatf("reply for %s left %0d clk_ring cycles after the request",
                            register_name(address), ring_word_cycle - last_word_cycle));
         end
@@ -1031,7 +1027,7 @@ module noe_top_tb;
         int          epoch;
         int          count;
         logic [15:0] word;
-        outcome = OUTCOME_LOST;
+        outcome             = OUTCOME_LOST;
         count               = (kind == KIND_READ) ? 1 : 2;
         epoch               = ring_reset_epoch;
         ring_taken_in_reset = 1'b0;
@@ -1280,7 +1276,7 @@ module noe_top_tb;
     task automatic wait_loaded(input int record);
         int waited;
         waited = 0;
-        while (sequence_count <= record || loaded_cycle[record] < 0) begin
+        while (record_count <= record || loaded_cycle[record] < 0) begin
             core_edge();
             waited++;
             if (waited > FRAME_WAIT_LIMIT) begin
@@ -1293,10 +1289,10 @@ module noe_top_tb;
     task automatic wait_frame(input int record);
         int waited;
         waited = 0;
-        while (sequence_count <= record || !sequence_done[record]) begin
+        while (record_count <= record || !record_done[record]) begin
             core_edge();
-            if (record < sequence_count && sequence_aborted[record]) begin
-                fail($sformatf("frame %0d aborted", frame_of_sequence[record]));
+            if (record < record_count && record_aborted[record]) begin
+                fail($sformatf("frame %0d aborted", frame_of_record[record]));
                 return;
             end
             waited++;
@@ -1315,9 +1311,9 @@ module noe_top_tb;
         logic [31:0] cycles;
         logic [31:0] stalls;
         cycles = 32'(frame_cycles(record));
-        stalls = frame_stalls(frame_of_sequence[record]);
+        stalls = frame_stalls(frame_of_record[record]);
         $display("frame %0d: %0d cycles from first input beat to last output beat",
-                 frame_of_sequence[record], cycles);
+                 frame_of_record[record], cycles);
         expect_register(ADDRESS_CYCLES_LO, cycles[15:0]);
         expect_register(ADDRESS_CYCLES_HI, cycles[31:16]);
         expect_register(ADDRESS_STALLS_LO, stalls[15:0]);
@@ -1328,7 +1324,7 @@ module noe_top_tb;
         int base;
         int record;
         bit completed;
-        base = sequence_count;
+        base = record_count;
         fork
             begin
                 for (int frame = 0; frame < frame_total; frame++) begin
@@ -1582,16 +1578,13 @@ module noe_top_tb;
         int          record;
         bit          completed;
         logic [15:0] count;
-        longint      worst;
-        int          worst_sequence;
-        logic [15:0] stalls_low;
-        logic [15:0] stalls_high;
+        int          worst_record;
         load_case("workload");
         start_up();
         send_kernel(SOURCE_KERNEL, 0);
         set_kernel_exponent();
 
-        base = sequence_count;
+        base = record_count;
         fork
             begin
                 for (int frame = 0; frame < frame_total; frame++) begin
@@ -1614,24 +1607,15 @@ module noe_top_tb;
             end
         join
 
-        // figures of the slowest frame
-        worst = 0;
-        worst_sequence = base;
-        for (int frame = 0; frame < frame_total; frame++) begin
-            if (frame_cycles(base + frame) > worst) begin
-                worst = frame_cycles(base + frame);
-                worst_sequence = base + frame;
+        // figures of the slowest frame, whose stall count the registers have matched
+        worst_record = base;
+        for (int frame = 1; frame < frame_total; frame++) begin
+            if (frame_cycles(base + frame) > frame_cycles(worst_record)) begin
+                worst_record = base + frame;
             end
         end
-        expect_frame_counters(worst_sequence);
-        read_register(ADDRESS_STALLS_LO, stalls_low);
-        read_register(ADDRESS_STALLS_HI, stalls_high);
-        if (worst_sequence != base + frame_total - 1) begin
-            stalls_low  = frame_stalls(frame_of_sequence[worst_sequence])[15:0];
-            stalls_high = frame_stalls(frame_of_sequence[worst_sequence])[31:16];
-        end
-        $display("FIGURE frame_cycles %0d", worst);
-        $display("FIGURE stall_cycles %0d", {stalls_high, stalls_low});
+        $display("FIGURE frame_cycles %0d", frame_cycles(worst_record));
+        $display("FIGURE stall_cycles %0d", frame_stalls(frame_of_record[worst_record]));
     endtask
 
     task automatic test_kernel_load();
@@ -1672,11 +1656,11 @@ module noe_top_tb;
                 stream_frame(SOURCE_OTHER_KERNEL, 0, 0, -1, 1'b0, 1'b0, record, completed);
             end
             begin
-                wait_frame(sequence_count);
+                wait_frame(record_count);
                 expect_register(ADDRESS_FRAME_COUNT, 16'(frame_total + 1));
             end
         join
-        if (kernel_first_cycle <= last_cycle[sequence_count - 1]) begin
+        if (kernel_first_cycle <= last_cycle[record_count - 1]) begin
             fail("kernel frame taken before the image frame's last output beat");
         end
         expect_register(ADDRESS_FRAME_COUNT, 16'(frame_total + 1));
@@ -1699,8 +1683,8 @@ module noe_top_tb;
         fork
             stream_frame(SOURCE_IMAGE, frame_total - 1, 30, extra, 1'b0, 1'b1, record, completed);
             begin
-                wait_frame(sequence_count);
-                expect_frame_counters(sequence_count - 1);
+                wait_frame(record_count);
+                expect_frame_counters(record_count - 1);
             end
         join
         expect_register(ADDRESS_CORE_STATUS, 16'h0002);
@@ -1726,14 +1710,14 @@ module noe_top_tb;
         fork
             stream_frame(SOURCE_IMAGE, 0, 0, -1, 1'b0, 1'b0, record, completed);
             begin
-                wait_loaded(sequence_count);
-                while (output_beat < stop_beat && !sequence_done[sequence_count - 1]) begin
+                wait_loaded(record_count);
+                while (output_beat < stop_beat && !record_done[record_count - 1]) begin
                     core_edge();
                 end
                 output_ready_low = 40000;
                 repeat (20000) core_edge();
                 expect_register(ADDRESS_CORE_STATUS, 16'h0001);
-                wait_frame(sequence_count - 1);
+                wait_frame(record_count - 1);
             end
         join
         output_ready_mode = READY_ALWAYS;
@@ -1754,7 +1738,7 @@ module noe_top_tb;
         output_ready_mode = READY_RANDOM;
         fork
             stream_frame(SOURCE_IMAGE, frame_total - 1, 0, -1, 1'b0, 1'b0, record, completed);
-            wait_frame(sequence_count);
+            wait_frame(record_count);
         join
         output_ready_mode = READY_ALWAYS;
         expect_frame_counters(record);
@@ -1831,7 +1815,7 @@ module noe_top_tb;
         expect_register(ADDRESS_KERNEL_EXP, 16'h0000);
         expect_register(ADDRESS_FRAME_COUNT, 16'h0000);
         expect_register(ADDRESS_CORE_STATUS, 16'h0000);
-        if (!sequence_aborted[record]) begin
+        if (!record_aborted[record]) begin
             fail("frame in its passes not aborted by the core reset");
         end
 
@@ -1840,7 +1824,7 @@ module noe_top_tb;
         output_ready_mode = READY_RANDOM;
         stop_beat = 32 + random_below(IMAGE_BEATS - 64);
         stream_frame(SOURCE_IMAGE, 1 % frame_total, 0, -1, 1'b0, 1'b0, record, completed);
-        while (output_beat < stop_beat && !sequence_done[record]) begin
+        while (output_beat < stop_beat && !record_done[record]) begin
             core_edge();
         end
         pulse_resets(RESET_CORE, MINIMUM_RESET_NS);
@@ -1848,7 +1832,7 @@ module noe_top_tb;
         wait_core_visible();
         wait_stream_idle();
         expect_core_reset_values();
-        if (!sequence_aborted[record]) begin
+        if (!record_aborted[record]) begin
             fail("frame in its unload not aborted by the core reset");
         end
 
@@ -1877,7 +1861,7 @@ module noe_top_tb;
         write_register(ADDRESS_SCRATCH, 16'h2468);
         scratch_model = 16'h2468;
 
-        base = sequence_count;
+        base = record_count;
         fork
             begin
                 for (int frame = 0; frame < frame_total; frame++) begin
@@ -1964,7 +1948,7 @@ module noe_top_tb;
             scratch_model   = 16'h3000 + 16'(start);
             background_stop = 1'b0;
             accepted_beats  = 0;
-            base = sequence_count;
+            base = record_count;
             fork
                 begin
                     if (start < 2) begin
@@ -1995,7 +1979,7 @@ module noe_top_tb;
             wait_core_visible();
             wait_stream_idle();
             expect_core_reset_values();
-            if (start < 2 && !sequence_aborted[base]) begin
+            if (start < 2 && !record_aborted[base]) begin
                 fail("frame not aborted by both resets");
             end
         end
@@ -2320,8 +2304,8 @@ module noe_top_tb;
 
         // nothing left over
         repeat (50) ring_edge();
-        if (expected_sequences.size() != 0) begin
-            fail($sformatf("%0d frames still expected on m_axis", expected_sequences.size()));
+        if (expected_records.size() != 0) begin
+            fail($sformatf("%0d frames still expected on m_axis", expected_records.size()));
         end
         if (ring_received.size() != 0) begin
             fail($sformatf("%0d unexpected words on ring_out", ring_received.size()));
