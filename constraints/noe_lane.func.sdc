@@ -40,9 +40,10 @@ set_output_delay {*}$core -max $outside $sequencing_out
 set_output_delay {*}$core -min 0        $sequencing_out
 
 # ---- Strap ----
-# lane_index is tied at the top and never changes, so it is settled at every
-# clock edge.
-set_input_delay  {*}$core 0 [get_ports {lane_index[*]}]
+# lane_index is tied at the top; it gets the registered-crossing budget like
+# every other input, which a constant meets
+set_input_delay  {*}$core -max $outside [get_ports {lane_index[*]}]
+set_input_delay  {*}$core -min 0        [get_ports {lane_index[*]}]
 
 # ---- Switch ----
 set switch_in  [get_ports {write_data[*] write_valid}]

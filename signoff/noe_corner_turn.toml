@@ -9,6 +9,40 @@ synth = "build/flow/noe_corner_turn/results/1_synth.v"
 odb   = "build/flow/noe_corner_turn/results/6_final.odb"
 gds   = "build/flow/noe_corner_turn/results/6_final.gds"
 
+# =============================================================================
+# Partition port budgets (specification, partition budgets and stall loop)
+# =============================================================================
+# Stall loop: the flag arrives 100 ps after the clock (flag register and
+# channel), and the OR gets 150 ps from the conflict pins to the stall pins
+[[timing.port]]
+name      = "lane_conflict*"
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Registered crossings leave 60% of the period outside and 40% inside
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5333]
+output_ns = [0.0, 0.5333]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "lane_stall*"
+modes     = ["func"]
+output_ns = [0.0, 0.6138]
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/noe_corner_turn.func.sdc"]

@@ -9,6 +9,38 @@ synth = "build/flow/noe_lane/results/1_synth.v"
 odb   = "build/flow/noe_lane/results/6_final.odb"
 gds   = "build/flow/noe_lane/results/6_final.gds"
 
+# =============================================================================
+# Partition port budgets (specification, partition budgets and stall loop)
+# =============================================================================
+# Registered crossings leave 60% of the period outside and 40% inside
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5333]
+output_ns = [0.0, 0.5333]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Stall loop: 80 ps from the flag register to the conflict pin, 330 ps from
+# the stall pin to the gate enables, uncertainty counted once
+[[timing.port]]
+name      = "conflict"
+modes     = ["func"]
+output_ns = [0.0, 0.7838]
+
+[[timing.port]]
+name      = "stall"
+modes     = ["func"]
+input_ns  = [0.0, 0.5338]
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/noe_lane.func.sdc"]

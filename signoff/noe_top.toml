@@ -21,3 +21,16 @@ sdc  = ["constraints/noe_top.shift.sdc"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# Hardened partitions: abstracts written by the flow from their placed databases
+[[macro]]
+name = "noe_lane"
+lef  = "build/flow/noe_lane/results/noe_lane.lef"
+gds  = "build/flow/noe_lane/results/6_final.gds"
+lib  = { slow = "build/flow/noe_lane/results/noe_lane_slow.lib", fast = "build/flow/noe_lane/results/noe_lane_fast.lib" }
+
+[[macro]]
+name = "noe_corner_turn"
+lef  = "build/flow/noe_corner_turn/results/noe_corner_turn.lef"
+gds  = "build/flow/noe_corner_turn/results/6_final.gds"
+lib  = { slow = "build/flow/noe_corner_turn/results/noe_corner_turn_slow.lib", fast = "build/flow/noe_corner_turn/results/noe_corner_turn_fast.lib" }
