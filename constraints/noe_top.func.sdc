@@ -72,8 +72,6 @@ set_output_delay {*}$ring -min 0                           [get_ports {scan_out[
 # rst_core_n and rst_ring_n are asynchronous; each reaches only the
 # synchronizer of its own domain, so the path is bounded by one clk_core
 # period from the pin, and hold is not checked.
-set_input_delay {*}$core 0 [get_ports rst_core_n]
-set_input_delay {*}$ring 0 [get_ports rst_ring_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 

@@ -69,8 +69,6 @@ set_output_delay {*}$ring -min 0    $ring_out
 # through the synchronizers' bypass. They stay asynchronous to the clocks, so
 # the path to a register is bounded by one clk_core period of the functional
 # mode, and hold is not checked.
-set_input_delay {*}$core 0 [get_ports rst_core_n]
-set_input_delay {*}$ring 0 [get_ports rst_ring_n]
 set_max_delay $async_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}] -to [all_registers -data_pins]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 

@@ -9,6 +9,34 @@ synth = "build/flow/noe_top/results/1_synth.v"
 odb   = "build/flow/noe_top/results/6_final.odb"
 gds   = "build/flow/noe_top/results/6_final.gds"
 
+# =============================================================================
+# Ports that the locked limits leave to the project
+# =============================================================================
+# Scan ports carry the registered-crossing budget in the functional mode, and
+# every port has the locked driver and load
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5333]
+output_ns = [0.0, 0.5333]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Shift runs at 100 MHz; the stream ports get 60% of that period outside
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/noe_top.func.sdc"]
@@ -22,15 +50,9 @@ sdc  = ["constraints/noe_top.shift.sdc"]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# Hardened partitions: abstracts written by the flow from their placed databases
+# Hardened partitions
 [[macro]]
 name = "noe_lane"
-lef  = "build/flow/noe_lane/results/noe_lane.lef"
-gds  = "build/flow/noe_lane/results/6_final.gds"
-lib  = { slow = "build/flow/noe_lane/results/noe_lane_slow.lib", fast = "build/flow/noe_lane/results/noe_lane_fast.lib" }
 
 [[macro]]
 name = "noe_corner_turn"
-lef  = "build/flow/noe_corner_turn/results/noe_corner_turn.lef"
-gds  = "build/flow/noe_corner_turn/results/6_final.gds"
-lib  = { slow = "build/flow/noe_corner_turn/results/noe_corner_turn_slow.lib", fast = "build/flow/noe_corner_turn/results/noe_corner_turn_fast.lib" }
