@@ -55,6 +55,7 @@
       "+test=reset_both +seed=7",
       "+test=fullscale",
       "+test=halfround",
+      "+test=thresholds",
       "+test=ring_traffic +seed=8"
     ],
     "instance": "dut.u_corner_turn"

@@ -67,6 +67,7 @@
       "+test=reset_both +seed=7",
       "+test=fullscale",
       "+test=halfround",
+      "+test=thresholds",
       "+test=ring_traffic +seed=8"
     ]
   },

@@ -69,11 +69,26 @@ def impulse():
     return [image], random_kernel(rng), -5
 
 
+def thresholds():
+    # Each of passes 1 to 3 crosses a class limit through one component only, at a
+    # 45 degree twiddle: +23169 real of column 0 in pass 1 (class 2), +11585 real of
+    # column 3 in pass 2 and -11585 imaginary of column 10 in pass 3 (class 1).
+    rng = np.random.default_rng(5)
+    image = np.zeros((model.IMAGE_SIZE, model.IMAGE_SIZE), dtype=complex)
+    image[16, 0] = FULL_POSITIVE + 1j * FULL_POSITIVE
+    image[8, 3] = FULL_POSITIVE + 1j * FULL_POSITIVE
+    image[40, 3] = FULL_NEGATIVE + 1j * FULL_NEGATIVE
+    image[[4, 36], 10] = FULL_POSITIVE + 1j * FULL_NEGATIVE
+    image[[20, 52], 10] = FULL_NEGATIVE + 1j * FULL_POSITIVE
+    return [image], random_kernel(rng), 0
+
+
 CASE_TABLE = {
-    "workload":  workload,
-    "fullscale": fullscale,
-    "halfround": halfround,
-    "impulse":   impulse,
+    "workload":   workload,
+    "fullscale":  fullscale,
+    "halfround":  halfround,
+    "impulse":    impulse,
+    "thresholds": thresholds,
 }
 
 

@@ -54,11 +54,12 @@ sdc  = ["constraints/noe_lane.shift.sdc"]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# Lane alone, with the stalls that the full design never produces
+# Lane alone, with the stalls that the full design never produces, and a scan
+# shift between load and pass 1 that must leave the banks as loaded
 [[extra_bench]]
 top      = "noe_lane_tb"
 files    = ["rtl/noe_clock_gate.sv", "rtl/noe_sram_256x128.sv", "rtl/noe_lane_register.sv",
             "rtl/noe_twiddle_rom.sv", "rtl/noe_round.sv", "rtl/noe_butterfly.sv",
             "rtl/noe_lane_address.sv", "rtl/noe_lane.sv", "tests/noe_lane_tb.sv"]
-plusargs = ["+seed=1", "+seed=2", "+seed=3", "+lane=1 +seed=3"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+lane=1 +seed=3", "+lane=1 +seed=2 +scan=1"]
 timescale = "1ns/1ps"

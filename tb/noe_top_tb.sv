@@ -1621,6 +1621,7 @@ module noe_top_tb;
     task automatic test_kernel_load();
         int record;
         bit completed;
+        int frames_done;
         load_case("impulse");
         load_other_kernel("workload");
         start_up();
@@ -1664,6 +1665,20 @@ module noe_top_tb;
             fail("kernel frame taken before the image frame's last output beat");
         end
         expect_register(ADDRESS_FRAME_COUNT, 16'(frame_total + 1));
+        expect_register(ADDRESS_CORE_STATUS, 16'h0000);
+
+        // the kernel taken after pass 14, with no reset between, serves the next frame
+        frames_done = frame_total + 1;
+        load_case("workload");
+        set_kernel_exponent();
+        fork
+            stream_frame(SOURCE_IMAGE, 0, 0, -1, 1'b0, 1'b0, record, completed);
+            begin
+                wait_frame(record_count);
+                expect_frame_counters(record_count - 1);
+            end
+        join
+        expect_register(ADDRESS_FRAME_COUNT, 16'(frames_done + 1));
         expect_register(ADDRESS_CORE_STATUS, 16'h0000);
     endtask
 
@@ -2298,6 +2313,7 @@ module noe_top_tb;
             "reset_both":   test_reset_both();
             "fullscale":    test_single_case("fullscale");
             "halfround":    test_single_case("halfround");
+            "thresholds":   test_single_case("thresholds");
             "ring_traffic": test_ring_traffic();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase

@@ -15,6 +15,7 @@ module noe_lane_tb;
     localparam int     KERNEL_AT    = 2;
     localparam int     LAST_WRITE   = STEPS - 1 + 10;
     localparam int     UNLOAD_DELAY = 4;
+    localparam int     SHIFT_CYCLES = 64;
     localparam realtime DRIVE_DELAY = 0.001;
 
     // Signature of a pass's result sequence, FNV-1a over 32-bit chunks
@@ -107,6 +108,7 @@ module noe_lane_tb;
 
     int             seed = 1;
     int             lane = 0;
+    int             scan = 0;
     stall_profile_t profile;
     string          profile_name;
     int unsigned    random_state;
@@ -455,6 +457,41 @@ module noe_lane_tb;
     endtask
 
     // =========================================================================
+    // Scan shift
+    // =========================================================================
+
+    // The lane stays in load mode, so every write_valid would reach a bank if
+    // scan_en did not hold ce low. The open gates scramble the registers, so the
+    // reset starts before scan_en falls, to leave no bank select set.
+    task automatic run_scan_shift();
+        int writes;
+
+        watch_conflict = 1'b0;
+        writes         = 0;
+        for (int count = 0; count < SHIFT_CYCLES; count++) begin
+            idle_inputs();
+            scan_en          = 1'b1;
+            scan_in          = 8'(draw());
+            pass_index       = 5'd0;
+            pass_shift       = 2'(draw());
+            pass_unload_read = draw() % 2 == 0;
+            write_valid      = draw() % 4 != 0;
+            if (write_valid) begin
+                writes++;
+            end
+            next_cycle();
+        end
+
+        for (int count = 0; count < 3; count++) begin
+            idle_inputs();
+            reset_core = 1'b1;
+            next_cycle();
+        end
+        apply_reset();
+        $display("scan      %0d shift cycles with %0d writes, then reset", SHIFT_CYCLES, writes);
+    endtask
+
+    // =========================================================================
     // Pass
     // =========================================================================
 
@@ -699,6 +736,7 @@ module noe_lane_tb;
     initial begin
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("lane=%d", lane));
+        void'($value$plusargs("scan=%d", scan));
         profile      = seed == 1 ? STALLS_NONE : seed == 2 ? STALLS_SPARSE : STALLS_DENSE;
         random_state = 32'h9E3779B9 ^ (32'(seed) * 32'h85EBCA6B) ^ (32'(lane) << 24);
         stall        = 1'b0;
@@ -715,7 +753,8 @@ module noe_lane_tb;
             fail($sformatf("no vectors for lane %0d", lane));
         end
         profile_name = profile == STALLS_NONE ? "no" : profile == STALLS_SPARSE ? "sparse" : "dense";
-        $display("noe_lane_tb: lane %0d, seed %0d, %s stalls, clock %0.4f ns", lane, seed, profile_name, period_ns);
+        $display("noe_lane_tb: lane %0d, seed %0d, %s stalls, scan shift %0d, clock %0.4f ns", lane, seed,
+                 profile_name, scan, period_ns);
         read_vectors();
 
         apply_reset();
@@ -724,6 +763,9 @@ module noe_lane_tb;
         end
         run_kernel_load();
         run_load();
+        if (scan != 0) begin
+            run_scan_shift();
+        end
         for (int number = 1; number <= PASSES; number++) begin
             run_pass(number);
         end

@@ -17,7 +17,7 @@ import noe_model as model
 from noe_model import ModelError
 
 CASES = os.path.join(ROOT, "tests", "cases")
-CASE_NAMES = ("workload", "fullscale", "halfround", "impulse")
+CASE_NAMES = ("workload", "fullscale", "halfround", "impulse", "thresholds")
 
 
 # ------------------------------------------------------------------------------
