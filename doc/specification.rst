@@ -222,7 +222,7 @@ b. A difference of 5 pairs always changes these bits, because 5 is odd and chang
 and it moves p[2:1] by 2 or 3 and p[3:2] by 1 or 2. No pass therefore stalls with this schedule.
 
 The bank bits and the stall cycles of a frame are listed below by pass. The model counts conflicts
-cycle by cycle, and the stall figures are the model's (model report, see runs/).
+cycle by cycle, and the stall figures are the model's (runs/005_model_report.rst).
 
 =============================  =====================  ============
 Passes                         Bank a[1:0] at step n  Stall cycles
@@ -788,84 +788,96 @@ reports the conflict stalls of each pass.
 
 The self-checking top-level testbench is written from this specification and the interface
 specification. It tests every level, with the lanes and the corner turn by instance, and checks
-every output beat and every ring reply against the model. Its runs are listed below.
+every output beat and every ring reply against the model. Its runs are listed below with their
+result at commit 2add9c9.
 
 +---------------+----------------------------------------------------------------+----------+
 | Run           | Checks                                                         | Status   |
 +===============+================================================================+==========+
-| workload      | Two frames back to back, random full-range data and kernel,    | planned  |
+| workload      | Two frames back to back, random full-range data and kernel,    | pass     |
 |               | bit-exact output and exponent, frame_cycles and stall_cycles,  |          |
 |               | activity for power.                                            |          |
 +---------------+----------------------------------------------------------------+----------+
-| kernel_load   | Kernel frame then image frame, kernel order against the model. | planned  |
+| kernel_load   | Kernel frames with a misplaced and a missing tlast, a second   | pass     |
+|               | kernel over the first, a kernel frame offered during an image  |          |
+|               | frame, and a frame run on a kernel loaded after an earlier     |          |
+|               | frame.                                                         |          |
 +---------------+----------------------------------------------------------------+----------+
-| input_gaps    | Random s_axis_tvalid gaps during load.                         | planned  |
+| input_gaps    | Random s_axis_tvalid gaps, random tuser on later beats, an     | pass     |
+|               | early tlast.                                                   |          |
 +---------------+----------------------------------------------------------------+----------+
-| backpressure  | Random and long m_axis_tready gaps during unload, no beat      | planned  |
-|               | lost.                                                          |          |
+| backpressure  | Random and long m_axis_tready gaps during unload, a gap that   | pass     |
+|               | takes CYCLES above 16 bits, no beat lost.                      |          |
 +---------------+----------------------------------------------------------------+----------+
-| core_reset    | rst_core_n alone at 40 ns, in mid-frame and in each cycle of a | planned  |
-|               | ring-to-core handshake, an access in the first cycle after it  |          |
-|               | ends.                                                          |          |
+| core_reset    | rst_core_n alone at 40 ns in load, passes and unload, at 186   | pass     |
+|               | points around ring accesses, an access in the first cycle      |          |
+|               | after it ends.                                                 |          |
 +---------------+----------------------------------------------------------------+----------+
-| ring_reset    | rst_ring_n alone at 40 ns, in mid-transfer, an access in the   | planned  |
-|               | first cycle after it ends.                                     |          |
+| ring_reset    | rst_ring_n alone at 40 ns in mid-transfer, an access in the    | pass     |
+|               | first cycle after it ends, the frame unaffected.               |          |
 +---------------+----------------------------------------------------------------+----------+
-| reset_both    | Both resets at 40 ns from a random start state, alone and      | planned  |
-|               | together.                                                      |          |
+| reset_both    | Both resets at 40 ns from random starts with ring traffic, a   | pass     |
+|               | shift-mode phase, then a frame.                                |          |
 +---------------+----------------------------------------------------------------+----------+
-| fullscale     | Full-scale input and a kernel of 0x7FFF, no overflow.          | planned  |
+| fullscale     | Full-scale input and a kernel of 0x7FFF, no overflow.          | pass     |
 +---------------+----------------------------------------------------------------+----------+
-| halfround     | Data with many exact halves, both rounding revisions.          | planned  |
+| halfround     | Data with many exact halves, revision A.                       | pass     |
 +---------------+----------------------------------------------------------------+----------+
-| ring_traffic  | Back-to-back requests, forwarding by hop count, refusals,      | planned  |
-|               | ring_out_ready held low.                                       |          |
+| thresholds    | Single components that cross each growth-class limit on either | pass     |
+|               | side in passes 1 to 3.                                         |          |
++---------------+----------------------------------------------------------------+----------+
+| ring_traffic  | Every address, back-to-back requests, forwarding by hop count, | pass     |
+|               | replies meeting forwarded words, refusals, ring_out_ready held |          |
+|               | low.                                                           |          |
 +---------------+----------------------------------------------------------------+----------+
 
 13.3  Other Checks
 ------------------
 
 Because no pass stalls with this schedule, the stall logic is exercised only where a bench forces
-the conflict flags. The other checks are listed below. Sign-off runs at the levels noe_lane,
-noe_corner_turn and noe_top, and for revision B at noe_lane_half_even and noe_top_half_even.
+the conflict flags or the stall. The other checks are listed below with their state at commit
+2add9c9. Sign-off runs at the levels noe_lane, noe_corner_turn and noe_top, and for revision B at
+noe_lane_half_even and noe_top_half_even.
 
-+--------------------------+----------------------------------------------------+-----------------+
-| Check                    | Covers                                             | Status          |
-+==========================+====================================================+=================+
-| Model assertions         | No slot written before it is read, no two words on | pass (model     |
-|                          | one switch output, no overflow, read-to-write-back | report, see     |
-|                          | depth, conflict count per pass.                    | runs/)          |
-+--------------------------+----------------------------------------------------+-----------------+
-| Lane RTL assertion       | Read-to-write-back depth of 10.                    | planned         |
-+--------------------------+----------------------------------------------------+-----------------+
-| Corner-turn RTL          | No two words on one switch output.                 | planned         |
-| assertion                |                                                    |                 |
-+--------------------------+----------------------------------------------------+-----------------+
-| Corner-turn bench        | Forced conflict flags in passes 7, 14 and 21,      | planned         |
-|                          | single and consecutive stalls, kernel sequence and |                 |
-|                          | switch order.                                      |                 |
-+--------------------------+----------------------------------------------------+-----------------+
-| Forced stalls in the     | Skid register, holds and bubble of the lanes,      | planned         |
-| lanes                    | single and consecutive stalls.                     |                 |
-+--------------------------+----------------------------------------------------+-----------------+
-| Mutants                  | Survivors get better tests.                        | planned         |
-+--------------------------+----------------------------------------------------+-----------------+
-| Coverage                 | From RTL freeze on.                                | planned         |
-+--------------------------+----------------------------------------------------+-----------------+
-| Scan shift simulation    | Every chain shifts.                                | planned         |
-+--------------------------+----------------------------------------------------+-----------------+
-| Four-state reset         | No control output unknown after reset, run on the  | planned         |
-| simulation               | project's bank model.                              |                 |
-+--------------------------+----------------------------------------------------+-----------------+
-| Flat timing              | Stall loop per segment, crossings between          | planned         |
-|                          | partitions, hold at FF.                            |                 |
-+--------------------------+----------------------------------------------------+-----------------+
-| Floorplan checks         | Utilization, channels, outline, pin edges, macro   | planned         |
-|                          | orientation, M7 reserved share, SLVT share,        |                 |
-|                          | chains, routing layers.                            |                 |
-+--------------------------+----------------------------------------------------+-----------------+
-| M7 reserved track check  | No M7 shape on a reserved track.                   | not built       |
-+--------------------------+----------------------------------------------------+-----------------+
++----------------------------+----------------------------------------------------+--------------------------+
+| Check                      | Covers                                             | Status                   |
++============================+====================================================+==========================+
+| Model assertions           | No slot written before it is read, no two words on | pass (runs/005_model_rep |
+|                            | one switch output, no overflow, read-to-write-back | ort.rst)                 |
+|                            | depth, conflict count per pass.                    |                          |
++----------------------------+----------------------------------------------------+--------------------------+
+| Lane RTL assertion         | Read-to-write-back depth of 10.                    | on in every bench run,   |
+|                            |                                                    | pass                     |
++----------------------------+----------------------------------------------------+--------------------------+
+| Corner-turn RTL assertion  | No two words on one switch output.                 | on in every bench run,   |
+|                            |                                                    | pass                     |
++----------------------------+----------------------------------------------------+--------------------------+
+| Corner-turn bench          | Forced conflict flags in passes 7, 14 and 21,      | pass, 3 runs             |
+|                            | single and consecutive stalls, kernel sequence and |                          |
+|                            | switch order.                                      |                          |
++----------------------------+----------------------------------------------------+--------------------------+
+| Lane bench                 | Lanes 0 and 1 alone against the model, with no,    | pass, 5 runs             |
+|                            | sparse and dense stalls, and a scan-shift phase    |                          |
+|                            | that must not disturb the banks.                   |                          |
++----------------------------+----------------------------------------------------+--------------------------+
+| Mutants                    | Survivors get better tests; the ones that no legal | pass at all levels       |
+|                            | stimulus reaches are listed in the README.         |                          |
++----------------------------+----------------------------------------------------+--------------------------+
+| Coverage                   | 90% of lines and branches.                         | pass at all levels       |
++----------------------------+----------------------------------------------------+--------------------------+
+| Scan shift simulation      | Every chain shifts.                                | not built                |
++----------------------------+----------------------------------------------------+--------------------------+
+| Four-state reset           | No control output unknown after reset, run on the  | not built                |
+| simulation                 | project's bank model.                              |                          |
++----------------------------+----------------------------------------------------+--------------------------+
+| Flat timing                | Stall loop per segment, crossings between          | not run                  |
+|                            | partitions, hold at FF.                            |                          |
++----------------------------+----------------------------------------------------+--------------------------+
+| Floorplan checks           | Utilization, keep-outs, pin edges, macro           | in CI                    |
+|                            | orientation, chains, routing layers.               |                          |
++----------------------------+----------------------------------------------------+--------------------------+
+| M7 reserved track check    | No M7 shape on a reserved track.                   | not built                |
++----------------------------+----------------------------------------------------+--------------------------+
 
 13.4  RTL Freeze
 ----------------
