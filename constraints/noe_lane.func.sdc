@@ -40,8 +40,8 @@ set_output_delay {*}$core -max $outside $sequencing_out
 set_output_delay {*}$core -min 0        $sequencing_out
 
 # ---- Strap ----
-# lane_index is tied at the top; it gets the registered-crossing budget like
-# every other input, which a constant meets
+# lane_index is tied at the top and registered in the lane, like every
+# other input
 set_input_delay  {*}$core -max $outside [get_ports {lane_index[*]}]
 set_input_delay  {*}$core -min 0        [get_ports {lane_index[*]}]
 

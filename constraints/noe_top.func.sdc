@@ -66,6 +66,12 @@ set_input_delay  {*}$ring -min 0                           [get_ports {scan_in[4
 set_output_delay {*}$ring -max [expr {0.6 * $ring_period}] [get_ports {scan_out[47]}]
 set_output_delay {*}$ring -min 0                           [get_ports {scan_out[47]}]
 
+# Scan data moves only in shift mode, whose constraints time it on the shift
+# clock; here the chains run from the partitions' scan pins across the die to
+# the west edge and carry nothing. Setup is not checked on them, hold is.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to   [get_ports {scan_out[*]}]
+
 # =============================================================================
 # Resets
 # =============================================================================

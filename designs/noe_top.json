@@ -77,6 +77,12 @@
     {
       "name": "fakeram_256x128",
       "model": "tb/models/fakeram_256x128.sv"
+    },
+    {
+      "name": "noe_lane"
+    },
+    {
+      "name": "noe_corner_turn"
     }
   ],
   "platform": "asap7",

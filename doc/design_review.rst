@@ -15,7 +15,7 @@ case, its severity, the fix and the test or run that covers it.
 | ID   | Failing case                       | Severity | Fix                            | Covering test or run                   |
 +======+====================================+==========+================================+========================================+
 | R1   | Word-paired passes needed 13       | serious  | Operand select works from      | Model depth of 10 in every pass        |
-|      | cycles from read to write-back,    |          | rd_out in the bank read cycle, | (runs/005_model_report.rst). Depth     |
+|      | cycles from read to write-back,    |          | rd_out in the bank read cycle, | (runs/006_model_report.rst). Depth     |
 |      | against the limit of 11. Word B is |          | the halves are scheduled one   | assertion in the lane, on in every run |
 |      | read one cycle after word A, the   |          | cycle apart, and the corner    | of the three benches, which pass at    |
 |      | two butterflies work in two        |          | turn has one register. Every   | commit 2add9c9.                        |
@@ -25,7 +25,7 @@ case, its severity, the fix and the test or run that covers it.
 +------+------------------------------------+----------+--------------------------------+----------------------------------------+
 | R2   | In pass 21 both outputs of a pair  | serious  | In pass 21 lane i sends to i   | Model check that no two words meet and |
 |      | (words w and w+16) go to one lane. |          | XOR ((s div 2) mod 4), so the  | that pass 21 needs no queue            |
-|      | With the pass 7 rule, lane i       |          | outputs of a pair leave in     | (runs/005_model_report.rst). Collision |
+|      | With the pass 7 rule, lane i       |          | outputs of a pair leave in     | (runs/006_model_report.rst). Collision |
 |      | sending to i XOR (s mod 4), the    |          | consecutive steps              | assertion in the banyan, on in every   |
 |      | second output waited four steps,   |          | (specification, section 3.2).  | bench run, which pass at commit        |
 |      | which gave a depth of at least 15  |          |                                | 2add9c9.                               |
@@ -33,7 +33,7 @@ case, its severity, the fix and the test or run that covers it.
 +------+------------------------------------+----------+--------------------------------+----------------------------------------+
 | R3   | The corner-turn passes overwrote   | serious  | Slot reuse. An arriving word   | Model assertion that no slot is        |
 |      | words before they were read. In    |          | is written into the slot that  | written before it is read              |
-|      | pass 7 a result for row address 2  |          | the receiving lane read at the | (runs/005_model_report.rst). The       |
+|      | pass 7 a result for row address 2  |          | the receiving lane read at the | (runs/006_model_report.rst). The       |
 |      | reached lane 2 in cycle 9, and the |          | same step. The row layout and  | workload run, bit-exact against the    |
 |      | old word in that slot was read in  |          | the return layout follow from  | model, passes at commit 2add9c9.       |
 |      | cycle 10. In all, 1,024 of the     |          | the read orders and are        |                                        |
@@ -89,7 +89,7 @@ case, its severity, the fix and the test or run that covers it.
 +------+------------------------------------+----------+--------------------------------+----------------------------------------+
 | R10  | A one-bit growth flag cannot       | minor    | Two-bit growth class per lane  | Model overflow assertion on the        |
 |      | choose among shifts 0, 1 and 2,    |          | with thresholds 11,580 and     | fullscale vectors, largest component   |
-|      | because a stage can grow by 2.83.  |          | 23,160. Fixed shift of 1 in    | 23,170 (runs/005_model_report.rst).    |
+|      | because a stage can grow by 2.83.  |          | 23,160. Fixed shift of 1 in    | 23,170 (runs/006_model_report.rst).    |
 |      | Pass 1 had no report.              |          | pass 1 (specification, section | The fullscale and thresholds runs pass |
 |      |                                    |          | 6.2).                          | at commit 2add9c9.                     |
 +------+------------------------------------+----------+--------------------------------+----------------------------------------+

@@ -222,7 +222,7 @@ b. A difference of 5 pairs always changes these bits, because 5 is odd and chang
 and it moves p[2:1] by 2 or 3 and p[3:2] by 1 or 2. No pass therefore stalls with this schedule.
 
 The bank bits and the stall cycles of a frame are listed below by pass. The model counts conflicts
-cycle by cycle, and the stall figures are the model's (runs/005_model_report.rst).
+cycle by cycle, and the stall figures are the model's (runs/006_model_report.rst).
 
 =============================  =====================  ============
 Passes                         Bank a[1:0] at step n  Stall cycles
@@ -842,8 +842,8 @@ noe_lane_half_even and noe_top_half_even.
 +----------------------------+----------------------------------------------------+--------------------------+
 | Check                      | Covers                                             | Status                   |
 +============================+====================================================+==========================+
-| Model assertions           | No slot written before it is read, no two words on | pass (runs/005_model_rep |
-|                            | one switch output, no overflow, read-to-write-back | ort.rst)                 |
+| Model assertions           | No slot written before it is read, no two words on | pass (model report,      |
+|                            | one switch output, no overflow, read-to-write-back | runs/006)                |
 |                            | depth, conflict count per pass.                    |                          |
 +----------------------------+----------------------------------------------------+--------------------------+
 | Lane RTL assertion         | Read-to-write-back depth of 10.                    | on in every bench run,   |

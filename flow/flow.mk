@@ -38,7 +38,9 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefil
 define flow_level
 $(1)_results := $(FLOW_BUILD)/$(1)/results
 $(1)_inputs  := $(FLOW_ROOT)/flow/$(1)/config.mk $(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl) \
-                $(wildcard $(FLOW_ROOT)/flow/lib/*.tcl) $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+                $(filter-out %/report_place.tcl %/write_abstract.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl)) \
+                $(wildcard $(FLOW_ROOT)/constraints/$(1).*.sdc) \
+                $(FLOW_ROOT)/constraints/noe_common.sdc $(FLOW_ROOT)/constraints/noe_banks.sdc
 
 .PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-abstract flow-$(1)-report flow-$(1)-run flow-$(1)-check flow-$(1)-clean
 

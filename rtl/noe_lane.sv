@@ -53,6 +53,14 @@ module noe_lane #(
         reset_q <= reset_core;
     end
 
+    // The strap is registered like every other input, so that its paths to
+    // the twiddle and address logic start at a register
+    logic [1:0] lane_index_q;
+
+    always_ff @(posedge clk_core) begin
+        lane_index_q <= lane_index;
+    end
+
     always_ff @(posedge clk_core) begin
         if (reset_q) begin
             pass_start_q  <= 1'b0;
@@ -156,7 +164,7 @@ module noe_lane #(
     pass_setup_t setup_next;
     logic        setup_clock;
 
-    assign setup_next = decode_pass(pass_index, pass_shift, lane_index[0]);
+    assign setup_next = decode_pass(pass_index, pass_shift, lane_index_q[0]);
 
     noe_clock_gate u_setup_gate (
         .clk     (clk_core),
@@ -234,7 +242,7 @@ module noe_lane #(
     end
 
     noe_lane_address u_address (
-        .lane_index     (lane_index),
+        .lane_index     (lane_index_q),
         .insert_at      (setup.insert_at),
         .insert_below   (setup.insert_below),
         .corner_row     (setup.corner_row),
@@ -513,11 +521,11 @@ module noe_lane #(
             if (setup.column_axis) begin
                 // Column 4w + j, with w[3:0] from the row layout address
                 twiddle_position[k] = {index_address[1], index_address[0], index_address[4],
-                                       index_address[3] ^ lane_index[0],
+                                       index_address[3] ^ lane_index_q[0],
                                        index_half & ~setup.in_word, 1'(k)};
             end else begin
                 twiddle_position[k] = {index_address[8:4],
-                                       index_address[3] ^ (setup.return_layout & lane_index[0])};
+                                       index_address[3] ^ (setup.return_layout & lane_index_q[0])};
             end
         end
 
@@ -622,16 +630,16 @@ module noe_lane #(
         if (setup.unload_mode) begin
             result_data_next  = read_word;
             result_valid_next = line_valid[1];
-            result_lane_next  = lane_index;
+            result_lane_next  = lane_index_q;
         end else begin
             result_data_next  = line_step[7][0] ? second_q : first_word;
             result_valid_next = setup.pass_mode & line_valid[7];
             if (setup.corner_row) begin
-                result_lane_next = lane_index ^ line_step[7][1:0];
+                result_lane_next = lane_index_q ^ line_step[7][1:0];
             end else if (setup.corner_column) begin
-                result_lane_next = lane_index ^ line_step[7][2:1];
+                result_lane_next = lane_index_q ^ line_step[7][2:1];
             end else begin
-                result_lane_next = lane_index;
+                result_lane_next = lane_index_q;
             end
         end
     end

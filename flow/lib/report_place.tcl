@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# report_place.tcl : timing, size and scan figures of a stage
+# report_place.tcl : timing and size figures of a stage
 # -----------------------------------------------------------------------------
 # Run through ORFS's run target, so that the level's libraries and corners are
 # loaded. REPORT_STAGE names the database (default 3_place).

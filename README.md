@@ -8,7 +8,13 @@ with 24 fakeram_256x128 banks in three levels: noe_lane (placed four times), noe
 and noe_top. doc/specification.rst is the datasheet, doc/interface.rst the port and register
 reference, doc/design_review.rst the review table.
 
+The placed lane (banks in blue on the east side, the eight rounding instances in red, clock
+gates in green) and the placed top (four lanes and the corner turn as blocks, the top's own logic
+along the south edge), drawn by `make pictures` from the placement runs of runs/003 and the top:
+
 ![Placed lane](runs/images/noe_lane_place.png)
+
+![Placed top](runs/images/noe_top_place.png)
 
 ## Status
 
@@ -16,7 +22,51 @@ This is the trial netlist: specification, reference model, full-size RTL, testbe
 constraints and a flow through detailed placement of each level. Nothing is routed and
 nothing is signed off; only `SIGNOFF PASS` at every level signs the design off.
 
-FIGURES_TABLE
+Figures come from the runs named in the last column, on the RTL of commit 2add9c9 (bench,
+coverage and mutants) or on the placement runs recorded in runs/. Placement figures rest on the
+typical-only bank view and placement parasitics, so they are estimates.
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| clk_core at SS, 5% OCV, 25 ps uncertainty | 888.8 ps | lane WNS -19.6 ps, corner turn -73.3 ps, top -158 ps at placement | runs/003, runs/004, flow report of the top |
+| Frame cycles without stalls | 31,500 | 30,101 | bench run workload (`FIGURE frame_cycles`) |
+| Conflict stalls per frame | counted by the model | 0 (model and bench agree) | runs/006, bench run workload |
+| Lane read-to-write-back latency | 11 cycles | 10 | lane assertion in every bench run |
+| Cells, lane / corner turn / top own (plan 22,000 / 20,000 / 10,000) | locked 44,000 / 40,000 / 20,000 | placed 46,483 / 13,894 / synthesized 12,507 | runs/001, runs/003, runs/004 |
+| Utilization, lane / corner turn | 52% / 46% | 56.4% / 48.1% | runs/003, runs/004 |
+| SLVT share | 32% | lane 3.9%; others not measured | runs/003 |
+| Outline | 2:1 | 496.2 x 259.4 um (1.91:1) | runs/001 |
+| Bench, coverage, mutants | pass | pass at all three levels (mutants 28 of 30 at each) | `signoff run --only bench,coverage,mutants` |
+| Early sign-off (constraints, taps) | pass | pass at all three levels | `signoff run --early` |
+| Static IR drop | 3% per rail | not measured | |
+| Routing, DRC, LVS, hold, power | sign-off | not run (nothing is routed) | |
+
+## Open
+
+- The corner turn and the top miss the placement timing target: the switch's route decode
+  and the stall OR's wire across the corner turn (runs/004), and the top's test and reset
+  paths into the sequencer.
+- The stall loop has not been timed flat across the partitions (review finding R8), and no
+  IR estimate has been made (R9).
+- Clock trees, routing, GDS, the scan shift simulation, the four-state reset simulation,
+  flat timing and sign-off at every level are the next work. RTL freeze is not declared.
+- The M7 track check of the second review (S3) is not built.
+
+Mutants that survive at the levels' mutation checks, and why no test reaches them:
+
+| Level | Mutant | Reason |
+|---|---|---|
+| lane | conflict flag stuck at 0 | the schedule has no bank conflict, so the flag never rises |
+| lane, top | pipeline clock enable stuck at 1 outside passes | costs power only; the result port changes only while result_valid is 0 |
+| lane, corner turn | a start flag set during reset | cleared in the first cycle after reset with no effect |
+| top | next_valid ignores the pass mode | the step counter already marks the end of a pass |
+| top | one banyan input always steered to output 0 | the lanes raise result_valid together, so the other input always wins; only the collision assertion sees it |
+| top | core-clear synchronizer output stuck at 0 | a ring reply comes two ring cycles sooner, with the same contents; the reply latency is not specified |
+| top, corner turn | kernel write control during reads | a kernel frame is accepted only when idle, so writes and pass-14 reads never meet |
+| corner turn | beat index without the start shortcut | the beat counter is already 0 whenever a load begins |
+| corner turn | unload mode loses its reset | the lanes reset together, so no result is valid before the next start |
+| corner turn | a load-register clock gate shut in shift | every use of the register follows a real load beat that reloads it |
+
 
 ## Tools
 
