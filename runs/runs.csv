@@ -14,3 +14,4 @@ place,noe_corner_turn,-73.3,-87578.5,-8.1,,,1752,none
 place,noe_lane,-87.8,-4416.5,-2.3,,,5276,fa159eb-dirty
 place,noe_corner_turn,-106.2,-65832.2,-8.4,,,1779,fa159eb-dirty
 place,noe_top,3.7,0.0,-0.6,,,2558,fa159eb-dirty
+place,noe_lane,-26.3,-140.0,-2.3,,,5277,321a1fb

@@ -22,19 +22,20 @@ This is the trial netlist: specification, reference model, full-size RTL, testbe
 constraints and a flow through detailed placement of each level. Nothing is routed and
 nothing is signed off; only `SIGNOFF PASS` at every level signs the design off.
 
-Figures come from the runs named in the last column, on the RTL of commit 2add9c9 (bench,
-coverage and mutants) or on the placement runs recorded in runs/. Placement figures rest on the
+Figures come from the runs named in the last column: bench, coverage and mutants on the RTL of
+commit 321a1fb, placement runs as recorded in runs/ (the lane's at commit 321a1fb, the corner
+turn's and top's at fa159eb with the flow's changes of 321a1fb). Placement figures rest on the
 typical-only bank view and placement parasitics, so they are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core at SS, 5% OCV, 25 ps uncertainty | 888.8 ps | lane WNS -19.6 ps, corner turn -73.3 ps, top -158 ps at placement | runs/003, runs/004, flow report of the top |
+| clk_core at SS, 5% OCV, 25 ps uncertainty (placed, target WNS no worse than -44 ps) | 888.8 ps | lane -26.3 ps, corner turn -106.2 ps, top +3.7 ps (against placement-stage views of the partitions) | runs/007, runs/004, runs/005 |
 | Frame cycles without stalls | 31,500 | 30,101 | bench run workload (`FIGURE frame_cycles`) |
 | Conflict stalls per frame | counted by the model | 0 (model and bench agree) | runs/006, bench run workload |
 | Lane read-to-write-back latency | 11 cycles | 10 | lane assertion in every bench run |
-| Cells, lane / corner turn / top own (plan 22,000 / 20,000 / 10,000) | locked 44,000 / 40,000 / 20,000 | placed 46,483 / 13,894 / synthesized 12,507 | runs/001, runs/003, runs/004 |
-| Utilization, lane / corner turn | 52% / 46% | 56.4% / 48.1% | runs/003, runs/004 |
-| SLVT share | 32% | lane 3.9%; others not measured | runs/003 |
+| Cells, lane / corner turn / top own (plan 22,000 / 20,000 / 10,000) | locked 44,000 / 40,000 / 20,000 | first synthesis 28,021 / 8,963 / 12,507; placed 46,942 / 13,965 / 13,170 | runs/001, runs/005, runs/007 |
+| Utilization, lane / corner turn | 52% / 46% | 56.5% / 48.2% | runs/007, runs/005 |
+| SLVT share | 32% | lane 3.9%; others not reported yet | runs/007 |
 | Outline | 2:1 | 496.2 x 259.4 um (1.91:1) | runs/001 |
 | Bench, coverage, mutants | pass | pass at all three levels (mutants 28 of 30 at each) | `signoff run --only bench,coverage,mutants` |
 | Early sign-off (constraints, taps) | pass | pass at all three levels | `signoff run --early` |
@@ -43,9 +44,11 @@ typical-only bank view and placement parasitics, so they are estimates.
 
 ## Open
 
-- The corner turn and the top miss the placement timing target: the switch's route decode
-  and the stall OR's wire across the corner turn (runs/004), and the top's test and reset
-  paths into the sequencer.
+- The corner turn misses the placement timing target by 62 ps: the switch's route decode
+  before the banyan and the stall OR's wire across the partition (runs/004, runs/005). Both
+  need a change of the budget split or a pre-decoded route request from the lane.
+- The lane's flag-to-conflict segment is 26 ps short until the early clock of the flag
+  registers comes with the clock tree (runs/007). The lane's utilization is 56.5% against 52%.
 - The stall loop has not been timed flat across the partitions (review finding R8), and no
   IR estimate has been made (R9).
 - Clock trees, routing, GDS, the scan shift simulation, the four-state reset simulation,
