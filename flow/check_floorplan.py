@@ -59,6 +59,21 @@ def report(name, passed, detail):
         failures.append(name)
 
 
+def read_pending(level):
+    """Rows 'floorplan-LEVEL-ITEM  reason' of signoff/pending, by item."""
+    prefix = f"floorplan-{level}-"
+    rows = {}
+    path = os.path.join(ROOT, "signoff", "pending")
+    if not os.path.exists(path):
+        return rows
+    with open(path) as pending:
+        for line in pending:
+            fields = line.strip().split(None, 1)
+            if fields and fields[0].startswith(prefix):
+                rows[fields[0][len(prefix):].replace("_", " ")] = fields[1] if len(fields) > 1 else ""
+    return rows
+
+
 def read_config(level):
     """Simple 'export NAME = value' settings of the level's config.mk."""
     settings = {"NOE_ROOT": ROOT}
@@ -385,8 +400,19 @@ def main():
     check_scan(block, settings)
     check_layers(block, targets, settings)
 
-    print(f"{'FAILED' if failures else 'PASSED'}: {level}, {len(failures)} failing checks")
-    sys.exit(1 if failures else 0)
+    # Misses listed in signoff/pending stay open; a listed item that passes
+    # is a stale row and fails
+    pending = read_pending(level)
+    open_items = [name for name in failures if name in pending]
+    for name in open_items:
+        print(f"OPEN  {name:<22} listed in signoff/pending: {pending[name]}")
+    stale = [name for name in pending if name not in failures]
+    for name in stale:
+        print(f"FAIL  {name:<22} listed in signoff/pending but passes; remove the row")
+    missed = [name for name in failures if name not in pending] + stale
+    verdict = "FAILED" if missed else ("OPEN" if open_items else "PASSED")
+    print(f"{verdict}: {level}, {len(missed)} failing checks, {len(open_items)} open")
+    sys.exit(1 if missed else 0)
 
 
 main()

@@ -34,7 +34,7 @@ typical-only bank view and placement parasitics, so they are estimates.
 | Conflict stalls per frame | counted by the model | 0 (model and bench agree) | runs/006, bench run workload |
 | Lane read-to-write-back latency | 11 cycles | 10 | lane assertion in every bench run |
 | Cells, lane / corner turn / top own (plan 22,000 / 20,000 / 10,000) | locked 44,000 / 40,000 / 20,000 | first synthesis 28,021 / 8,963 / 12,507; placed 46,942 / 13,965 / 13,170 | runs/001, runs/005, runs/007 |
-| Utilization, lane / corner turn | 52% / 46% | 56.5% / 48.2% | runs/007, runs/005 |
+| Utilization, lane / corner turn | 52% / 46% | 56.5% (open, signoff/pending) / 48.2% | runs/007, runs/005 |
 | SLVT share | 32% | lane 3.9%; others not reported yet | runs/007 |
 | Outline | 2:1 | 496.2 x 259.4 um (1.91:1) | runs/001 |
 | Bench, coverage, mutants | pass | pass at all three levels (mutants 28 of 30 at each) | `signoff run --only bench,coverage,mutants` |
@@ -43,6 +43,11 @@ typical-only bank view and placement parasitics, so they are estimates.
 | Routing, DRC, LVS, hold, power | sign-off | not run (nothing is routed) | |
 
 ## Open
+
+Open items stand in signoff/pending with their figures; the project's own floorplan check reads
+the rows keyed `floorplan-LEVEL-ITEM`, reports them as open, and fails on a listed item that
+passes.
+
 
 - The corner turn misses the placement timing target by 62 ps: the switch's route decode
   before the banyan and the stall OR's wire across the partition (runs/004, runs/005). Both
