@@ -10,13 +10,18 @@ reference, doc/design_review.rst the review table.
 
 The placed lane (banks in blue on the east side, the eight rounding instances in red, clock
 gates in green) and the placed top (four lanes and the corner turn as blocks, the top's own logic
-along the south edge), drawn by `make pictures` from the placement runs of runs/003 and the top:
+along the south edge), drawn by `make pictures` from the placement runs of runs/007 (lane) and runs/005 (top):
 
 ![Placed lane](runs/images/noe_lane_place.png)
 
 ![Placed top](runs/images/noe_top_place.png)
 
 ## Status
+
+Closed: the second review's cases on the register ring (a core access pending at a core reset
+ends with a refused reply; valid and ready both ways on the ring). Open: the trial netlist is
+landed but not finished (corner-turn timing, flat stall-loop timing, IR estimate), the first
+full pass to GDS has not started, and the M7 track check of the second review is not built.
 
 This is the trial netlist: specification, reference model, full-size RTL, testbenches,
 constraints and a flow through detailed placement of each level. Nothing is routed and
@@ -47,7 +52,6 @@ typical-only bank view and placement parasitics, so they are estimates.
 Open items stand in signoff/pending with their figures; the project's own floorplan check reads
 the rows keyed `floorplan-LEVEL-ITEM`, reports them as open, and fails on a listed item that
 passes.
-
 
 - The corner turn misses the placement timing target by 62 ps: the switch's route decode
   before the banyan and the stall OR's wire across the partition (runs/004, runs/005). Both
