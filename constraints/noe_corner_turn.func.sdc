@@ -39,9 +39,13 @@ set_output_delay {*}$core -max $outside [get_ports status_stall]
 set_output_delay {*}$core -min 0        [get_ports status_stall]
 
 # ---- Switch ----
+# The lanes drive their results straight from a register and the banyan
+# sits before the switch register, so this crossing gives the lane 20% and
+# the corner turn 60% of the period.
+set result_outside [expr {0.4 * $period}]
 set switch_in  [get_ports {lane_result_data[*] lane_result_lane[*] lane_result_valid[*]}]
 set switch_out [get_ports {lane_write_data[*] lane_write_valid[*]}]
-set_input_delay  {*}$core -max $outside $switch_in
+set_input_delay  {*}$core -max $result_outside $switch_in
 set_input_delay  {*}$core -min 0        $switch_in
 set_output_delay {*}$core -max $outside $switch_out
 set_output_delay {*}$core -min 0        $switch_out
@@ -60,11 +64,11 @@ set_output_delay {*}$core -min 0        $stream_out
 
 # ---- Stall loop ----
 # The lanes' flags arrive unregistered after 80 ps in the lane and 20 ps of
-# channel, and the stall outputs must leave 150 ps later. The setup
+# channel, and the stall outputs must leave 230 ps later. The setup
 # uncertainty, which the loop counts once, is kept out of this segment.
 set uncertainty   25
 set flag_arrival  100
-set pins_to_pins  150
+set pins_to_pins  230
 set_input_delay  {*}$core -max $flag_arrival [get_ports {lane_conflict[*]}]
 set_input_delay  {*}$core -min 0             [get_ports {lane_conflict[*]}]
 set_output_delay {*}$core -max [expr {$period - $uncertainty - $flag_arrival - $pins_to_pins}] [get_ports {lane_stall[*]}]

@@ -46,12 +46,16 @@ set_input_delay  {*}$core -max $outside [get_ports {lane_index[*]}]
 set_input_delay  {*}$core -min 0        [get_ports {lane_index[*]}]
 
 # ---- Switch ----
+# The result words leave the lane straight from its result register and
+# pass the corner turn's banyan before its switch register, so this crossing
+# gives the lane 20% and the corner turn 60% of the period.
+set result_inside [expr {0.2 * $period}]
 set switch_in  [get_ports {write_data[*] write_valid}]
 set switch_out [get_ports {result_data[*] result_lane[*] result_valid}]
 set_input_delay  {*}$core -max $outside $switch_in
 set_input_delay  {*}$core -min 0        $switch_in
-set_output_delay {*}$core -max $outside $switch_out
-set_output_delay {*}$core -min 0        $switch_out
+set_output_delay {*}$core -max [expr {$period - $result_inside}] $switch_out
+set_output_delay {*}$core -min 0                                 $switch_out
 
 # ---- Kernel ----
 set_input_delay  {*}$core -max $outside [get_ports {kernel_data[*]}]

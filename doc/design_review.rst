@@ -134,3 +134,24 @@ case, its severity, the fix and the test or run that covers it.
 
 The model's checks and the three benches have run. Flat timing, IR analysis, the clock tree,
 the revision B change and the M7 track check have not, and those rows say so.
+
+2  Changes to the Plan
+======================
+
+Two budgets of the plan were changed after the first placement of the corner turn, which missed
+by 106.2 ps (run record 004). They are listed below with the measurement that called for them. The
+plan's reviewers have not seen these changes.
+
++--------------------------------+-------------------------------------+--------------------------------+
+| Budget                         | Measurement                         | Change                         |
++================================+=====================================+================================+
+| Result crossing, lanes to the  | Route decode and both banyan levels | 20% of the period to the lane, |
+| corner turn (40% each side)    | took 360 to 390 ps of the corner    | 60% to the corner turn         |
+|                                | turn's 355.5 ps. The lane drives    | (specification, section 10.2). |
+|                                | the results from its result         |                                |
+|                                | register in about 100 ps.           |                                |
++--------------------------------+-------------------------------------+--------------------------------+
+| Stall loop, corner turn        | 214 ps, because the OR output       | 230 ps. The loop's slack falls |
+| segment (150 ps)               | crosses the 117 um partition to the | from 163.8 to 83.8 ps          |
+|                                | stall pins on both edges.           | (specification, section 5.3).  |
++--------------------------------+-------------------------------------+--------------------------------+

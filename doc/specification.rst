@@ -326,14 +326,16 @@ clocked through about 100 clock gates in each lane, so the stall drives gate ena
 thousands of enable pins. A gate's enable is checked at its clock pin, which leads the flops it
 feeds. The flag registers are clocked early by their own tap, because their compare input has room.
 The budget at the slow corner is listed below. It is also the port budget of conflict and stall at
-each partition, and it is replaced by measured figures after placement.
+each partition. The corner turn's segment holds the figure measured at its first placement (run
+record 004, 214 ps) with 16 ps of margin, in place of the 150 ps planned, because the OR output
+crosses the whole 117 um width of the partition to reach the stall pins on both edges.
 
 ==============================================================  ===========
 Segment                                                         Budget (ps)
 ==============================================================  ===========
 Lane, flag register to conflict pin                             80
 Channel, lane to corner turn                                    20
-Corner turn, conflict pins through the OR to the stall pins     150
+Corner turn, conflict pins through the OR to the stall pins     230
 Channel, corner turn to lane                                    20
 Lane, stall pin to gate enables, counters and flag, with setup  330
 Clock gate lead (gate clock pin before its flops)               50
@@ -341,9 +343,9 @@ Setup uncertainty                                               25
 Clock skew between partitions                                   50
 OCV, 5% of data paths and of clock paths not in common          60
 Early clock on the flag registers                               -60
-Total                                                           725
+Total                                                           805
 Period                                                          888.8
-Slack                                                           163.8
+Slack                                                           83.8
 ==============================================================  ===========
 
 6  Arithmetic
@@ -644,15 +646,20 @@ status_busy is 0 after a pass.
 
 Each registered crossing gives 40% of the period (355.5 ps) to each side. The remaining 177.8 ps
 covers the channel (20 ps), the setup uncertainty (25 ps), the clock skew between partitions (50 ps)
-and OCV. conflict and stall follow the stall loop budget of section 5.3. The port budgets are listed
-below.
+and OCV. The result crossing from the lanes to the corner turn is split 20% to 60% instead, because
+the lane drives result_data, result_lane and result_valid straight from its result register while
+the corner turn decodes the route and passes both banyan levels before its switch register. At the
+first corner-turn placement that path took 360 to 390 ps of the corner turn's 355.5 ps, and the lane
+side used about 100 ps (run record 004). conflict and stall follow the stall loop budget of
+section 5.3. The port budgets are listed below.
 
 =======================================  ==================  =============================  ==================================
 Crossing                                 Sender              Channel, skew and uncertainty  Receiver
 =======================================  ==================  =============================  ==================================
-Registered (all but conflict and stall)  355.5 ps            177.8 ps                       355.5 ps
-conflict                                 80 ps               20 ps channel                  150 ps corner turn to stall pins
-stall                                    150 ps corner turn  20 ps channel                  330 ps to gate enables, with setup
+Registered (all but those below)         355.5 ps            177.8 ps                       355.5 ps
+Lane results to the corner turn          177.8 ps            177.8 ps                       533.3 ps
+conflict                                 80 ps               20 ps channel                  230 ps corner turn to stall pins
+stall                                    230 ps corner turn  20 ps channel                  330 ps to gate enables, with setup
 =======================================  ==================  =============================  ==================================
 
 The crossings between separately built clock trees fail hold at FF without added delay, so each

@@ -3,14 +3,16 @@
 # -----------------------------------------------------------------------------
 # Run from the project root (make -f flow/flow.mk TARGET), or include it.
 # Targets for each LEVEL of FLOW_LEVELS:
-#   flow-LEVEL-synth  flow-LEVEL-floorplan  flow-LEVEL-place  flow-LEVEL-abstract
-#   flow-LEVEL-report flow-LEVEL-check      flow-LEVEL-run    flow-LEVEL-clean
+#   flow-LEVEL-synth  flow-LEVEL-floorplan  flow-LEVEL-place   flow-LEVEL-cts
+#   flow-LEVEL-route  flow-LEVEL-final      flow-LEVEL-abstract flow-LEVEL-report
+#   flow-LEVEL-check  flow-LEVEL-run        flow-LEVEL-clean
 
 FLOW_HOME   ?= /opt/orfs/flow
 FLOW_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_BUILD  := $(FLOW_ROOT)/build/flow
 FLOW_LEVELS := noe_lane noe_corner_turn noe_top
-FLOW_CORES  ?= 4
+# Placement and repair repeat exactly only at one thread count
+FLOW_CORES  := 8
 
 # The kit's config.mk sets DONT_USE_CELLS from a design config, so the list
 # goes on the command line. DFFHQx4 has no scan twin; SDF* is free for sizing
@@ -20,6 +22,10 @@ FLOW_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
 export TMPDIR := /tmp
+
+# Stage of the partitions' views that the top reads
+export ABSTRACT_STAGE ?= 6_final
+ABSTRACT_INPUT := $(if $(filter 6_final,$(ABSTRACT_STAGE)),6_final.gds,$(ABSTRACT_STAGE).odb)
 
 # ORFS in one level's build folder: level, cells not to use, targets
 flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
@@ -37,42 +43,67 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefil
 
 define flow_level
 $(1)_results := $(FLOW_BUILD)/$(1)/results
-$(1)_inputs  := $(FLOW_ROOT)/flow/$(1)/config.mk $(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl) \
-                $(filter-out %/report_place.tcl %/write_abstract.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl)) \
-                $(wildcard $(FLOW_ROOT)/constraints/$(1).*.sdc) \
-                $(FLOW_ROOT)/constraints/noe_common.sdc $(FLOW_ROOT)/constraints/noe_banks.sdc
+$(1)_stamp   := $(FLOW_BUILD)/$(1)/inputs.md5
+$(1)_inputs  := flow/$(1)/config.mk $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl)) \
+                $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
+                $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/constraints/$(1).*.sdc)) \
+                constraints/noe_common.sdc constraints/noe_banks.sdc
 
-.PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-abstract flow-$(1)-report flow-$(1)-run flow-$(1)-check flow-$(1)-clean
+.PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-cts flow-$(1)-route flow-$(1)-final
+.PHONY: flow-$(1)-abstract flow-$(1)-report flow-$(1)-run flow-$(1)-check flow-$(1)-clean
 
-# ORFS decides whether the sources changed. The later stages run by file
-# dates here, so that ORFS never synthesizes with the later cell list.
+# ORFS decides whether the sources changed. The later stages run when the
+# content of their inputs or of the netlist changes, not their dates, so a
+# fresh checkout over a kept build folder redoes nothing.
 $$($(1)_results)/1_synth.odb: flow-force
 	$(call flow_orfs,$(1),$(FLOW_SYNTH_DONT_USE),synth)
 	cp -p $$($(1)_results)/1_2_yosys.v $$($(1)_results)/1_synth.v
 
-$$($(1)_results)/2_floorplan.odb: $$($(1)_results)/1_synth.odb $$($(1)_inputs)
+$$($(1)_stamp): $$($(1)_results)/1_synth.odb flow-force
+	cd $(FLOW_ROOT) && md5sum $$($(1)_inputs) > $$@.new
+	cd $$($(1)_results) && md5sum 1_2_yosys.v >> $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$$($(1)_results)/2_floorplan.odb: $$($(1)_stamp)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-floorplan)
 
 $$($(1)_results)/3_place.odb: $$($(1)_results)/2_floorplan.odb
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-place)
 
+$$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-cts)
+
+$$($(1)_results)/5_route.odb: $$($(1)_results)/4_cts.odb
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-route)
+
+$$($(1)_results)/6_final.gds: $$($(1)_results)/5_route.odb
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-finish)
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-gds)
+
 flow-$(1)-synth: $$($(1)_results)/1_synth.odb
 flow-$(1)-floorplan: $$($(1)_results)/2_floorplan.odb
 flow-$(1)-place: $$($(1)_results)/3_place.odb
+flow-$(1)-cts: $$($(1)_results)/4_cts.odb
+flow-$(1)-route: $$($(1)_results)/5_route.odb
+flow-$(1)-final: $$($(1)_results)/6_final.gds
 
-flow-$(1)-report: $$($(1)_results)/3_place.odb
-	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/report_place.tcl RUN_LOG_NAME_STEM=3_report)
+# Figures of a stage: make flow-LEVEL-report REPORT_STAGE=4_cts
+REPORT_STAGE ?= 3_place
+flow-$(1)-report:
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run REPORT_STAGE=$(REPORT_STAGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/report_place.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE))
 
 # Any script in an ORFS session of the level: make flow-LEVEL-run FLOW_SCRIPT=file
 flow-$(1)-run:
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(abspath $(FLOW_SCRIPT)) RUN_LOG_NAME_STEM=run)
 
-# Views for the top, one corner a session
-$$($(1)_results)/$(1).lef: $$($(1)_results)/3_place.odb
-	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run CORNERS=slow ABSTRACT_SOURCE=3_place RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/write_abstract.tcl RUN_LOG_NAME_STEM=3_abstract_slow)
-	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run CORNERS=fast ABSTRACT_SOURCE=3_place RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/write_abstract.tcl RUN_LOG_NAME_STEM=3_abstract_fast)
+# Views for the top, one corner a session. CI builds them from placement
+# (ABSTRACT_STAGE=3_place), sign-off from the routed database.
+$$($(1)_results)/views_$(ABSTRACT_STAGE)/$(1).lef: $$($(1)_results)/$(ABSTRACT_INPUT)
+	mkdir -p $$(dir $$@)
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run CORNERS=slow ABSTRACT_SOURCE=$(ABSTRACT_STAGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$(ABSTRACT_STAGE)_slow)
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run CORNERS=fast ABSTRACT_SOURCE=$(ABSTRACT_STAGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$(ABSTRACT_STAGE)_fast)
 
-flow-$(1)-abstract: $$($(1)_results)/$(1).lef
+flow-$(1)-abstract: $$($(1)_results)/views_$(ABSTRACT_STAGE)/$(1).lef
 
 flow-$(1)-check: $$($(1)_results)/3_place.odb
 	cd $(FLOW_ROOT) && openroad -python -exit flow/check_floorplan.py $(1) $$($(1)_results)/3_place.odb
@@ -87,4 +118,5 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 $(noe_corner_turn_results)/2_floorplan.odb: $(noe_lane_results)/2_floorplan.odb
 
 # The top places the partitions from their views
-$(noe_top_results)/1_synth.odb: $(noe_lane_results)/noe_lane.lef $(noe_corner_turn_results)/noe_corner_turn.lef
+$(noe_top_results)/1_synth.odb: $(noe_lane_results)/views_$(ABSTRACT_STAGE)/noe_lane.lef \
+                                $(noe_corner_turn_results)/views_$(ABSTRACT_STAGE)/noe_corner_turn.lef

@@ -13,11 +13,20 @@ gds   = "build/flow/noe_corner_turn/results/6_final.gds"
 # Partition port budgets (specification, partition budgets and stall loop)
 # =============================================================================
 # Stall loop: the flag arrives 100 ps after the clock (flag register and
-# channel), and the OR gets 150 ps from the conflict pins to the stall pins
+# channel), and the OR gets 230 ps from the conflict pins to the stall pins
 [[timing.port]]
 name      = "lane_conflict*"
 modes     = ["func"]
 input_ns  = [0.0, 0.1]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Results leave the lanes from a register and cross the banyan here, so the
+# lane gets 20% and the corner turn 60%
+[[timing.port]]
+name      = "lane_result*"
+modes     = ["func"]
+input_ns  = [0.0, 0.3555]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
@@ -41,7 +50,7 @@ load_ff   = 10
 [[timing.port]]
 name      = "lane_stall*"
 modes     = ["func"]
-output_ns = [0.0, 0.6138]
+output_ns = [0.0, 0.5338]
 
 [[mode]]
 name = "func"

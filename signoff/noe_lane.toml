@@ -41,6 +41,13 @@ name      = "stall"
 modes     = ["func"]
 input_ns  = [0.0, 0.5338]
 
+# Results leave from the result register and cross the corner turn's banyan
+# at the far side, so the lane gets 20% of the period
+[[timing.port]]
+name      = "result*"
+modes     = ["func"]
+output_ns = [0.0, 0.7110]
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/noe_lane.func.sdc"]

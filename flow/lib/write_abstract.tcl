@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 # Run through ORFS's run target with one corner in CORNERS: with several
 # loaded, every view gets the slow corner's clock-to-output. ABSTRACT_SOURCE
-# names the database (3_place until the partitions are routed).
+# names the database, 3_place or the routed 6_final.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stem   $::env(ABSTRACT_SOURCE)
 set corner $::env(CORNERS)
@@ -22,10 +22,17 @@ foreach line $lines {
 close $filtered
 
 load_design $stem.odb ${stem}_abstract.sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+if {$stem eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+    estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set views $::env(RESULTS_DIR)/views_$stem
+file mkdir $views
+write_timing_model -scene $corner $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+    write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }

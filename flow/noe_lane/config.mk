@@ -15,7 +15,9 @@ export VERILOG_FILES = $(addprefix $(NOE_ROOT)/rtl/, \
                          noe_lane.sv noe_lane_address.sv noe_lane_register.sv \
                          noe_butterfly.sv noe_twiddle_rom.sv noe_round.sv \
                          noe_sram_256x128.sv noe_clock_gate.sv)
-export SDC_FILE      = $(NOE_ROOT)/constraints/noe_lane.func.sdc
+# The flow drops SDC_FILE before the clock tree, which reads it again
+export NOE_SDC       = $(NOE_ROOT)/constraints/noe_lane.func.sdc
+export SDC_FILE      = $(NOE_SDC)
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -74,7 +76,26 @@ export SCAN_MAX_LENGTH       = 1000
 export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
 
 # =============================================================================
+# Clock tree
+# =============================================================================
+# Port budgets count from the built tree, so timing repair waits for the
+# constraints to be read again after it (cts_finish.tcl).
+export PRE_CTS_TCL            = $(NOE_ROOT)/flow/lib/cts_prepare.tcl
+export POST_CTS_TCL           = $(NOE_ROOT)/flow/lib/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 12
+export EARLY_CLOCK_REGISTERS  = conflict*
+export EARLY_CLOCK_LEAD       = 60
+
+# =============================================================================
 # Routing
 # =============================================================================
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# =============================================================================
+# Finishing
+# =============================================================================
+# The banks have no layout in the kit and stay black boxes in the GDS
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -19,8 +19,8 @@ export VERILOG_FILES = $(addprefix $(NOE_ROOT)/rtl/, \
                          noe_core_registers.sv noe_ring_node.sv noe_top.sv)
 export SDC_FILE      = $(NOE_ROOT)/constraints/noe_top.func.sdc
 
-NOE_BLOCKS       = $(NOE_ROOT)/build/flow/noe_lane/results/noe_lane \
-                   $(NOE_ROOT)/build/flow/noe_corner_turn/results/noe_corner_turn
+NOE_BLOCKS       = $(NOE_ROOT)/build/flow/noe_lane/results/views_$(ABSTRACT_STAGE)/noe_lane \
+                   $(NOE_ROOT)/build/flow/noe_corner_turn/results/views_$(ABSTRACT_STAGE)/noe_corner_turn
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(NOE_BLOCKS))
 export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(NOE_BLOCKS))
 

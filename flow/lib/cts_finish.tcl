@@ -1,0 +1,128 @@
+# -----------------------------------------------------------------------------
+# cts_finish.tcl : bank clocks, early flag clock and repair after the tree
+# -----------------------------------------------------------------------------
+set block [ord::get_db_block]
+
+proc clock_leaf_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+proc clock_driver_of {net} {
+    set driver [$net getFirstOutput]
+    return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
+# Latest rising arrival at an instance pin, in the session's time unit
+proc clock_arrival_at {pin_name} {
+    set vertex  [lindex [[sta::get_port_pin_error pin [get_pins $pin_name]] vertices] 0]
+    set latest  0.0
+    set paths   [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set latest [expr {max($latest, [[$paths next] arrival])}]
+    }
+    $paths finish
+    return [sta::time_sta_ui $latest]
+}
+
+# =============================================================================
+# Banks onto the register tree
+# =============================================================================
+# Each bank takes the leaf net of the nearest register that a tree buffer
+# clocks, so that it is clocked with the registers around it.
+set leaves {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(SDF|DFF)} [$master getName]]} {
+        continue
+    }
+    set net [clock_leaf_of $inst]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set driver [clock_driver_of $net]
+    if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend leaves [list {*}[$inst getLocation] $net]
+    }
+}
+
+foreach entry $::bank_clock_pins {
+    lassign $entry bank_name
+    set bank  [$block findInst $bank_name]
+    set iterm [$bank findITerm clk]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf $leaves {
+        lassign $leaf leaf_x leaf_y leaf_net
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf_net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 961 "no register leaf for bank $bank_name"
+    }
+    $iterm connect $best
+    utl::info FLW 962 "bank $bank_name clocked from [$best getName]"
+}
+
+# =============================================================================
+# Constraints against the built tree
+# =============================================================================
+set ::clock_tree_built 1
+read_sdc $::env(NOE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# =============================================================================
+# Early clock of the flag registers
+# =============================================================================
+# The flag registers are moved up the tree until they lead their old leaf
+# by the stall loop's early clock share.
+if {[info exists ::env(EARLY_CLOCK_REGISTERS)]} {
+    set lead $::env(EARLY_CLOCK_LEAD)
+    foreach inst [$block getInsts] {
+        if {![string match $::env(EARLY_CLOCK_REGISTERS) [$inst getName]]} {
+            continue
+        }
+        set clock_pin "[$inst getName]/CLK"
+        set leaf_arrival [clock_arrival_at $clock_pin]
+        set net [clock_leaf_of $inst]
+        set chosen $net
+        while {1} {
+            set driver [clock_driver_of $net]
+            if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+            set chosen $net
+            set driver_arrival [clock_arrival_at "[$driver getName]/A"]
+            if {$leaf_arrival - $driver_arrival >= $lead} {
+                break
+            }
+        }
+        set iterm [$inst findITerm CLK]
+        $iterm disconnect
+        $iterm connect $chosen
+        estimate_parasitics -placement
+        utl::info FLW 963 [format "%s clocked from %s, %.1f ps before its leaf (%.1f)" [$inst getName] [$chosen getName] \
+            [expr {$leaf_arrival - [clock_arrival_at $clock_pin]}] $leaf_arrival]
+    }
+}
+
+# =============================================================================
+# Repair
+# =============================================================================
+repair_timing_helper
+detailed_placement
+utl::info FLW 964 "placement violations after repair: [check_placement -verbose]"
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
