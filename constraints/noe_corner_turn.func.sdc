@@ -79,3 +79,13 @@ set_input_delay  {*}$core -max $outside [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$core -min 0        [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core -max $outside [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0        [get_ports {scan_out[*]}]
+
+# =============================================================================
+# Flow only
+# =============================================================================
+# With scan_en left free, its spread to every scan flop and clock gate would
+# be timed against the functional port budget. It changes only in the shift
+# mode, which times it at its own period.
+if {[info exists ::env(NOE_FLOW)]} {
+    set_false_path -setup -from [get_ports scan_en]
+}

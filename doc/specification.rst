@@ -667,6 +667,13 @@ partition's inputs get hold buffers and block-level hold is closed with 6 ps of 
 timing. The bank inputs also get hold buffers at FF, because the typical-only bank view asks for
 50 ps of hold.
 
+10.3  Cells and Threshold Voltages
+----------------------------------
+
+Flops and clock buffers are LVT, and synthesis maps to LVT and RVT. SLVT cells are placed only by
+timing repair, and they must stay at or below 32% of the standard cells of each level (taps, fill and
+decap excluded).
+
 11  Floorplan
 =============
 

@@ -2,8 +2,9 @@
 # check_floorplan.py : placed design against floorplan and scan targets
 # -----------------------------------------------------------------------------
 # Run from the project root under OpenROAD's Python:
-#   openroad -python -exit flow/check_floorplan.py LEVEL DATABASE
-# Prints one line per check and exits with 1 if any fails.
+#   openroad -python -exit flow/check_floorplan.py LEVEL DATABASE [--plant m7]
+# Prints one line per check and exits with 1 if any fails. --plant m7 puts
+# an M7 supply strap on the first reserved band in memory, which must fail.
 
 import os
 import re
@@ -43,8 +44,15 @@ TARGETS = {
         "south_end": [],
         "top_layer": "M7",
         "supply_layer": "M9",
+        "aspect": 2.0,
+        "m7_reserved": (3.072, 1.024),
     },
 }
+
+# At most this share of the standard cells may be SLVT (specification,
+# section 10.3), and the top's outline may differ from 2:1 by this much
+SLVT_LIMIT = 32.0
+ASPECT_TOLERANCE = 0.02
 
 # Utilization may differ from the target by this much (percentage points):
 # placement repair adds cells after the core was sized from synthesis.
@@ -188,6 +196,81 @@ def check_macros(block, targets, settings):
                     if microns(block, gap) > targets["partition_channel"] + 0.0005:
                         wide.append(f"{name}-{other} {microns(block, gap):.3f}")
         report("partition channels", not wide, f"at most {targets['partition_channel']} um" + (": " + ", ".join(wide) if wide else ""))
+
+
+def check_slvt(block):
+    cells = [inst.getMaster().getName() for inst in block.getInsts()
+             if not inst.getMaster().isBlock()
+             and not inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP"))]
+    slvt = sum(1 for name in cells if name.endswith("_ASAP7_75t_SL"))
+    share = 100.0 * slvt / len(cells) if cells else 100.0
+    report("slvt share", cells and share <= SLVT_LIMIT, f"{share:.1f}% of {len(cells)} cells, at most {SLVT_LIMIT:.0f}%")
+
+
+def check_outline(block, target):
+    die = block.getDieArea()
+    ratio = die.dx() / die.dy()
+    report("outline", abs(ratio - target) <= ASPECT_TOLERANCE * target,
+           f"{microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um, {ratio:.3f}:1 against {target:.0f}:1")
+
+
+def check_m7_reserved(block, period_um, blocked_um):
+    """A third of M7 is the chip's: blockages cover it, and no shape of the top may stand on it."""
+    tech = block.getDataBase().getTech()
+    m7 = tech.findLayer("M7")
+    die = block.getDieArea()
+    period = round(period_um * block.getDbUnitsPerMicron())
+    blocked = round(blocked_um * block.getDbUnitsPerMicron())
+    bands = [(x, x + blocked) for x in range(die.xMin(), die.xMax() - blocked + 1, period)]
+    covered = []
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        if box.getTechLayer() == m7 and box.yMin() <= die.yMin() and box.yMax() >= die.yMax():
+            covered.append((box.xMin(), box.xMax()))
+    missing = [band for band in bands if not any(low <= band[0] and band[1] <= high for low, high in covered)]
+    share = 100.0 * len(bands) * blocked / die.dx()
+    report("m7 blockages", bands and not missing and abs(share - 100.0 / 3) < 1.0,
+           f"{len(bands)} bands of {blocked_um} um every {period_um} um, {share:.1f}% of the width"
+           + (f", {len(missing)} without a blockage" if missing else ""))
+
+    def on_band(x_low, x_high):
+        start = (x_low - die.xMin()) // period * period + die.xMin()
+        for band_low in (start, start + period):
+            if x_low < band_low + blocked and x_high > band_low:
+                return True
+        return False
+
+    shapes = []
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.getTechLayer() == m7 and on_band(box.xMin(), box.xMax()):
+                    shapes.append(f"{net.getName()} supply at x {microns(block, box.xMin()):.3f}")
+                elif box.isVia() and on_band(box.xMin(), box.xMax()):
+                    via = box.getBlockVia() or box.getTechVia()
+                    layers = {layer.getName() for layer in [via.getTopLayer(), via.getBottomLayer()]} if via else set()
+                    if "M7" in layers:
+                        shapes.append(f"{net.getName()} via at x {microns(block, box.xMin()):.3f}")
+        wire = net.getWire()
+        if wire is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        layer = None
+        points = []
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+                layer = decoder.getLayer()
+                points = []
+            elif opcode == odb.dbWireDecoder.POINT and layer == m7:
+                points.append(decoder.getPoint()[0])
+                if len(points) >= 2 and on_band(min(points[-2:]), max(points[-2:]) + 1):
+                    shapes.append(f"net {net.getName()} wire")
+                    break
+    report("m7 reserved tracks", not shapes, f"{len(shapes)} top shapes on reserved M7" + (": " + ", ".join(shapes[:4]) if shapes else ""))
 
 
 def check_pins(block, targets):
@@ -375,17 +458,31 @@ def check_layers(block, targets, settings):
 # Main
 # =============================================================================
 
+def plant_m7_strap(block):
+    net = block.findNet("VDD")
+    m7 = block.getDataBase().getTech().findLayer("M7")
+    die = block.getDieArea()
+    swire = odb.dbSWire.create(net, "ROUTED")
+    width = round(0.544 * block.getDbUnitsPerMicron())
+    odb.dbSBox.create(swire, m7, die.xMin(), die.yMin(), die.xMin() + width, die.yMax(), "STRIPE")
+
+
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in TARGETS:
-        print(f"usage: check_floorplan.py {{{'|'.join(TARGETS)}}} DATABASE")
+    arguments = [a for a in sys.argv[1:] if a not in ("--plant", "m7")]
+    plant = "--plant" in sys.argv
+    if len(arguments) != 2 or arguments[0] not in TARGETS:
+        print(f"usage: check_floorplan.py {{{'|'.join(TARGETS)}}} DATABASE [--plant m7]")
         sys.exit(2)
-    level, path = sys.argv[1], sys.argv[2]
+    level, path = arguments
     if not os.path.exists(path):
         report("database", False, f"{path} missing")
         sys.exit(1)
     targets = TARGETS[level]
     settings = read_config(level)
     block = odb.read_db(odb.dbDatabase.create(), path).getChip().getBlock()
+    if plant:
+        plant_m7_strap(block)
+        print("planted: an M7 supply strap on the first reserved band")
     if block.getName() != level:
         report("database", False, f"{path} holds {block.getName()}, not {level}")
         sys.exit(1)
@@ -399,6 +496,11 @@ def main():
         check_lane_facing_pins(block, settings)
     check_scan(block, settings)
     check_layers(block, targets, settings)
+    check_slvt(block)
+    if "aspect" in targets:
+        check_outline(block, targets["aspect"])
+    if "m7_reserved" in targets:
+        check_m7_reserved(block, *targets["m7_reserved"])
 
     # Misses listed in signoff/pending stay open; a listed item that passes
     # is a stale row and fails

@@ -44,8 +44,9 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefil
 define flow_level
 $(1)_results := $(FLOW_BUILD)/$(1)/results
 $(1)_stamp   := $(FLOW_BUILD)/$(1)/inputs.md5
+$(1)_stamp_cts := $(FLOW_BUILD)/$(1)/inputs_cts.md5
 $(1)_inputs  := flow/$(1)/config.mk $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl)) \
-                $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
+                $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl %/cts_%.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
                 $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/constraints/$(1).*.sdc)) \
                 constraints/noe_common.sdc constraints/noe_banks.sdc
 
@@ -64,13 +65,18 @@ $$($(1)_stamp): $$($(1)_results)/1_synth.odb flow-force
 	cd $$($(1)_results) && md5sum 1_2_yosys.v >> $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
+# The clock tree's own scripts restart the flow from the tree
+$$($(1)_stamp_cts): $$($(1)_results)/3_place.odb flow-force
+	cd $(FLOW_ROOT) && md5sum flow/lib/cts_prepare.tcl flow/lib/cts_finish.tcl > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
 $$($(1)_results)/2_floorplan.odb: $$($(1)_stamp)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-floorplan)
 
 $$($(1)_results)/3_place.odb: $$($(1)_results)/2_floorplan.odb
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-place)
 
-$$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb
+$$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb $$($(1)_stamp_cts)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-cts)
 
 $$($(1)_results)/5_route.odb: $$($(1)_results)/4_cts.odb
@@ -100,8 +106,10 @@ flow-$(1)-run:
 # (ABSTRACT_STAGE=3_place), sign-off from the routed database.
 $$($(1)_results)/views_$(ABSTRACT_STAGE)/$(1).lef: $$($(1)_results)/$(ABSTRACT_INPUT)
 	mkdir -p $$(dir $$@)
+	if [ -f $$($(1)_results)/$(ABSTRACT_STAGE).gds ]; then cp $$($(1)_results)/$(ABSTRACT_STAGE).gds $$(dir $$@)$(1).gds; fi
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run CORNERS=slow ABSTRACT_SOURCE=$(ABSTRACT_STAGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$(ABSTRACT_STAGE)_slow)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run CORNERS=fast ABSTRACT_SOURCE=$(ABSTRACT_STAGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$(ABSTRACT_STAGE)_fast)
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run CORNERS=typical 'TYPICAL_LIB_FILES=$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' ABSTRACT_SOURCE=$(ABSTRACT_STAGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$(ABSTRACT_STAGE)_typical)
 
 flow-$(1)-abstract: $$($(1)_results)/views_$(ABSTRACT_STAGE)/$(1).lef
 

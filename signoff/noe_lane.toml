@@ -56,6 +56,20 @@ sdc  = ["constraints/noe_lane.func.sdc"]
 name = "shift"
 sdc  = ["constraints/noe_lane.shift.sdc"]
 
+# =============================================================================
+# Scan
+# =============================================================================
+# The flow swaps in scan flops and stitches the chains after placement, so
+# the netlist is compared with scan held off
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and chained after global placement"
+
+# =============================================================================
+# Macros
+# =============================================================================
 # Own bank model: the kit's model ORs each write into the word
 [[macro]]
 name  = "fakeram_256x128"

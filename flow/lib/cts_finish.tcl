@@ -17,8 +17,25 @@ proc clock_driver_of {net} {
     return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
 }
 
-# Latest rising arrival at an instance pin, in the session's time unit
+# True when the net's clock passes buffers only on its way from the port
+proc clock_ungated {net} {
+    while {$net ne "NULL"} {
+        set driver [clock_driver_of $net]
+        if {$driver eq "NULL"} {
+            return [expr {[llength [$net getBTerms]] > 0}]
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# Latest rising arrival at an instance pin, in the session's time unit. The
+# timing graph is brought up to date first.
 proc clock_arrival_at {pin_name} {
+    sta::worst_slack_cmd max
     set vertex  [lindex [[sta::get_port_pin_error pin [get_pins $pin_name]] vertices] 0]
     set latest  0.0
     set paths   [$vertex path_iterator rise max]
@@ -32,20 +49,25 @@ proc clock_arrival_at {pin_name} {
 # =============================================================================
 # Banks onto the register tree
 # =============================================================================
-# Each bank takes the leaf net of the nearest register that a tree buffer
-# clocks, so that it is clocked with the registers around it.
+# Each bank takes the leaf net of the nearest register that the tree clocks
+# through buffers alone, so that it is clocked with the free-running
+# registers around it and never through a clock gate.
 set leaves {}
+set ungated {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![regexp {^(SDF|DFF)} [$master getName]]} {
         continue
     }
     set net [clock_leaf_of $inst]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [clock_driver_of $net] eq "NULL"} {
         continue
     }
-    set driver [clock_driver_of $net]
-    if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    set name [$net getName]
+    if {![dict exists $ungated $name]} {
+        dict set ungated $name [clock_ungated $net]
+    }
+    if {[dict get $ungated $name]} {
         lappend leaves [list {*}[$inst getLocation] $net]
     }
 }

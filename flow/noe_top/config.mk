@@ -17,12 +17,15 @@ export VERILOG_FILES = $(addprefix $(NOE_ROOT)/rtl/, \
                          noe_sync.sv noe_reset_sync.sv noe_clock_gate.sv \
                          noe_stream_in.sv noe_stream_out.sv noe_sequencer.sv \
                          noe_core_registers.sv noe_ring_node.sv noe_top.sv)
-export SDC_FILE      = $(NOE_ROOT)/constraints/noe_top.func.sdc
+# The flow drops SDC_FILE before the clock tree, which reads it again
+export NOE_SDC       = $(NOE_ROOT)/constraints/noe_top.func.sdc
+export SDC_FILE      = $(NOE_SDC)
 
 NOE_BLOCKS       = $(NOE_ROOT)/build/flow/noe_lane/results/views_$(ABSTRACT_STAGE)/noe_lane \
                    $(NOE_ROOT)/build/flow/noe_corner_turn/results/views_$(ABSTRACT_STAGE)/noe_corner_turn
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(NOE_BLOCKS))
 export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(NOE_BLOCKS))
+export ADDITIONAL_GDS  = $(addsuffix .gds,$(NOE_BLOCKS))
 
 # =============================================================================
 # Libraries and corners
@@ -68,7 +71,23 @@ export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
 export SCAN_SYNC_FIRST       = *.stage1* *.reset_meta*
 
 # =============================================================================
+# Clock tree
+# =============================================================================
+# The tree builder balances the partitions' clock pins against the top's
+# registers by the clock tree latency of their views.
+export PRE_CTS_TCL            = $(NOE_ROOT)/flow/lib/cts_prepare.tcl
+export POST_CTS_TCL           = $(NOE_ROOT)/flow/lib/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 12
+
+# =============================================================================
 # Routing
 # =============================================================================
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# =============================================================================
+# Finishing
+# =============================================================================
+export GDS_ALLOW_EMPTY = fakeram.*
