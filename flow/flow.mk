@@ -67,7 +67,7 @@ $$($(1)_stamp): $$($(1)_results)/1_synth.odb flow-force
 
 # The clock tree's own scripts restart the flow from the tree
 $$($(1)_stamp_cts): $$($(1)_results)/3_place.odb flow-force
-	cd $(FLOW_ROOT) && md5sum flow/lib/cts_prepare.tcl flow/lib/cts_finish.tcl > $$@.new
+	cd $(FLOW_ROOT) && md5sum flow/$(1)/clock.mk flow/lib/cts_prepare.tcl flow/lib/cts_finish.tcl > $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $$($(1)_results)/2_floorplan.odb: $$($(1)_stamp)

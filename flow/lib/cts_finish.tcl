@@ -72,6 +72,9 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A bank's clock pin is far from any leaf buffer, so each bank gets a buffer
+# of its own beside the pin, fed from the nearest such leaf net.
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 foreach entry $::bank_clock_pins {
     lassign $entry bank_name
     set bank  [$block findInst $bank_name]
@@ -90,9 +93,19 @@ foreach entry $::bank_clock_pins {
     if {$best eq ""} {
         utl::error FLW 961 "no register leaf for bank $bank_name"
     }
-    $iterm connect $best
-    utl::info FLW 962 "bank $bank_name clocked from [$best getName]"
+    set name   "[string map {. _} $bank_name]_clock_buffer"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set clock  [odb::dbNet_create $block "${name}_net"]
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] - 500}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $clock
+    $iterm connect $clock
+    utl::info FLW 962 [format "bank %s clocked through %s from %s, %.1f um away" $bank_name $name [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+global_connect
+detailed_placement
 
 # =============================================================================
 # Constraints against the built tree

@@ -69,13 +69,8 @@ export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
 # =============================================================================
 # Clock tree
 # =============================================================================
-# Port budgets count from the built tree, so timing repair waits for the
-# constraints to be read again after it (cts_finish.tcl).
-export PRE_CTS_TCL            = $(NOE_ROOT)/flow/lib/cts_prepare.tcl
-export POST_CTS_TCL           = $(NOE_ROOT)/flow/lib/cts_finish.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 12
+# In a file of its own, so that a change restarts the flow from the tree
+include $(NOE_ROOT)/flow/noe_corner_turn/clock.mk
 
 # =============================================================================
 # Routing
