@@ -2,7 +2,8 @@
 # Makefile : Gorgan-NOE build, checks and sign-off
 # -----------------------------------------------------------------------------
 # make ci        what continuous integration runs (about 20 minutes)
-# make signoff   every level to GDS and the whole sign-off (hours, outside CI)
+# make signoff   every level to GDS, the whole sign-off and the own checks
+#                (hours, outside CI)
 
 ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 LEVELS := noe_lane noe_corner_turn noe_top
@@ -14,6 +15,7 @@ include flow/flow.mk
 -include tb/bench.mk
 
 .PHONY: all ci ci-flow model lock function early floorplan-check pictures clean
+.PHONY: signoff checks checks-reset checks-floorplan checks-scan checks-flat checks-ir
 
 all: ci
 
@@ -55,12 +57,75 @@ early-noe_top: $(noe_top_results)/1_synth.odb
 floorplan-check: flow-noe_lane-check flow-noe_corner_turn-check
 
 # =============================================================================
+# Own checks
+# =============================================================================
+# Each check also runs once on a planted fault, which it must catch.
+
+# Four-state reset simulation of the top (RTL, own bank model)
+checks-reset:
+	python3 checks/reset_x/run.py
+	python3 checks/reset_x/run.py --negative
+
+# Scan shift through every chain, on the placed partitions in CI and on the
+# routed levels at sign-off
+SCAN_STAGE ?= 6_final
+scan_blocks = --block noe_lane=$(noe_lane_results)/../reports/scan_chains.tsv \
+              --block noe_corner_turn=$(noe_corner_turn_results)/../reports/scan_chains.tsv
+
+checks-scan-%:
+	python3 checks/scan_shift/run.py $* --odb build/flow/$*/results/$(SCAN_STAGE).odb \
+	    --chains build/flow/$*/reports/scan_chains.tsv --build build/checks/scan_shift/$(SCAN_STAGE) \
+	    $(if $(filter noe_top,$*),$(scan_blocks))
+	python3 checks/scan_shift/run.py $* --odb build/flow/$*/results/$(SCAN_STAGE).odb \
+	    --chains build/flow/$*/reports/scan_chains.tsv --build build/checks/scan_shift/$(SCAN_STAGE) \
+	    $(if $(filter noe_top,$*),$(scan_blocks)) --plant
+
+checks-scan: $(addprefix checks-scan-,$(LEVELS))
+
+# Floorplan, scan, layer, SLVT and reserved M7 targets on the routed levels
+checks-floorplan-%: $(FLOW_BUILD)/%/results/6_final.gds
+	openroad -python -exit flow/check_floorplan.py $* $(FLOW_BUILD)/$*/results/6_final.odb
+
+checks-floorplan: $(addprefix checks-floorplan-,$(LEVELS))
+	openroad -python -exit flow/check_floorplan.py noe_top $(noe_top_results)/6_final.odb --plant m7; test $$? -eq 1
+
+# Flat timing of the whole hierarchy from the routed netlists and SPEF
+checks-flat:
+	python3 checks/flat_timing/run_flat_timing.py --name final
+
+# First IR estimate of the placed partitions with 5 mW per bank
+checks-ir:
+	python3 checks/ir_estimate/run.py noe_lane --db $(noe_lane_results)/3_place.odb
+	python3 checks/ir_estimate/run.py noe_corner_turn --db $(noe_corner_turn_results)/3_place.odb
+	python3 checks/ir_estimate/run.py noe_lane --db $(noe_lane_results)/3_place.odb --plant banks; test $$? -eq 1
+
+checks: checks-reset checks-scan checks-floorplan checks-flat checks-ir
+
+# =============================================================================
+# Sign-off of every level, partitions first
+# =============================================================================
+# Every level to GDS, the partitions' views for the top, the whole signoff
+# run of each level and the own checks. Hours; not part of CI.
+signoff-run-noe_lane: $(noe_lane_results)/6_final.gds
+signoff-run-noe_corner_turn: $(noe_corner_turn_results)/6_final.gds
+signoff-run-noe_top: $(noe_top_results)/6_final.gds
+
+signoff-run-%:
+	signoff run signoff/$*.toml -j $(JOBS)
+
+# Partitions first: the top's run reads their verdicts
+signoff:
+	$(MAKE) -k signoff-run-noe_lane signoff-run-noe_corner_turn
+	$(MAKE) -k signoff-run-noe_top checks
+
+# =============================================================================
 # Continuous integration
 # =============================================================================
 ci: model lock function early floorplan-check
 
-# The flow and the function checks run side by side in CI
-ci-flow: early floorplan-check
+# The flow and the function checks run side by side in CI. CI passes
+# ABSTRACT_STAGE=3_place and SCAN_STAGE=3_place, as nothing is routed there.
+ci-flow: early floorplan-check checks-reset checks-scan-noe_lane checks-scan-noe_corner_turn
 
 clean:
 	rm -rf build/*

@@ -65,14 +65,17 @@ set_input_delay  {*}$core -min 0        [get_ports {kernel_data[*]}]
 # conflict and stall cross unregistered: the loop runs in one cycle from the
 # flag register to the gate enables. Each segment gets its own share of the
 # loop, and the setup uncertainty, which the loop counts once, is kept out of
-# the segments.
+# the segments. The gates' clock pins lead the mean register arrival that the
+# budget counts from, and the loop budgets that lead apart, so the stall
+# input gives it back.
 set uncertainty 25
 set flag_to_pin      80
 set stall_to_enables 330
+set gate_lead        50
 set_output_delay {*}$core -max [expr {$period - $uncertainty - $flag_to_pin}] [get_ports conflict]
 set_output_delay {*}$core -min 0                                             [get_ports conflict]
-set_input_delay  {*}$core -max [expr {$period - $uncertainty - $stall_to_enables}] [get_ports stall]
-set_input_delay  {*}$core -min 0                                                  [get_ports stall]
+set_input_delay  {*}$core -max [expr {$period - $uncertainty - $stall_to_enables - $gate_lead}] [get_ports stall]
+set_input_delay  {*}$core -min 0                                                               [get_ports stall]
 
 # ---- Scan ----
 set_input_delay  {*}$core -max $outside [get_ports {scan_en scan_in[*]}]

@@ -326,7 +326,9 @@ clocked through about 100 clock gates in each lane, so the stall drives gate ena
 thousands of enable pins. A gate's enable is checked at its clock pin, which leads the flops it
 feeds. The flag registers are clocked early by their own tap, because their compare input has room.
 The budget at the slow corner is listed below. It is also the port budget of conflict and stall at
-each partition. The corner turn's segment holds the figure measured at its first placement (run
+each partition. A port budget counts from the partition's mean register clock arrival, and the
+gates' clock pins lead that mean, so the lane's stall input delay is 888.8 - 25 - 330 - 50 = 483.8 ps
+and the gate lead is not charged twice. The corner turn's segment holds the figure measured at its first placement (run
 record 004, 214 ps) with 16 ps of margin, in place of the 150 ps planned, because the OR output
 crosses the whole 117 um width of the partition to reach the stall pins on both edges.
 

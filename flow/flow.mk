@@ -41,6 +41,10 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefil
 
 .PHONY: flow-force
 
+# The corner turn's lane-facing pins are placed from the lane's own pins
+noe_corner_turn_upstream        := $(FLOW_BUILD)/noe_lane/results/2_1_floorplan.odb
+noe_corner_turn_upstream_target := $(FLOW_BUILD)/noe_lane/results/2_floorplan.odb
+
 define flow_level
 $(1)_results := $(FLOW_BUILD)/$(1)/results
 $(1)_stamp   := $(FLOW_BUILD)/$(1)/inputs.md5
@@ -60,9 +64,10 @@ $$($(1)_results)/1_synth.odb: flow-force
 	$(call flow_orfs,$(1),$(FLOW_SYNTH_DONT_USE),synth)
 	cp -p $$($(1)_results)/1_2_yosys.v $$($(1)_results)/1_synth.v
 
-$$($(1)_stamp): $$($(1)_results)/1_synth.odb flow-force
+$$($(1)_stamp): $$($(1)_results)/1_synth.odb $$($(1)_upstream_target) flow-force
 	cd $(FLOW_ROOT) && md5sum $$($(1)_inputs) > $$@.new
 	cd $$($(1)_results) && md5sum 1_2_yosys.v >> $$@.new
+	$$(if $$($(1)_upstream),md5sum $$($(1)_upstream) | cut -d' ' -f1 >> $$@.new)
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # The clock tree's own scripts restart the flow from the tree
@@ -122,8 +127,6 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# The corner turn's lane-facing pins are placed from the lane's own pins
-$(noe_corner_turn_results)/2_floorplan.odb: $(noe_lane_results)/2_floorplan.odb
 
 # The top places the partitions from their views
 $(noe_top_results)/1_synth.odb: $(noe_lane_results)/views_$(ABSTRACT_STAGE)/noe_lane.lef \

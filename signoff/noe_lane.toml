@@ -30,7 +30,8 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
 # Stall loop: 80 ps from the flag register to the conflict pin, 330 ps from
-# the stall pin to the gate enables, uncertainty counted once
+# the stall pin to the gate enables and 50 ps of gate lead, uncertainty
+# counted once
 [[timing.port]]
 name      = "conflict"
 modes     = ["func"]
@@ -39,7 +40,7 @@ output_ns = [0.0, 0.7838]
 [[timing.port]]
 name      = "stall"
 modes     = ["func"]
-input_ns  = [0.0, 0.5338]
+input_ns  = [0.0, 0.4838]
 
 # Results leave from the result register and cross the corner turn's banyan
 # at the far side, so the lane gets 20% of the period
