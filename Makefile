@@ -52,7 +52,7 @@ early-noe_corner_turn: $(noe_corner_turn_results)/3_place.odb
 	signoff run signoff/noe_corner_turn.toml -j $(JOBS) --early $< --out build/signoff/noe_corner_turn.early
 
 early-noe_top: $(noe_top_results)/1_synth.odb
-	signoff run signoff/noe_top.toml -j $(JOBS) --early $(noe_top_results)/1_synth.v --out build/signoff/noe_top.early
+	signoff run signoff/noe_top.toml -j $(JOBS) --early $(noe_top_results)/1_synth.v -D views=$(ABSTRACT_STAGE) --out build/signoff/noe_top.early
 
 floorplan-check: flow-noe_lane-check flow-noe_corner_turn-check
 

@@ -4,6 +4,11 @@
 include = "signoff/noe_top.limits.toml"
 design  = "designs/noe_top.json"
 
+# Stage of the partitions' views: 6_final for sign-off, 3_place in CI's early
+# run (-D views=3_place)
+[vars]
+views = "6_final"
+
 [files]
 synth = "build/flow/noe_top/results/1_synth.v"
 odb   = "build/flow/noe_top/results/6_final.odb"
@@ -50,9 +55,29 @@ sdc  = ["constraints/noe_top.shift.sdc"]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# =============================================================================
+# Scan
+# =============================================================================
+# The flow swaps in scan flops and stitches the top's own chains after
+# placement; the partitions' chains pass through their scan ports
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and chained after global placement"
+
+# =============================================================================
 # Hardened partitions
+# =============================================================================
+# Views of the routed partitions, each corner written in a session of its own
 [[macro]]
 name = "noe_lane"
+lef  = "build/flow/noe_lane/results/views_$views/noe_lane.lef"
+gds  = "build/flow/noe_lane/results/views_$views/noe_lane.gds"
+lib  = { slow = "build/flow/noe_lane/results/views_$views/noe_lane_slow.lib", typical = "build/flow/noe_lane/results/views_$views/noe_lane_typical.lib", fast = "build/flow/noe_lane/results/views_$views/noe_lane_fast.lib" }
 
 [[macro]]
 name = "noe_corner_turn"
+lef  = "build/flow/noe_corner_turn/results/views_$views/noe_corner_turn.lef"
+gds  = "build/flow/noe_corner_turn/results/views_$views/noe_corner_turn.gds"
+lib  = { slow = "build/flow/noe_corner_turn/results/views_$views/noe_corner_turn_slow.lib", typical = "build/flow/noe_corner_turn/results/views_$views/noe_corner_turn_typical.lib", fast = "build/flow/noe_corner_turn/results/views_$views/noe_corner_turn_fast.lib" }
