@@ -49,9 +49,10 @@ define flow_level
 $(1)_results := $(FLOW_BUILD)/$(1)/results
 $(1)_stamp   := $(FLOW_BUILD)/$(1)/inputs.md5
 $(1)_stamp_cts := $(FLOW_BUILD)/$(1)/inputs_cts.md5
+$(1)_stamp_route := $(FLOW_BUILD)/$(1)/inputs_route.md5
 $(1)_inputs  := flow/$(1)/config.mk $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl)) \
-                $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl %/cts_%.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
-                $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/constraints/$(1).*.sdc)) \
+                $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl %/cts_prepare.tcl %/cts_finish.tcl %/eco_repair.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
+                constraints/$(1).func.sdc \
                 constraints/noe_common.sdc constraints/noe_banks.sdc
 
 .PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-cts flow-$(1)-route flow-$(1)-final
@@ -87,7 +88,17 @@ $$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb $$($(1)_stamp_cts)
 $$($(1)_results)/5_route.odb: $$($(1)_results)/4_cts.odb
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-route)
 
-$$($(1)_results)/6_final.gds: $$($(1)_results)/5_route.odb
+# The routed database gets a last repair on extracted wires, which rewrites
+# 5_route.odb in place (eco_repair.tcl)
+$$($(1)_stamp_route): flow-force
+	cd $(FLOW_ROOT) && md5sum flow/lib/eco_repair.tcl > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$$($(1)_results)/5_4_eco.done: $$($(1)_results)/5_route.odb $$($(1)_stamp_route)
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	touch $$@
+
+$$($(1)_results)/6_final.gds: $$($(1)_results)/5_4_eco.done
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-finish)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-gds)
 

@@ -39,6 +39,22 @@ output_ns = [0.0, 0.5333]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
+# In the shift mode the flags pass the OR unregistered too: flags in at 10%
+# of the shift period, stall out at 40%
+[[timing.port]]
+name      = "lane_conflict*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "lane_stall*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
@@ -70,6 +86,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and chained after global placement"
+
+# =============================================================================
+# Structure
+# =============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["pass_unload_read"]
+reason = "unload beats are marked by the lanes' result_valid; the port keeps the partitions' sequencing interface alike"
 
 # =============================================================================
 # Macros

@@ -73,8 +73,10 @@ foreach inst [$block getInsts] {
 }
 
 # A bank's clock pin is far from any leaf buffer, so each bank gets a buffer
-# of its own beside the pin, fed from the nearest such leaf net.
-set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+# of its own beside the pin, fed from the nearest such leaf net. Where that
+# leaf is far off, repeaters every 40 um keep the clock slew in bounds.
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set repeater_step [expr {40 * [$block getDbUnitsPerMicron]}]
 foreach entry $::bank_clock_pins {
     lassign $entry bank_name
     set bank  [$block findInst $bank_name]
@@ -86,23 +88,30 @@ foreach entry $::bank_clock_pins {
         lassign $leaf leaf_x leaf_y leaf_net
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
-            set best $leaf_net
-            set best_distance $distance
+            lassign [list $leaf_net $distance $leaf_x $leaf_y] best best_distance best_x best_y
         }
     }
     if {$best eq ""} {
         utl::error FLW 961 "no register leaf for bank $bank_name"
     }
-    set name   "[string map {. _} $bank_name]_clock_buffer"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set clock  [odb::dbNet_create $block "${name}_net"]
-    $buffer setLocation [expr {$x - [$buffer_master getWidth] - 500}] $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $clock
-    $iterm connect $clock
-    utl::info FLW 962 [format "bank %s clocked through %s from %s, %.1f um away" $bank_name $name [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set stages [expr {1 + int($best_distance / $repeater_step)}]
+    set name   "[string map {. _} $bank_name]_clock"
+    set net    $best
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer$stage"]
+        set output [odb::dbNet_create $block "${name}_net$stage"]
+        set share  [expr {double($stage) / $stages}]
+        set buffer_x [expr {round($best_x + ($x - [$buffer_master getWidth] - 500 - $best_x) * $share)}]
+        set buffer_y [expr {round($best_y + ($y - $best_y) * $share)}]
+        $buffer setLocation $buffer_x $buffer_y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set net $output
+    }
+    $iterm connect $net
+    utl::info FLW 962 [format "bank %s clocked through %d buffers from %s, %.1f um away" $bank_name $stages \
+        [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 global_connect
 detailed_placement

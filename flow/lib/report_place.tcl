@@ -9,7 +9,13 @@ load_design $stage.odb $stage.sdc
 
 set block [ord::get_db_block]
 set placed [expr {[[lindex [$block getInsts] 0] isPlaced]}]
-if {$placed} {
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(RESULTS_DIR)/$stage.spef
+} elseif {$stage eq "5_1_grt"} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+} elseif {$placed} {
     estimate_parasitics -placement
 }
 set report [open $::env(REPORTS_DIR)/${stage}_summary.rpt w]
@@ -27,6 +33,9 @@ set area   {macros 0 taps 0 logic 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
+    if {[string match FILLER* $name] || [string match DECAP* $name]} {
+        continue
+    }
     set kind   [expr {[$master isBlock] ? "macros" : ([string match TAPCELL* $name] ? "taps" : "logic")}]
     dict incr counts $kind
     dict set area $kind [expr {[dict get $area $kind] + [$master getWidth] * [$master getHeight] / 1.0e6}]
