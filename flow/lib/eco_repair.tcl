@@ -25,12 +25,56 @@ report_worst_slack -min
 report_tns -max
 
 # ---- Repair ----
+# Cells that repair leaves alone are locked while new and resized cells are
+# legalized, and only the nets of cells that changed or moved lose their
+# wires, so that detailed routing reroutes those alone.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing_helper
+
+# Rebuffering builds each net's tree from its global route, which some nets
+# lack after detailed routing (RSZ-0074); sizing and hold repair still serve.
+if {[catch {repair_timing_helper} message]} {
+    utl::warn FLW 981 "repair with buffering stopped: $message"
+    repair_timing_helper -skip_buffering
+}
+
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
 detailed_placement
-global_route -end_incremental
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+    }
+}
+utl::info FLW 982 "[expr {[llength [$block getInsts]] - [llength $held]}] cells new, resized or moved, $touched nets to reroute"
+global_route -end_incremental -allow_congestion
 
 # ---- Routing of the touched nets ----
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
