@@ -49,14 +49,13 @@ define flow_level
 $(1)_results := $(FLOW_BUILD)/$(1)/results
 $(1)_stamp   := $(FLOW_BUILD)/$(1)/inputs.md5
 $(1)_stamp_cts := $(FLOW_BUILD)/$(1)/inputs_cts.md5
-$(1)_stamp_route := $(FLOW_BUILD)/$(1)/inputs_route.md5
 $(1)_inputs  := flow/$(1)/config.mk $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl)) \
                 $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl %/cts_prepare.tcl %/cts_finish.tcl %/eco_repair.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
                 constraints/$(1).func.sdc \
                 constraints/noe_common.sdc constraints/noe_banks.sdc
 
 .PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-cts flow-$(1)-route flow-$(1)-final
-.PHONY: flow-$(1)-abstract flow-$(1)-report flow-$(1)-run flow-$(1)-check flow-$(1)-clean
+.PHONY: flow-$(1)-eco flow-$(1)-abstract flow-$(1)-report flow-$(1)-run flow-$(1)-check flow-$(1)-clean
 
 # ORFS decides whether the sources changed. The later stages run when the
 # content of their inputs or of the netlist changes, not their dates, so a
@@ -88,17 +87,13 @@ $$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb $$($(1)_stamp_cts)
 $$($(1)_results)/5_route.odb: $$($(1)_results)/4_cts.odb
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-route)
 
-# The routed database gets a last repair on extracted wires, which rewrites
-# 5_route.odb in place (eco_repair.tcl)
-$$($(1)_stamp_route): flow-force
-	cd $(FLOW_ROOT) && md5sum flow/lib/eco_repair.tcl > $$@.new
-	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-
-$$($(1)_results)/5_4_eco.done: $$($(1)_results)/5_route.odb $$($(1)_stamp_route)
+# A last repair on extracted wires, which rewrites 5_route.odb in place
+# (eco_repair.tcl). It is not part of the chain yet: its detailed routing
+# reports several hundred thousand violations in its first iteration.
+flow-$(1)-eco:
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco)
-	touch $$@
 
-$$($(1)_results)/6_final.gds: $$($(1)_results)/5_4_eco.done
+$$($(1)_results)/6_final.gds: $$($(1)_results)/5_route.odb
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-finish)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-gds)
 
