@@ -50,7 +50,7 @@ $(1)_results := $(FLOW_BUILD)/$(1)/results
 $(1)_stamp   := $(FLOW_BUILD)/$(1)/inputs.md5
 $(1)_stamp_cts := $(FLOW_BUILD)/$(1)/inputs_cts.md5
 $(1)_inputs  := flow/$(1)/config.mk $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl)) \
-                $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl %/cts_prepare.tcl %/cts_finish.tcl %/eco_repair.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
+                $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl %/cts_prepare.tcl %/cts_finish.tcl %/eco_repair.tcl %/final_connect.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
                 constraints/$(1).func.sdc \
                 constraints/noe_common.sdc constraints/noe_banks.sdc
 
@@ -94,7 +94,7 @@ flow-$(1)-eco:
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 $$($(1)_results)/6_final.gds: $$($(1)_results)/5_route.odb
-	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-finish)
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-finish PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/lib/final_connect.tcl)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-gds)
 
 flow-$(1)-synth: $$($(1)_results)/1_synth.odb

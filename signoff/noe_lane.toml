@@ -12,6 +12,16 @@ gds   = "build/flow/noe_lane/results/6_final.gds"
 # =============================================================================
 # Partition port budgets (specification, partition budgets and stall loop)
 # =============================================================================
+# Stall loop: 330 ps from the stall pin to the gate enables and 50 ps of gate
+# lead, uncertainty counted once; a looser budget than the default, so it
+# comes first
+[[timing.port]]
+name      = "stall"
+modes     = ["func"]
+input_ns  = [0.0, 0.4838]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
 # Registered crossings leave 60% of the period outside and 40% inside
 [[timing.port]]
 name      = "*"
@@ -29,18 +39,12 @@ output_ns = [0.0, 6.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
-# Stall loop: 80 ps from the flag register to the conflict pin, 330 ps from
-# the stall pin to the gate enables and 50 ps of gate lead, uncertainty
-# counted once
+# Stall loop: 80 ps from the flag register to the conflict pin
 [[timing.port]]
 name      = "conflict"
 modes     = ["func"]
 output_ns = [0.0, 0.7838]
 
-[[timing.port]]
-name      = "stall"
-modes     = ["func"]
-input_ns  = [0.0, 0.4838]
 
 # Results leave from the result register and cross the corner turn's banyan
 # at the far side, so the lane gets 20% of the period
