@@ -1255,6 +1255,7 @@ module noe_top_tb;
         core_reset_fall_ns = 0.0;
         ring_reset_fall_ns = 0.0;
         #(50.0);
+        $asserton;
         output_monitor_on = 1'b1;
         ring_monitor_on   = 1'b1;
         #(50.0 + random_below(1000) / 100.0);
@@ -2279,6 +2280,10 @@ module noe_top_tb;
     real watchdog_ns = 1.0e6;
 
     initial begin
+        // Gate-level runs start every register at random, and the RTL
+        // assertions of the other levels would judge that state before
+        // reset has acted, so they wait for the first reset.
+        $assertoff;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("rounding=%s", rounding));

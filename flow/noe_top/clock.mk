@@ -4,7 +4,7 @@
 # The tree builder balances the partitions' clock pins against the top's
 # registers by the clock tree latency of their views.
 export PRE_CTS_TCL            = $(NOE_ROOT)/flow/lib/cts_prepare.tcl
-export POST_CTS_TCL           = $(NOE_ROOT)/flow/lib/cts_finish.tcl
+export POST_CTS_TCL           = $(NOE_ROOT)/flow/noe_top/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 12
