@@ -72,20 +72,21 @@ case, its severity, the fix and the test or run that covers it.
 |      | need new flops.                    |          | hierarchy (specification,      | rehearsal and revision B runs not made |
 |      |                                    |          | section 6.3).                  | yet.                                   |
 +------+------------------------------------+----------+--------------------------------+----------------------------------------+
-| R8   | The stall loop budget left out the | serious  | Rows for both added, flag      | Not run yet. Placement of each         |
-|      | clock lead of the clock gates (46  |          | registers clocked early,       | partition against its segment budget   |
-|      | to 73 ps) and OCV on clock paths   |          | corner turn and lane segments  | only: lane flag to conflict pin -19.6  |
-|      | not in common (about 20 ps), which |          | tightened. Slack 163.8 ps      | ps, corner turn conflict pins to stall |
-|      | left negative slack at the gate    |          | (specification, section 5.3).  | pins about -64 ps (runs/003,           |
-|      | enables.                           |          |                                | runs/004). Flat timing of the loop is  |
-|      |                                    |          |                                | open.                                  |
+| R8   | The stall loop budget left out the | serious  | Rows for both added, flag      | Flat timing of the loop with the       |
+|      | clock lead of the clock gates (46  |          | registers clocked early,       | routed partitions and the top after    |
+|      | to 73 ps) and OCV on clock paths   |          | corner turn and lane segments  | its tree (top wires estimated): worst  |
+|      | not in common (about 20 ps), which |          | tightened. Slack 83.8 ps       | derated slack +194.2 ps, lane 0 to     |
+|      | left negative slack at the gate    |          | (specification, section 5.3).  | lane 2 (runs/010). The early flag      |
+|      | enables.                           |          |                                | clock measures 43.3 ps of 60           |
+|      |                                    |          |                                | (runs/008). Flat timing on routed data |
+|      |                                    |          |                                | of every level is open.                |
 +------+------------------------------------+----------+--------------------------------+----------------------------------------+
-| R9   | A 2% IR share for the top did not  | serious  | M8 and M9 sized for the bank   | Not run yet. No IR analysis has been   |
-|      | hold over the bank rows (about 2.6 |          | density, several straps per    | made.                                  |
-|      | W/mm2 over a lane's banks, 2 W/mm2 |          | bump, shares of 2.5% for the   |                                        |
-|      | along the west and east edges). It |          | top and 0.5% for each          |                                        |
-|      | had been scaled from a kit figure  |          | partition (specification,      |                                        |
-|      | of 2.7% at 1.6 W/mm2.              |          | section 12).                   |                                        |
+| R9   | A 2% IR share for the top did not  | serious  | M8 and M9 sized for the bank   | Placement estimate with 5 mW per bank: |
+|      | hold over the bank rows (about 2.6 |          | density, several straps per    | lane 0.24%, corner turn 0.48% against  |
+|      | W/mm2 over a lane's banks, 2 W/mm2 |          | bump, shares of 2.5% for the   | 0.5% (runs/009). Sign-off on the       |
+|      | along the west and east edges). It |          | top and 0.5% for each          | routed partitions: lane pass, corner   |
+|      | had been scaled from a kit figure  |          | partition (specification,      | turn 0.78% (open, runs/010). The top's |
+|      | of 2.7% at 1.6 W/mm2.              |          | section 12).                   | drop is not measured.                  |
 +------+------------------------------------+----------+--------------------------------+----------------------------------------+
 | R10  | A one-bit growth flag cannot       | minor    | Two-bit growth class per lane  | Model overflow assertion on the        |
 |      | choose among shifts 0, 1 and 2,    |          | with thresholds 11,580 and     | fullscale vectors, largest component   |
@@ -95,19 +96,21 @@ case, its severity, the fix and the test or run that covers it.
 +------+------------------------------------+----------+--------------------------------+----------------------------------------+
 | R11  | The kit's SRAM model ORs each      | minor    | The project's own bank model,  | The project's own bank model serves    |
 |      | write into the stored word, so a   |          | in which a write overwrites.   | every simulation and signoff. The      |
-|      | four-state simulation reads X      |          | The project's simulations and  | four-state reset simulation is not     |
-|      | after the first load.              |          | signoff use it.                | built yet.                             |
+|      | four-state simulation reads X      |          | The project's simulations and  | four-state reset simulation on it      |
+|      | after the first load.              |          | signoff use it.                | passes in CI (checks/reset_x), and     |
+|      |                                    |          |                                | fails on both planted faults.          |
 +------+------------------------------------+----------+--------------------------------+----------------------------------------+
-| R12  | Flop-to-flop crossings between     | minor    | Hold buffers at the partition  | Not run yet. No clock tree has been    |
-|      | separately built clock trees fail  |          | inputs, counted in the cell    | built.                                 |
-|      | hold at FF by about 25 ps without  |          | estimates. Block-level hold    |                                        |
-|      | delay.                             |          | closed with 6 ps of margin     |                                        |
-|      |                                    |          | (specification, section 10.2). |                                        |
+| R12  | Flop-to-flop crossings between     | minor    | Hold buffers at the partition  | Partition hold at FF after routing:    |
+|      | separately built clock trees fail  |          | inputs, counted in the cell    | lane met, corner turn -14.7 ps on 23   |
+|      | hold at FF by about 25 ps without  |          | estimates. Block-level hold    | scan inputs (runs/010). Flat hold at   |
+|      | delay.                             |          | closed with 6 ps of margin     | the crossings needs the routed top,    |
+|      |                                    |          | (specification, section 10.2). | which is open.                         |
 +------+------------------------------------+----------+--------------------------------+----------------------------------------+
-| R13  | About 3,300 bank input pins fail   | minor    | Hold buffers counted, with     | Not run yet. No clock tree has been    |
-|      | hold at FF against the 50 ps hold  |          | room in the bank access        | built.                                 |
-|      | of the typical-only bank view.     |          | channels (specification,       |                                        |
-|      |                                    |          | section 11.2).                 |                                        |
+| R13  | About 3,300 bank input pins fail   | minor    | Hold buffers counted, with     | Hold repair after the trees met the    |
+|      | hold at FF against the 50 ps hold  |          | room in the bank access        | bank inputs in both partitions         |
+|      | of the typical-only bank view.     |          | channels (specification,       | (runs/010); the corner turn needed     |
+|      |                                    |          | section 11.2).                 | 3,915 buffers, most for its late bank  |
+|      |                                    |          |                                | clocks (runs/008).                     |
 +------+------------------------------------+----------+--------------------------------+----------------------------------------+
 | S1   | A ring access to a core register   | serious  | The ring node ends such an     | The core_reset run applies a core      |
 |      | is in flight when the core alone   |          | access with a refused reply    | reset at 186 points around ring        |
@@ -125,15 +128,17 @@ case, its severity, the fix and the test or run that covers it.
 |      |                                    |          | (interface specification,      |                                        |
 |      |                                    |          | section 3).                    |                                        |
 +------+------------------------------------+----------+--------------------------------+----------------------------------------+
-| S3   | The M7 vias of the top's supply    | serious  | Reserved M7 track positions    | Not built yet. The top's power grid    |
-|      | stacks can cover M7 tracks         |          | are fixed before the power     | and the check are open.                |
-|      | reserved for the HBM bus, and no   |          | grid, and M7 supply shapes are |                                        |
-|      | check sees it.                     |          | placed only between them       |                                        |
-|      |                                    |          | (specification, section 12).   |                                        |
+| S3   | The M7 vias of the top's supply    | serious  | Reserved M7 track positions    | The floorplan check fails on any M7    |
+|      | stacks can cover M7 tracks         |          | are fixed before the power     | shape of the top on a reserved track   |
+|      | reserved for the HBM bus, and no   |          | grid, and M7 supply shapes are | and on a band without blockage, and    |
+|      | check sees it.                     |          | placed only between them       | fails on a planted strap. The top's    |
+|      |                                    |          | (specification, section 12).   | grid after its tree has none           |
+|      |                                    |          |                                | (runs/010); the routed top is open.    |
 +------+------------------------------------+----------+--------------------------------+----------------------------------------+
 
-The model's checks and the three benches have run. Flat timing, IR analysis, the clock tree,
-the revision B change and the M7 track check have not, and those rows say so.
+The model's checks, the three benches, the partitions' clock trees, routing and sign-off runs, the
+IR estimate and the M7 track check have run. Flat timing on routed data of every level, the routed
+top and the revision B change have not, and those rows say so.
 
 2  Changes to the Plan
 ======================

@@ -715,6 +715,24 @@ Core area needed                           16,300 um2              30,080 um2
 Chosen size                                156 x 104 = 16,224 um2  138 x 220 = 30,360 um2
 =========================================  ======================  ======================
 
+The routed partitions of the first full pass hold more cells than the first synthesis, so the
+outline is derived again from their measured areas (standard cells, taps and banks, run record
+010) and the utilization targets, keeping 12 um channels, the 2.16 um margin, the 16.32 um strip
+and a 2:1 die. The derived outline is listed below. It replaces the first floorplan at the next
+floorplan change and can then join the limits as a goal on the die area. The databases of the first
+full pass still use the first floorplan (lane 175.4 x 114.5 um, corner turn 117.1 x 241.0 um, die
+496.2 x 259.4 um).
+
+=============  =================  =====================  ==================
+Block          Area used (um2)    Core needed (um2)      Die (um)
+=============  =================  =====================  ==================
+Lane           11,412             21,946 at 52%          191.3 x 118.2
+Corner turn    13,660             29,696 at 46%          122.8 x 248.4
+Top            partitions, strip  none                   533.7 x 266.9
+=============  =================  =====================  ==================
+
+The die area is 142,400 um2.
+
 11.2  Banks
 -----------
 
@@ -785,8 +803,8 @@ Worst path, top plus one partition  3.0%
 
 The M7 vias of the supply stacks can cover reserved M7 tracks, and no routing check sees a supply
 shape there. The reserved M7 track positions are therefore fixed first, before the power grid is
-built, and M7 supply shapes are placed only between them. A project script must fail on any M7 shape
-that lies on a reserved track. This check is not built yet, and neither is the top's power grid.
+built, and M7 supply shapes are placed only between them. The floorplan check fails on any M7
+shape, supply or signal, that lies on a reserved track, and on a band that has no blockage.
 
 13  Verification
 ================
@@ -852,7 +870,7 @@ result at commit 2add9c9.
 
 Because no pass stalls with this schedule, the stall logic is exercised only where a bench forces
 the conflict flags or the stall. The other checks are listed below with their state at commit
-2add9c9. Sign-off runs at the levels noe_lane, noe_corner_turn and noe_top, and for revision B at
+29c14fb (run record 010). Sign-off runs at the levels noe_lane, noe_corner_turn and noe_top, and for revision B at
 noe_lane_half_even and noe_top_half_even.
 
 +----------------------------+----------------------------------------------------+--------------------------+
@@ -881,21 +899,24 @@ noe_lane_half_even and noe_top_half_even.
 +----------------------------+----------------------------------------------------+--------------------------+
 | Coverage                   | 90% of lines and branches.                         | pass at all levels       |
 +----------------------------+----------------------------------------------------+--------------------------+
-| Scan shift simulation      | Every chain shifts.                                | not built                |
+| Scan shift simulation      | Every chain shifts.                                | pass on the placed and   |
+|                            |                                                    | routed partitions        |
 +----------------------------+----------------------------------------------------+--------------------------+
-| Four-state reset           | No control output unknown after reset, run on the  | not built                |
+| Four-state reset           | No control output unknown after reset, run on the  | pass, in CI              |
 | simulation                 | project's bank model.                              |                          |
 +----------------------------+----------------------------------------------------+--------------------------+
-| Flat timing                | Stall loop per segment, crossings between          | not run                  |
-|                            | partitions, hold at FF.                            |                          |
+| Flat timing                | Stall loop per segment, crossings between          | built; not run on routed |
+|                            | partitions, hold at FF.                            | data of every level      |
 +----------------------------+----------------------------------------------------+--------------------------+
 | Floorplan checks           | Utilization, keep-outs, pin edges, macro           | in CI                    |
 |                            | orientation, chains, routing layers.               |                          |
 +----------------------------+----------------------------------------------------+--------------------------+
-| M7 reserved track check    | No M7 shape on a reserved track.                   | not built                |
+| M7 reserved track check    | No M7 shape on a reserved track.                   | built; pass on the placed|
+|                            |                                                    | top                      |
 +----------------------------+----------------------------------------------------+--------------------------+
 
 13.4  RTL Freeze
 ----------------
 
-RTL freeze has not been declared.
+RTL freeze is declared on the RTL of commit 321a1fb, which the first full pass to GDS was built
+from. Later RTL changes need a reason from a report, a review finding or a failing test.

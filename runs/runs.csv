@@ -15,3 +15,13 @@ place,noe_lane,-87.8,-4416.5,-2.3,,,5276,fa159eb-dirty
 place,noe_corner_turn,-106.2,-65832.2,-8.4,,,1779,fa159eb-dirty
 place,noe_top,3.7,0.0,-0.6,,,2558,fa159eb-dirty
 place,noe_lane,-26.3,-140.0,-2.3,,,5277,321a1fb
+place,noe_lane,-5.0,-137.3,-3.6,,,5284,361ef67
+place,noe_corner_turn,-1.7,-5.3,-7.6,,,1661,5a1f350
+cts,noe_lane,-19.4,-147.0,11.9,,,5652,361ef67
+cts,noe_corner_turn,-2.3,-2.5,10.6,,,,110a93d
+route,noe_lane,-13.4,-83.6,7.9,0,0,5691,361ef67
+route,noe_corner_turn,-126.8,-1715.6,-14.0,0,0,2210,110a93d
+signoff,noe_lane,-16.4,,,,0,5691,355ad1b
+signoff,noe_corner_turn,-127.5,,-14.7,,0,2210,110a93d
+cts,noe_top,-210.0,-7699.9,-181.7,,,3637,29c14fb
+grt,noe_top,,,,stopped (GRT-0232),,,29c14fb

@@ -1,0 +1,15 @@
+name,figure,value
+noe_corner_turn,bench_frame_cycles,30101
+noe_corner_turn,bench_stall_cycles,0
+noe_corner_turn,cell_area_um2,2210.49
+noe_corner_turn,core_area_um2,27427.2
+noe_corner_turn,die_area_um2,28209.7
+noe_corner_turn,excepted_endpoints,0
+noe_corner_turn,exceptions,2
+noe_corner_turn,hold_slack_ns,-0.014707
+noe_corner_turn,period_ns,0.8888
+noe_corner_turn,power_mw,74.2379
+noe_corner_turn,setup_slack_ns,-0.12748
+noe_corner_turn,synth_cells,10298
+noe_corner_turn,timed_endpoints,11696
+noe_corner_turn,wire_length_um,332809
