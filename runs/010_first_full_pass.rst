@@ -15,7 +15,7 @@ noted.
 =================================  ====================  ====================  ====================
 Figure                             noe_lane              noe_corner_turn       noe_top
 =================================  ====================  ====================  ====================
-Placement setup WNS (ps)           -5.0                  -1.7                  not reported
+Placement setup WNS (ps)           -5.0                  -1.7                  +11.5
 After the tree, setup / hold (ps)  -19.4 / +11.9         -2.3 / +10.6          -210.0 / -181.7 (FF)
 Routed, extracted setup (ps)       -13.4                 -126.8                not routed
 Sign-off setup at SS (ps)          -16.4 (18 endpoints)  -127.5 (92)           not run

@@ -25,3 +25,4 @@ signoff,noe_lane,-16.4,,,,0,5691,355ad1b
 signoff,noe_corner_turn,-127.5,,-14.7,,0,2210,110a93d
 cts,noe_top,-210.0,-7699.9,-181.7,,,3637,29c14fb
 grt,noe_top,,,,stopped (GRT-0232),,,29c14fb
+place,noe_top,11.5,0.0,-16.1,,,2561,29c14fb

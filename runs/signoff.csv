@@ -13,3 +13,17 @@ noe_corner_turn,setup_slack_ns,-0.12748
 noe_corner_turn,synth_cells,10298
 noe_corner_turn,timed_endpoints,11696
 noe_corner_turn,wire_length_um,332809
+noe_lane,bench_frame_cycles,30101
+noe_lane,bench_stall_cycles,0
+noe_lane,cell_area_um2,5690.85
+noe_lane,core_area_um2,19457.4
+noe_lane,die_area_um2,20078.9
+noe_lane,excepted_endpoints,0
+noe_lane,exceptions,2
+noe_lane,hold_slack_ns,0.009134
+noe_lane,period_ns,0.8888
+noe_lane,power_mw,55.2677
+noe_lane,setup_slack_ns,-0.016423
+noe_lane,synth_cells,39322
+noe_lane,timed_endpoints,11390
+noe_lane,wire_length_um,211341

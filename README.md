@@ -35,7 +35,7 @@ typical-only bank view (bank paths, power, IR drop) are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core at SS, placed (target WNS no worse than -44 ps) | 888.8 ps | lane -5.0 ps, corner turn -1.7 ps | runs/008 |
+| clk_core at SS, placed (target WNS no worse than -44 ps) | 888.8 ps | lane -5.0 ps, corner turn -1.7 ps, top +11.5 ps (against the routed partitions' views, ideal clocks) | runs/008, runs/010 |
 | Setup at SS, sign-off on the routed partitions | 0 | lane -16.4 ps (18 endpoints), corner turn -127.5 ps (92) | runs/010, `signoff run` |
 | Hold at FF, sign-off | 0 | lane met, corner turn -14.7 ps (23 scan inputs) | runs/010 |
 | Stall loop, flat (budget slack 83.8 ps) | 0 | +194.2 ps derated, routed partitions with the top after its tree (estimated top wires) | runs/010 |
