@@ -79,6 +79,12 @@ Power at TT (sign-off)             not read              74.2 mW               n
   of slack. The check itself fails, because 1,062 unannotated drivers of the
   top's estimated parasitics come back named NULL, which it does not accept.
 
+The whole sign-off runs, repeated with signoff/pending in place, end in
+``SIGNOFF OPEN noe_lane (not signed off): 25 passed; open: gatesim, slack,
+clocks`` and ``SIGNOFF OPEN noe_corner_turn (not signed off): 23 passed;
+open: gatesim, ir, slack, clocks, electrical``; the record check holds both
+to runs/signoff.csv. Excerpts are in runs/reports/.
+
 4 Not done
 ----------
 

@@ -8,7 +8,8 @@ with 24 fakeram_256x128 banks in three levels: noe_lane (placed four times), noe
 and noe_top. doc/specification.rst is the datasheet, doc/interface.rst the port and register
 reference, doc/design_review.rst the review table.
 
-The routed lane and corner turn, as the flow's final report draws them (runs/010), and the top
+The routed lane and corner turn, as the flow's final report draws them (runs/010, reduced in
+size), and the top
 after its clock tree, drawn by flow/lib/placement_picture.py from its database (partitions in blue,
 the top's own cells in grey, crowded into the south strip and the channels):
 
@@ -23,8 +24,9 @@ the top's own cells in grey, crowded into the south strip and the channels):
 Closed: the second review's cases on the register ring (a core access pending at a core reset
 ends with a refused reply; valid and ready both ways on the ring), and the M7 track check of the
 second review, which is now part of the floorplan check. Open: the trial netlist and the first full
-pass. The lane and the corner turn are routed to GDS and have had a whole `signoff run`; the top
-is built through its clock tree and stops in global routing. Nothing is signed off; only
+pass. The lane and the corner turn are routed to GDS, and their whole `signoff run` ends in
+`SIGNOFF OPEN` (every failing item listed in signoff/pending; runs/reports/signoff_noe_lane.txt and
+signoff_noe_corner_turn.txt); the top is built through its clock tree and stops in global routing. Nothing is signed off; only
 `SIGNOFF PASS` at every level signs the design off. RTL freeze is declared on the RTL of commit
 321a1fb.
 
