@@ -593,6 +593,34 @@ At the partitions the core reset must last at least two clk_core cycles. The con
 in the first cycle, so the clock gates are open and the held registers take their reset in the
 second. The 40 ns minimum gives about 45 cycles. Benches apply both resets at exactly 40 ns.
 
+9.4  Clock Trees
+----------------
+
+Each partition builds its own clk_core tree from BUFx12f cells on M5, with leaf clusters of at most
+12 flops within 20 um. The banks are kept off the tree while it is built, because the tree builder
+would give them a macro tree of their own that clocks them long before the registers that feed them.
+Each bank then takes its clock from the nearest register leaf that no clock gate drives, through a
+buffer beside its clock pin and a repeater every 40 um. In the lane, the conflict flag register
+taps the tree early by the stall loop's 60 ps share (section 5.3).
+
+The top's tree drives the partitions' clock pins and the top's own registers. The tree builder
+balances a partition's pin by the latest sink of its view (max_clock_tree_path, 503 ps in the corner
+turn and 313 ps in the lane at SS), while the crossings start and end at the partitions' port
+registers, which are clocked earlier. A tree balanced that way clocks the stream buffer 174 ps
+after the corner turn's unload registers. After the tree is built, each partition's pin therefore
+gets a delay chain of tree buffers. The delays are chosen from the worst slack of each class of
+crossing (top registers to a partition, a partition to the top registers, and partition to
+partition through the top) at SS for setup and at SS and FF for hold. They maximize the least of
+the hold slacks and the setup slacks less 50 ps kept back for routing. A chain can only delay a
+pin, so no partition is moved earlier.
+
+The top's scan chains are stitched by location at placement and stitched again once the tree is
+built, in the order of a walk down the clock tree. The flops of one leaf follow one another by
+location, and at each branch point the later branch comes first. Neighbours in a chain then share
+all but the last stages of their clock path, so the 5% derate of the two clock paths no longer
+takes up to 85 ps from each scan hold check, and each step from one branch to another goes to an
+earlier clock.
+
 10  Partition Interfaces
 ========================
 

@@ -49,7 +49,7 @@ define flow_level
 $(1)_results := $(FLOW_BUILD)/$(1)/results
 $(1)_stamp   := $(FLOW_BUILD)/$(1)/inputs.md5
 $(1)_stamp_cts := $(FLOW_BUILD)/$(1)/inputs_cts.md5
-$(1)_inputs  := flow/$(1)/config.mk $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/cts_finish.tcl,$(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl))) \
+$(1)_inputs  := flow/$(1)/config.mk $(patsubst $(FLOW_ROOT)/%,%,$(filter-out $(FLOW_ROOT)/flow/$(1)/cts_%.tcl,$(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl))) \
                 $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl %/cts_prepare.tcl %/cts_finish.tcl %/eco_repair.tcl %/final_connect.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
                 constraints/$(1).func.sdc \
                 constraints/noe_common.sdc constraints/noe_banks.sdc
@@ -72,7 +72,7 @@ $$($(1)_stamp): $$($(1)_results)/1_synth.odb $$($(1)_upstream_target) flow-force
 
 # The clock tree's own scripts restart the flow from the tree
 $$($(1)_stamp_cts): $$($(1)_results)/3_place.odb flow-force
-	cd $(FLOW_ROOT) && md5sum flow/$(1)/clock.mk $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/flow/$(1)/cts_finish.tcl)) flow/lib/cts_prepare.tcl flow/lib/cts_finish.tcl > $$@.new
+	cd $(FLOW_ROOT) && md5sum flow/$(1)/clock.mk $(patsubst $(FLOW_ROOT)/%,%,$(sort $(wildcard $(FLOW_ROOT)/flow/$(1)/cts_*.tcl))) flow/lib/cts_prepare.tcl flow/lib/cts_finish.tcl > $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $$($(1)_results)/2_floorplan.odb: $$($(1)_stamp)

@@ -12,3 +12,7 @@ export HOLD_SLACK_MARGIN      = 12
 # registers near 30 ps with BUFx12f drivers
 export CTS_CLUSTER_SIZE       = 12
 export CTS_CLUSTER_DIAMETER   = 20
+# Partition clock pins: delay chains of tree buffers, set from the crossing
+# slacks with 50 ps of setup kept back for routing (cts_partition_clocks.tcl)
+export PARTITION_CLOCK_BUFFER        = BUFx12f_ASAP7_75t_L
+export PARTITION_CLOCK_SETUP_RESERVE = 50

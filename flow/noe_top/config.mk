@@ -81,6 +81,7 @@ include $(NOE_ROOT)/flow/noe_top/clock.mk
 # =============================================================================
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(NOE_ROOT)/flow/noe_top/global_route.tcl
 
 # =============================================================================
 # Finishing
