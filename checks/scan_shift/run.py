@@ -29,8 +29,8 @@ WINDOW = 64
 BLOCK_PORTS = {"u_lane0": 0, "u_lane1": 8, "u_lane2": 16, "u_lane3": 24, "u_corner_turn": 32}
 BLOCKS = ("noe_lane", "noe_corner_turn")
 
-# iverilog reads the kit's specify blocks only in part. Delays and timing
-# checks play no part in a zero-delay shift, so this note is expected.
+# iverilog reads the kit's specify blocks only in part. Path delays and
+# timing checks play no part in this shift, so this note is expected.
 COMPILE_NOTES = [
     re.compile(r"sorry: ifnone with an edge-sensitive path is not supported"),
 ]
@@ -267,6 +267,49 @@ def kit_name(cell):
     return re.sub(r"_ASAP7_75t_(L|SL|SRAM|R)$", "_ASAP7_75t_R", cell)
 
 
+# Flop and latch clock to output (ns), set in a run-time copy of the kit's
+# models. The clock tree runs in zero time but one delta cycle per buffer, so
+# without it a flop deep in the tree takes its predecessor's new output in the
+# same step. Clock gates keep zero delay, as a delayed GCLK would skew the clock.
+OUTPUT_DELAY = 0.1
+
+
+def delayed_models(kit_files, folder):
+    copies = []
+    flops = 0
+    gates = 0
+    for path in kit_files:
+        with open(path) as handle:
+            text = handle.read()
+        pieces = re.split(r"(?m)^(?=module\s)", text)
+        changed = False
+        for index, piece in enumerate(pieces):
+            if not piece.startswith("module") or not re.search(r"(?m)^\s*altos_(dff|latch)", piece):
+                continue
+            name = re.match(r"module\s+(\w+)", piece).group(1)
+            if re.search(r"(?m)^\s*output\s+GCLK\s*;", piece):
+                gates += 1
+                continue
+            piece, count = re.subn(r"(?m)^(\s*)buf\s*\(\s*(QN?)\s*,\s*(int_fwire_IQN?)\s*\)\s*;",
+                                   rf"\1buf #({OUTPUT_DELAY}) (\2, \3);", piece)
+            if count != 1:
+                raise CheckError(f"{path}: {name} has {count} storage outputs to delay, expected 1")
+            pieces[index] = piece
+            flops += 1
+            changed = True
+        if changed:
+            path = os.path.join(folder, "kit_models", os.path.basename(path))
+            os.makedirs(os.path.dirname(path), exist_ok=True)
+            with open(path, "w") as handle:
+                handle.write("".join(pieces))
+        copies.append(path)
+    if not flops:
+        raise CheckError("no flop or latch found in the kit's models")
+    say(f"models     : {flops} flop and latch outputs delayed {OUTPUT_DELAY} ns, {gates} clock gates "
+        f"unchanged, in {os.path.join(folder, 'kit_models')}")
+    return copies
+
+
 # -----------------------------------------------------------------------------
 # Chain list
 # -----------------------------------------------------------------------------
@@ -470,10 +513,10 @@ def block_models(module, blocks):
                 raise CheckError(f"{block} has no pin {clock} for chain {index}")
             shifted = f"scan_in[{index}]" if length == 1 else f"{{chain_{index}[{length - 2}:0], scan_in[{index}]}}"
             body.append(f"    reg [{length - 1}:0] chain_{index};\n")
-            body.append(f"    always @(posedge {clock}) if (scan_en) chain_{index} <= ~{shifted};\n")
+            body.append(f"    always @(posedge {clock}) if (scan_en) chain_{index} <= #{OUTPUT_DELAY} ~{shifted};\n")
             body.append(f"    assign scan_out[{index}] = chain_{index}[{length - 1}];\n")
         models.append(f"module {block} ({', '.join(sorted(widths))});\n{''.join(body)}endmodule\n")
-    return "".join(models)
+    return "`timescale 1ns/10ps\n" + "".join(models)
 
 
 # -----------------------------------------------------------------------------
@@ -636,7 +679,7 @@ def run(arguments, folder):
     sim_netlist = os.path.join(folder, f"{arguments.level}_sim.v")
     with open(sim_netlist, "w") as handle:
         handle.write(map_cells(text))
-    sources = [BENCH, sim_netlist] + kit_files
+    sources = [BENCH, sim_netlist] + delayed_models(kit_files, folder)
     if used_blocks:
         model_file = os.path.join(folder, "block_models.v")
         with open(model_file, "w") as handle:
