@@ -15,7 +15,7 @@ include flow/flow.mk
 -include tb/bench.mk
 
 .PHONY: all ci ci-flow model lock function early floorplan-check pictures clean
-.PHONY: signoff checks checks-reset checks-floorplan checks-scan checks-flat checks-ir
+.PHONY: power-sources signoff checks checks-reset checks-floorplan checks-scan checks-flat checks-ir
 
 all: ci
 
@@ -112,6 +112,11 @@ signoff-run-noe_top: $(noe_top_results)/6_final.gds
 
 signoff-run-%:
 	signoff run signoff/$*.toml -j $(JOBS)
+
+# The top's IR-drop feed points follow its M9 straps; the file is committed
+# and this target writes it again from the top's floorplan
+power-sources: $(noe_top_results)/2_floorplan.odb
+	openroad -python -exit flow/bump_sources.py $< signoff/noe_top.power.toml
 
 # Partitions first: the top's run reads their verdicts
 signoff:

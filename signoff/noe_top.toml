@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # noe_top.toml : sign-off configuration of noe_top
 # -----------------------------------------------------------------------------
-include = "signoff/noe_top.limits.toml"
+include = ["signoff/noe_top.limits.toml", "signoff/noe_top.power.toml"]
 design  = "designs/noe_top.json"
 
 # Stage of the partitions' views: 6_final for sign-off, 3_place in CI's early

@@ -1918,6 +1918,11 @@ module noe_top_tb;
         ring_ready_mode   = READY_NEVER;
         core_edge();
         core_drive_point();
+
+        // In a scan netlist the chains really shift here, and the outputs
+        // carry scan data until the next reset, so the RTL assertions of the
+        // other levels are held off until that reset has acted.
+        $assertoff;
         test_mode = 1'b1;
         scan_en   = 1'b1;
         repeat (80) core_edge();
@@ -1927,6 +1932,7 @@ module noe_top_tb;
 
         // resets straight through the bypassed synchronizers
         pulse_resets(RESET_BOTH, MINIMUM_RESET_NS);
+        $asserton;
         #(5.0);
         test_mode = 1'b0;
         #(5.0);

@@ -13,6 +13,12 @@
 # maximize the least of the hold slacks and the setup slacks less a reserve
 # for routing. Delay chains can only make a pin later, so no shift is
 # negative. Called once the tree is built and the constraints are read.
+#
+# The tree builder also clustered lane 0's pin with sinks east of the corner
+# turn, whose full height leaves no way across but the strip: routed, that
+# branch reached the pin 493 ps late. A pin whose driver lies beyond another
+# partition is first taken over by the latest tree net on its own side that
+# is not later than its old driver.
 
 proc noe_crossing_groups {block} {
     set flops [get_cells -filter "ref_name =~ SDF*"]
@@ -81,11 +87,106 @@ proc noe_shift_score {rows shifts reserve ratio} {
     return $least
 }
 
+# True when the straight line between two points runs more than 2 um
+# through a partition other than the one given
+proc noe_segment_blocked {block from to skip} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [$inst getName] eq $skip} {
+            continue
+        }
+        set box [$inst getBBox]
+        set low  0.0
+        set high 1.0
+        foreach {p q} [list [expr {-$dx}] [expr {$x0 - [$box xMin]}] $dx [expr {[$box xMax] - $x0}] \
+                            [expr {-$dy}] [expr {$y0 - [$box yMin]}] $dy [expr {[$box yMax] - $y0}]] {
+            if {$p == 0} {
+                if {$q < 0} {
+                    set high -1.0
+                }
+            } elseif {$p < 0} {
+                set low [expr {max($low, double($q) / $p)}]
+            } else {
+                set high [expr {min($high, double($q) / $p)}]
+            }
+        }
+        if {($high - $low) * hypot($dx, $dy) > 2.0 * [$block getDbUnitsPerMicron]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Nets of the clock tree that buffers alone drive from the port
+proc noe_buffered_clock_nets {block port} {
+    set found {}
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL" && $output ni $found && $output ni $queue} {
+                    lappend queue $output
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc noe_rehome_partition_clocks {} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set nets [noe_buffered_clock_nets $block clk_core]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name  [$inst getName]
+        set iterm [$inst findITerm clk_core]
+        set pin   [lrange [$iterm getAvgXY] 1 2]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![noe_segment_blocked $block [lrange [$driver getAvgXY] 1 2] $pin $name]} {
+            continue
+        }
+        set old [noe_pin_arrival $name/clk_core slow]
+        set best ""
+        set best_arrival -1.0
+        foreach net $nets {
+            set output [$net getFirstOutput]
+            if {$output eq "NULL" || [noe_segment_blocked $block [lrange [$output getAvgXY] 1 2] $pin $name]} {
+                continue
+            }
+            set arrival [noe_pin_arrival "[[$output getInst] getName]/Y" slow]
+            if {$arrival <= $old && $arrival > $best_arrival} {
+                set best $net
+                set best_arrival $arrival
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 976 "no clock net on the side of $name/clk_core"
+        }
+        $iterm disconnect
+        $iterm connect $best
+        estimate_parasitics -placement
+        utl::info FLW 977 [format "%s clock pin taken from %s across a partition to %s (%.1f ps, was %.1f ps)" \
+            $name [[$driver getInst] getName] [$best getName] $best_arrival $old]
+    }
+}
+
 proc noe_partition_clocks {} {
     set block   [ord::get_db_block]
     set reserve $::env(PARTITION_CLOCK_SETUP_RESERVE)
     set step    5.0
     set limit   400.0
+    noe_rehome_partition_clocks
     estimate_parasitics -placement
     set groups [noe_crossing_groups $block]
     set rows   [noe_crossing_slacks $groups]
