@@ -761,6 +761,12 @@ Top            partitions, strip  none                   533.7 x 266.9
 
 The die area is 142,400 um2.
 
+The strip carries both 256-bit streams from the south edge to the corner turn's south pins, and
+the stream buffer's 3,840 flops. Global routing of the top ends one or two horizontal tracks over
+capacity in 43 to 74 of its gcells, where that traffic meets the corner turn's pin span (run
+record 011). The derived outline keeps the 16.32 um strip, so the next floorplan change must also
+size the strip from this demand.
+
 11.2  Banks
 -----------
 
