@@ -174,6 +174,38 @@ write_report $output/worst_paths.txt {
 }
 
 # =============================================================================
+# Clock insertion by level
+# =============================================================================
+# Arrival of clk_core at every register clock pin, by the partition instance
+# that holds the register or the top's own cells
+if {$clocks eq "propagated"} {
+    set insertion [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {[lsearch -exact [get_full_name [get_property $pin clocks]] clk_core] < 0} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set level top
+        foreach {instance module} $partitions {
+            if {[string match "$instance/*" $name]} {
+                set level $instance
+            }
+        }
+        dict lappend insertion $level [get_property $pin arrival_max_rise]
+    }
+    set handle [open $output/clock_insertion.txt w]
+    dict for {level arrivals} $insertion {
+        set total 0.0
+        foreach arrival $arrivals {
+            set total [expr {$total + $arrival}]
+        }
+        puts $handle [format "insertion %s %d %.2f %.2f %.2f" $level [llength $arrivals] \
+            [tcl::mathfunc::min {*}$arrivals] [expr {$total / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+    }
+    close $handle
+}
+
+# =============================================================================
 # Stall loop
 # =============================================================================
 # From each lane's flag register through its conflict pin, the corner turn's

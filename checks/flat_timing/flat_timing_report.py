@@ -122,6 +122,21 @@ def read_annotation(path, warnings):
     return counts
 
 
+def read_insertion(path, warnings):
+    levels = {}
+    for line in read_text(path, warnings).splitlines():
+        if not line.strip():
+            continue
+        match = re.fullmatch(r"insertion (\S+) (\d+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)", line)
+        if not match:
+            raise Failure(f"{path}: unparsed line '{line}'")
+        levels[match.group(1)] = (int(match.group(2)),) + tuple(float(value) for value in match.group(3, 4, 5))
+    expected = {"top", "u_corner_turn", "u_lane0", "u_lane1", "u_lane2", "u_lane3"}
+    if set(levels) != expected:
+        raise Failure(f"{path}: levels {sorted(levels)}, expected {sorted(expected)}")
+    return levels
+
+
 def read_unconstrained(path, warnings):
     count = 0
     names = []
@@ -301,6 +316,8 @@ def build(folder):
             state["unconstrained"] = read_unconstrained(os.path.join(run_folder, "unconstrained.txt"), warnings)
             if inputs["parasitics"]:
                 state["annotation"] = read_annotation(os.path.join(run_folder, "annotation.txt"), warnings)
+            if inputs["clocks"] == "propagated":
+                state["insertion"] = read_insertion(os.path.join(run_folder, "clock_insertion.txt"), warnings)
             if run["stall_loop"]:
                 state["stall"] = stall_loop(os.path.join(run_folder, "stall_loop"), inputs["clocks"], warnings)
             if run["crossings"]:
@@ -443,6 +460,29 @@ def build(folder):
                 shown = label if rank == 0 else ""
                 report.add(f"   {run['mode']:<6} {shown:<20} {slack:>8.2f}  {verdict:<6} {start} -> {end}")
     if crossed:
+        report.add()
+
+    # ---- Clock insertion ----
+    inserted = [state for state in runs.values() if "insertion" in state]
+    if inserted:
+        report.add("4  Clock insertion of clk_core by level (ps, register clock pins)")
+        report.add()
+        report.add("   The partitions' pins are delayed against the top's registers on purpose (specification,")
+        report.add("   section 9.4), so the spread between levels is reported, not judged; the crossings")
+        report.add("   above judge its effect.")
+        report.add()
+        report.add(f"   {'mode':<6} {'corner':<6} {'level':<14} {'registers':>9} {'min':>8} {'mean':>8} {'max':>8}")
+        for state in inserted:
+            run = state["run"]
+            levels = state["insertion"]
+            for level in ("top", "u_lane0", "u_lane1", "u_lane2", "u_lane3", "u_corner_turn"):
+                count, low, mean, high = levels[level]
+                report.add(f"   {run['mode']:<6} {run['corner']:<6} {level:<14} {count:>9} {low:>8.1f} {mean:>8.1f} {high:>8.1f}")
+            means = [levels[level][2] for level in levels]
+            lows = [levels[level][1] for level in levels]
+            highs = [levels[level][3] for level in levels]
+            report.add(f"   {run['mode']:<6} {run['corner']:<6} {'across levels':<14} {'':>9} {min(lows):>8.1f} "
+                       f"{'':>8} {max(highs):>8.1f}   means differ by {max(means) - min(means):.1f}")
         report.add()
 
     # ---- Verdict ----
