@@ -82,11 +82,6 @@ include $(NOE_ROOT)/flow/noe_top/clock.mk
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(NOE_ROOT)/flow/noe_top/global_route.tcl
-# Repair after global routing spent 40 minutes on the clock-gate enables of
-# the stream buffer, which no sizing reaches (about -280 ps), and each of its
-# incremental routes ends over capacity in the strip. The top keeps the
-# repair of its clock-tree stage.
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # =============================================================================
 # Finishing

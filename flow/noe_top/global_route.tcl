@@ -25,6 +25,15 @@ proc estimate_parasitics {args} {
         return
     }
     utl::warn FLW 978 "estimate after global routing failed ($message); routing again in full"
-    noe_global_route -allow_congestion -congestion_iterations 30
+    noe_global_route -allow_congestion -congestion_iterations 30 \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_full_reroute.rpt
     noe_estimate_parasitics {*}$args
+}
+
+# Timing repair on global-route wires spent 40 minutes on the clock-gate
+# enables of the stream buffer, which no sizing reaches (about -280 ps), and
+# the tree stage has already repaired hold. Here only repair_design runs,
+# for the slew and load of long nets.
+proc repair_timing_helper {args} {
+    utl::info FLW 979 "timing repair after global routing left to the tree stage"
 }
