@@ -26,3 +26,7 @@ signoff,noe_corner_turn,-127.5,,-14.7,,0,2210,110a93d
 cts,noe_top,-210.0,-7699.9,-181.7,,,3637,29c14fb
 grt,noe_top,,,,stopped (GRT-0232),,,29c14fb
 place,noe_top,11.5,0.0,-16.1,,,2561,29c14fb
+cts,noe_top,-221.3,,12.0,,,,86cdba8
+grt,noe_top,-315.7,-18081.1,,59 gcells (940 after the full reroute),,,cc44cc4
+signoff,noe_lane,-16.4,,9.1,,0,5691,cc44cc4
+signoff,noe_corner_turn,-127.5,,-14.7,,0,2210,cc44cc4

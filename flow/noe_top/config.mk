@@ -82,6 +82,10 @@ include $(NOE_ROOT)/flow/noe_top/clock.mk
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(NOE_ROOT)/flow/noe_top/global_route.tcl
+# Four sequencing nets run over the corner turn, which leaves them no track,
+# and hold about 300 violations from the fourth iteration on; detailed
+# routing stops after six iterations instead of running to 64.
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # =============================================================================
 # Finishing
