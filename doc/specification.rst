@@ -904,7 +904,7 @@ result at commit 2add9c9.
 
 Because no pass stalls with this schedule, the stall logic is exercised only where a bench forces
 the conflict flags or the stall. The other checks are listed below with their state at commit
-29c14fb (run record 010). Sign-off runs at the levels noe_lane, noe_corner_turn and noe_top, and for revision B at
+b7eeec7 (run records 010 and 011). Sign-off runs at the levels noe_lane, noe_corner_turn and noe_top, and for revision B at
 noe_lane_half_even and noe_top_half_even.
 
 +----------------------------+----------------------------------------------------+--------------------------+
@@ -933,14 +933,19 @@ noe_lane_half_even and noe_top_half_even.
 +----------------------------+----------------------------------------------------+--------------------------+
 | Coverage                   | 90% of lines and branches.                         | pass at all levels       |
 +----------------------------+----------------------------------------------------+--------------------------+
-| Scan shift simulation      | Every chain shifts.                                | pass on the placed and   |
-|                            |                                                    | routed partitions        |
+| Scan shift simulation      | Every chain shifts. Flop and latch outputs get     | pass on the placed and   |
+|                            | 0.1 ns in a run-time copy of the kit's models, so  | routed partitions and on |
+|                            | the zero-delay clock tree cannot race the chain.   | the top after its tree   |
++----------------------------+----------------------------------------------------+--------------------------+
+| Gate-level bench           | The bench on the synthesized and routed netlists   | every run passes at both |
+|                            | of each level, from random and all-ones starts.    | partitions               |
 +----------------------------+----------------------------------------------------+--------------------------+
 | Four-state reset           | No control output unknown after reset, run on the  | pass, in CI              |
 | simulation                 | project's bank model.                              |                          |
 +----------------------------+----------------------------------------------------+--------------------------+
 | Flat timing                | Stall loop per segment, crossings between          | built; not run on routed |
-|                            | partitions, hold at FF.                            | data of every level      |
+|                            | partitions, hold at FF, clk_core insertion of each | data of every level      |
+|                            | level and its spread across levels.                |                          |
 +----------------------------+----------------------------------------------------+--------------------------+
 | Floorplan checks           | Utilization, keep-outs, pin edges, macro           | in CI                    |
 |                            | orientation, chains, routing layers.               |                          |

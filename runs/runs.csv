@@ -30,3 +30,6 @@ cts,noe_top,-221.3,,12.0,,,,86cdba8
 grt,noe_top,-315.7,-18081.1,,59 gcells (940 after the full reroute),,,cc44cc4
 signoff,noe_lane,-16.4,,9.1,,0,5691,cc44cc4
 signoff,noe_corner_turn,-127.5,,-14.7,,0,2210,cc44cc4
+route,noe_top,,,,,321,,b7eeec7
+final,noe_top,-280.7,-15896.0,,,321,2910,b7eeec7
+signoff,noe_top,-283.8,,-14.4,,321,2910,b7eeec7

@@ -81,3 +81,46 @@ name = "noe_corner_turn"
 lef  = "build/flow/noe_corner_turn/results/views_$views/noe_corner_turn.lef"
 gds  = "build/flow/noe_corner_turn/results/views_$views/noe_corner_turn.gds"
 lib  = { slow = "build/flow/noe_corner_turn/results/views_$views/noe_corner_turn_slow.lib", typical = "build/flow/noe_corner_turn/results/views_$views/noe_corner_turn_typical.lib", fast = "build/flow/noe_corner_turn/results/views_$views/noe_corner_turn_fast.lib" }
+
+# =============================================================================
+# Crossings between clk_core and clk_ring
+# =============================================================================
+# Toggle handshake with held data, two-flop synchronizers each way
+# (specification, section 9.1)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_registers.acknowledge_toggle", "u_core_registers.core_clear", "u_ring_node.request_toggle"]
+reason = "request and acknowledge toggles and the core-clear flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.request_data", "u_ring_node.request_write", "u_ring_node.target_address", "u_core_registers.acknowledge_data"]
+reason = "held while the toggle that announces them crosses; read only after the receiving synchronizer has seen the toggle"
+
+# Resets, each synchronized in its own domain and into the other one
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.reset_meta"]
+modes  = ["func"]
+reason = "asynchronous core reset into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ring_n"]
+to     = ["u_ring_reset_sync.reset_meta"]
+modes  = ["func"]
+reason = "asynchronous ring reset into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.reset_sampled", "u_ring_node.ring_clear"]
+modes  = ["func"]
+reason = "each synchronized reset into the other domain's synchronizer"
+
+# Scan inputs are held at 0 in the functional mode
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan inputs, constant in the functional mode; shift is timed in the shift mode"

@@ -8,74 +8,78 @@ with 24 fakeram_256x128 banks in three levels: noe_lane (placed four times), noe
 and noe_top. doc/specification.rst is the datasheet, doc/interface.rst the port and register
 reference, doc/design_review.rst the review table.
 
-The routed lane and corner turn, as the flow's final report draws them (runs/010, reduced in
-size), and the top
-after its clock tree, drawn by flow/lib/placement_picture.py from its database (partitions in blue,
-the top's own cells in grey, crowded into the south strip and the channels):
+The routed top (runs/011), drawn by flow/lib/placement_picture.py from its final database
+(partitions in blue, the top's own cells in grey, in the south strip and the channels):
 
-![Routed lane](runs/images/noe_lane_route.png)
-
-![Routed corner turn](runs/images/noe_corner_turn_route.png)
-
-![Top after its clock tree](runs/images/noe_top_cts.png)
+![Routed top](runs/images/noe_top_route.png)
 
 ## Status
 
-Closed: the second review's cases on the register ring (a core access pending at a core reset
-ends with a refused reply; valid and ready both ways on the ring), and the M7 track check of the
-second review, which is now part of the floorplan check. Open: the trial netlist and the first full
-pass. The lane and the corner turn are routed to GDS, and their whole `signoff run` ends in
-`SIGNOFF OPEN` (every failing item listed in signoff/pending; runs/reports/signoff_noe_lane.txt and
-signoff_noe_corner_turn.txt); the top is built through its clock tree and stops in global routing. Nothing is signed off; only
-`SIGNOFF PASS` at every level signs the design off. RTL freeze is declared on the RTL of commit
-321a1fb.
+Closed: the second review's cases on the register ring, the M7 track check of the second review,
+and the trial netlist. Open: the first full pass. The lane and the corner turn are routed to GDS
+and their whole `signoff run` ends in `SIGNOFF OPEN` (runs/reports/signoff_noe_lane.txt and
+signoff_noe_corner_turn.txt); every gate-level run now passes at both. The top is routed to GDS
+with 321 router violations left, 319 of them over the corner turn on four sequencing nets that
+placement drove from the wrong side of it (runs/011). A sign-off run of the routed top without
+bench, coverage, mutants, gatesim, equiv, power, ir, drc and lvs (runs/reports/signoff_noe_top.txt)
+fails on slack, electrical, clocks and routing, every item listed in signoff/pending; the checks
+left out have not run on the routed top.
+Nothing is signed off; only `SIGNOFF PASS` at every level signs the design off. RTL freeze is
+declared on the RTL of commit 321a1fb.
 
 Figures come from the runs named in the last column, on the RTL of commit 321a1fb: bench,
-coverage and mutants in CI; placement, routing and the whole sign-off runs of the partitions as
-recorded in runs/008 to runs/010 at commit 29c14fb and runs/signoff.csv. Figures on the
-typical-only bank view (bank paths, power, IR drop) are estimates.
+coverage and mutants in CI; the partitions' placement and routing as recorded in runs/008 to
+runs/010 (flow of commit 29c14fb), their whole sign-off runs at commit cc44cc4 (runs/signoff.csv),
+and the top's clock tree and routing in runs/011 (flow of commit b7eeec7, with the M8 and M9
+resistance that its final report needed added after it). Figures on the typical-only bank view (bank paths, power, IR drop) are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | clk_core at SS, placed (target WNS no worse than -44 ps) | 888.8 ps | lane -5.0 ps, corner turn -1.7 ps, top +11.5 ps (against the routed partitions' views, ideal clocks) | runs/008, runs/010 |
-| Setup at SS, sign-off on the routed partitions | 0 | lane -16.4 ps (18 endpoints), corner turn -127.5 ps (92) | runs/010, `signoff run` |
-| Hold at FF, sign-off | 0 | lane met, corner turn -14.7 ps (23 scan inputs) | runs/010 |
-| Stall loop, flat (budget slack 83.8 ps) | 0 | +194.2 ps derated, routed partitions with the top after its tree (estimated top wires) | runs/010 |
+| Setup at SS, sign-off | 0 | lane -16.4 ps (18 endpoints), corner turn -127.5 ps (92); top -283.8 ps (166; the flow's final report reads -280.7 ps, TNS -15.9 ns) | `signoff run`, runs/010, runs/011 |
+| Hold at FF, sign-off | 0 | lane met, corner turn -14.7 ps (23 scan inputs); top -14.4 ps (17 scan inputs) | `signoff run`, runs/011 |
+| Stall loop, flat (budget slack 83.8 ps) | 0 | not measured on routed data: the check fails on 1,062 drivers that the parasitics listing names NULL (open); +194.2 ps derated with the top's estimated wires | runs/reports/flat_timing_final.txt, runs/010 |
 | Frame cycles without stalls | 31,500 | 30,101 | bench run workload (`FIGURE frame_cycles`) |
 | Conflict stalls per frame | counted by the model | 0 (model and bench agree) | runs/006, bench run workload |
 | Lane read-to-write-back latency | 11 cycles | 10 | lane assertion in every bench run |
-| Cells, lane / corner turn / top own (plan 22,000 / 20,000 / 10,000) | locked 44,000 / 40,000 / 20,000 | routed 51,255 / 19,632; top 26,273 after its tree | runs/010 |
+| Cells, lane / corner turn / top own (plan 22,000 / 20,000 / 10,000) | locked 44,000 / 40,000 / 20,000 | routed 51,255 / 19,632 / 15,688 | runs/010, runs/011 |
 | Utilization, lane / corner turn | 52% / 46% | 58.6% (open) / 49.8% | runs/010 |
-| SLVT share | 32% | 13.2% / 5.9% / 1.1% | runs/010 |
+| SLVT share | 32% | 13.2% / 5.9% / 1.8% | runs/010, runs/011 |
 | Outline | 2:1 | 496.2 x 259.4 um (1.91:1, open); derived 533.7 x 266.9 um | specification, section 11.1 |
-| Static IR drop, partition share | 0.5% | lane pass, corner turn 0.78% (open); placement estimate 0.24% / 0.48% | runs/009, runs/010 |
-| Router violations, DRC, LVS | none | lane and corner turn: 0, pass, pass | `signoff run` |
+| Static IR drop, partition share / top share | 0.5% / 2.5% | lane pass, corner turn 0.78% (open); top not run | `signoff run` |
+| Router violations, DRC, LVS | none | lane and corner turn: 0, pass, pass; top 321 router violations, DRC and LVS not run | `signoff run` |
 | Bench, coverage, mutants | pass | pass at all three levels | CI, `signoff run` |
-| Gate-level bench | pass | 21 of 22 at each partition; reset_both fails on the routed netlists (open) | runs/010 |
-| Top level routing, GDS and sign-off | pass | not reached: global routing stops on congestion | runs/010 |
+| Gate-level bench | pass | lane and corner turn: every run passes on both netlists; top not run | `signoff run` |
 
 ## Open
 
 Open items stand in signoff/pending with their figures. The project's own checks read their own
 rows (keys without a colon) and fail on a listed item that passes. By class:
 
-- Timing after routing: no repair follows detailed routing yet. Global-route estimates read the
-  corner turn's result crossing 85 to 180 ps better than the extracted wires. The repair on
-  extracted wires (`make flow-LEVEL-eco`) gains the timing but its detailed routing does not
-  converge, so it is kept out of the chain.
-- Clock trees: the corner turn's port skew (84 ps against 44 ps) and clock slew, from its
-  balancing chain and the repeater clocks of its north banks; a few wide leaf clusters in the lane.
-- The top: its tree put the partitions' view latencies and the stream buffer's gated branches
-  against its own registers at 600 to 840 ps, hold repair then needed 12,414 buffers, and the
-  crowded south strip stops global routing. A wider strip and a tree balanced by hand are next.
+- Timing of the partitions after routing: the corner turn's result crossing misses by 127.5 ps.
+  About 70 ps of it is the corner turn's own tree, which clocks the switch registers 70 ps before
+  the register that the port budgets count from; the rest is long wires after the bank rows.
+  Soft blockages over the bank rows and delay chains on early leaves were tried and not adopted
+  (runs/011). No repair follows detailed routing yet.
+- Clock trees: the corner turn's port skew (84 ps against 44 ps) and clock slew; a few wide leaf
+  clusters in the lane.
+- The top: four sequencing nets (pass_shift and pass_index to lanes 1 and 3) are driven from the
+  west channel and run over the corner turn, which blocks every horizontal layer (319 of the 321
+  router violations). Placement needs the same fix as the clock pins, a driver on the lanes' own
+  side. The 16 um strip ends global routing one or two tracks over capacity. Setup at the top
+  misses by about 280 ps at the stream buffer's clock-gate enables, fed from m_axis_tready in the
+  same cycle through logic that no sizing reaches, and whose clocks arrive about 190 ps before
+  their registers.
 - IR drop of the corner turn, 0.78% against its 0.5% share.
-- Gate-level runs: reset_both fails on both routed partition netlists, and the zero-delay scan
-  shift of the routed corner turn and of the top after its tree loses flops behind deep clock
-  branches. Neither is diagnosed.
-- Flat timing on routed data of all three levels has not run; the run with the top's estimated
-  wires fails the check's own annotation test.
 - Floorplan: the lane's utilization and the top's outline wait for the outline derived in the
-  specification (section 11.1).
+  specification (section 11.1), whose strip must also be sized for the stream traffic.
+- The lane's landed databases were built with an older clock-tree script, so `make` rebuilds the
+  lane from its tree; the top was run stage by stage on the routed partitions' views, so `make`
+  rebuilds it from its floorplan.
+- Flat timing of the three routed levels stops before its tables: 1,062 drivers that the
+  parasitics listing names NULL are not accepted (runs/reports/flat_timing_final.txt).
+- Not run on the routed top: bench, coverage and mutants of its sign-off run (they pass in CI),
+  gatesim, equiv, power, IR drop, DRC and LVS.
 - Revision B and the ECO rehearsal have not started.
 
 Mutants that survive at the levels' mutation checks, and why no test reaches them:
