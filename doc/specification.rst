@@ -943,9 +943,9 @@ noe_lane_half_even and noe_top_half_even.
 | Four-state reset           | No control output unknown after reset, run on the  | pass, in CI              |
 | simulation                 | project's bank model.                              |                          |
 +----------------------------+----------------------------------------------------+--------------------------+
-| Flat timing                | Stall loop per segment, crossings between          | built; not run on routed |
-|                            | partitions, hold at FF, clk_core insertion of each | data of every level      |
-|                            | level and its spread across levels.                |                          |
+| Flat timing                | Stall loop per segment, crossings between          | fails on the routed      |
+|                            | partitions, hold at FF, clk_core insertion of each | levels: 1,062 drivers    |
+|                            | level and its spread across levels.                | listed as NULL (open)    |
 +----------------------------+----------------------------------------------------+--------------------------+
 | Floorplan checks           | Utilization, keep-outs, pin edges, macro           | in CI                    |
 |                            | orientation, chains, routing layers.               |                          |
