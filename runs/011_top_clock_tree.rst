@@ -26,8 +26,8 @@ chain of tree buffers, with delays chosen from the worst slack of every class
 of crossing so as to maximize the least of the hold slacks and the setup
 slacks less 50 ps. The chains are then stitched again in the order of a walk
 down the clock tree. The table below lists the classes that bound the choice,
-as the step logged them before and after the chains (slack in ps, setup at
-SS, hold at SS and FF).
+as the step logged them before and after the chains in its first run (slack
+in ps, setup at SS, hold at SS and FF).
 
 ============================  ======================  ======================
 Crossing                      Before                  After
@@ -39,8 +39,11 @@ Top registers to lane 1       -16.0 / 413.5 / 232.9    42.4 / 346.9 / 192.7
 Top registers to lane 3       5.9 / 388.4 / 219.0      34.8 / 355.2 / 200.1
 ============================  ======================  ======================
 
-The chains delay the corner turn's pin by 167.1 ps (10 buffers), lane 1's by
-66.1 ps (4) and lane 3's by 33.5 ps (2). Before repair, the hold endpoints
+In that run the chains delayed the corner turn's pin by 167.1 ps (10
+buffers), lane 1's by 66.1 ps (4) and lane 3's by 33.5 ps (2). The run that
+was routed, with lane 0's pin re-hung as described below, chose 167.1 ps
+(10), 82.6 ps (5) and 33.5 ps (2), and its repair inserted 1,634 hold
+buffers. Before repair, the hold endpoints
 fell from 7,084 (worst -174.0 ps, total -323.4 ns) to 290 (worst -90.2 ps,
 total -15.4 ns). What is left is mostly the stream input ports, whose
 delay counts from the mean register arrival while the input registers sit
