@@ -15,7 +15,7 @@ include flow/flow.mk
 -include tb/bench.mk
 
 .PHONY: all ci ci-flow model lock function early floorplan-check pictures clean
-.PHONY: power-sources signoff checks checks-reset checks-floorplan checks-scan checks-flat checks-ir
+.PHONY: power-sources signoff checks checks-reset checks-floorplan checks-scan checks-flat checks-ir checks-ir-top
 
 all: ci
 
@@ -99,7 +99,14 @@ checks-ir:
 	python3 checks/ir_estimate/run.py noe_corner_turn --db $(noe_corner_turn_results)/3_place.odb
 	python3 checks/ir_estimate/run.py noe_lane --db $(noe_lane_results)/3_place.odb --plant banks; test $$? -eq 1
 
-checks: checks-reset checks-scan checks-floorplan checks-flat checks-ir
+# The top's drop at the partitions' pins with their current spread over the
+# vias onto their M6 pins, and its sum with each partition's own drop, from
+# the sign-off runs' power (stands in for sign-off's ir at the top)
+checks-ir-top:
+	python3 checks/ir_top/run.py --db $(noe_top_results)/6_final.odb
+	python3 checks/ir_top/run.py --db $(noe_top_results)/6_final.odb --plant; test $$? -eq 1
+
+checks: checks-reset checks-scan checks-floorplan checks-flat checks-ir checks-ir-top
 
 # =============================================================================
 # Sign-off of every level, partitions first

@@ -617,6 +617,12 @@ the hold slacks and the setup slacks less 50 ps kept back for routing. A chain c
 pin, so no partition is moved earlier. The top's tree has a repeater every 60 um of its wires,
 because the stream registers follow the south pins over 300 um.
 
+The tree builder leaves a few registers on a net that also feeds tree buffers, up to 80 um from its
+driver, where their clock slew reaches 120 to 160 ps against 60 ps (the lane's reset_q, the corner
+turn's lane_write_valid). After routing, the registers of one such net that lie within 15 um of
+each other get a BUFx6f leaf buffer of their own at their centre, fed from that net (section 11.5).
+The conflict flag register, which taps the tree early on purpose, keeps its tap.
+
 The top's scan chains are stitched by location at placement and stitched again once the tree is
 built, in the order of a walk down the clock tree. The flops of one leaf follow one another by
 location, and at each branch point the later branch comes first. Neighbours in a chain then share
@@ -825,6 +831,19 @@ A third of the M7 tracks is reserved for the chip's HBM bus. The reserved tracks
 over the die and blocked for routing at the top. M7 is vertical with a pitch of 64 nm, so the
 480 um width has 7,500 tracks, of which 2,500 are reserved.
 
+11.5  Repair After Routing
+-------------------------
+
+Each level is repaired on its extracted wires after detailed routing, in two steps. First, the LVT
+and RVT cells on the worst path of each failing endpoint at SS are swapped for their SLVT twins,
+round after round, and a swap that makes a hold path fail at FF is undone; the flavours share
+footprint and pins, so no wire moves. Then an ECO round runs on the same extracted wires: the leaf
+buffers for registers on tree trunks (section 9.4), slew and capacitance repair, hold repair at the
+margin of the tree stage, and setup repair by sizing and pin swaps. Cells that the round leaves
+alone keep their places while new and resized cells are legalized, and only the nets of cells that
+changed or moved are routed again. Extraction is never run in the session that writes the database,
+because it drops the router's patches.
+
 12  Power
 =========
 
@@ -835,7 +854,9 @@ analysis assumes 5 mW per bank, so a lane's row of four banks (20 mW over 90.9 x
 2.6 W/mm2 and the bank rows along the west and east edges about 2 W/mm2. The M8 and M9 straps are
 sized for that density, and each bump is tied to several M9 straps. The static IR drop limit of 3% is
 divided between the levels as listed below, because their drops add. A partition is fed over all
-its M6 pins, so its own drop is small.
+its M6 pins, so its own drop is small. The top's share is measured at the partitions' M6 pins,
+with each partition's current drawn evenly through the vias that land on its pins, and the worst
+path adds each partition's own drop to the top's drop at its pins.
 
 ==================================  ====================
 Level                               Static IR drop share

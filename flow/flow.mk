@@ -57,7 +57,7 @@ $(1)_inputs  := flow/$(1)/config.mk $(patsubst $(FLOW_ROOT)/%,%,$(filter-out $(F
                 constraints/noe_common.sdc constraints/noe_banks.sdc
 
 .PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-cts flow-$(1)-route flow-$(1)-final
-.PHONY: flow-$(1)-eco flow-$(1)-abstract flow-$(1)-report flow-$(1)-run flow-$(1)-check flow-$(1)-clean
+.PHONY: flow-$(1)-abstract flow-$(1)-report flow-$(1)-run flow-$(1)-check flow-$(1)-clean
 
 # ORFS decides whether the sources changed. The later stages run when the
 # content of their inputs or of the netlist changes, not their dates, so a
@@ -88,22 +88,19 @@ $$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb $$($(1)_stamp_cts)
 
 # The swap after routing restarts the flow from routing
 $$($(1)_stamp_route): $$($(1)_results)/4_cts.odb flow-force
-	cd $(FLOW_ROOT) && md5sum flow/lib/vt_eco.tcl flow/lib/vt_apply.tcl > $$@.new
+	cd $(FLOW_ROOT) && md5sum flow/lib/vt_eco.tcl flow/lib/vt_apply.tcl flow/lib/eco_repair.tcl > $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # Detailed routing, then the threshold-voltage swap chosen on the extracted
 # wires (vt_eco.tcl) and made on the routed database in place, keeping every
-# wire (vt_apply.tcl)
+# wire (vt_apply.tcl), then the last repair on those extracted wires with
+# routing of what it touched (eco_repair.tcl, from 5_route_vt.odb)
 $$($(1)_results)/5_route.odb: $$($(1)_results)/4_cts.odb $$($(1)_stamp_route)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-route)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply)
-
-# A last repair on extracted wires, which rewrites 5_route.odb in place
-# (eco_repair.tcl). It is not part of the chain yet: its detailed routing
-# reports several hundred thousand violations in its first iteration.
-flow-$(1)-eco:
-	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	cp -p $$($(1)_results)/5_route.odb $$($(1)_results)/5_route_vt.odb
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco)
 
 $$($(1)_results)/6_final.gds: $$($(1)_results)/5_route.odb
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-finish PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/lib/final_connect.tcl)

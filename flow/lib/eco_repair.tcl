@@ -1,33 +1,34 @@
 # -----------------------------------------------------------------------------
-# eco_repair.tcl : timing repair on the routed database
+# eco_repair.tcl : last repair on the routed database, from extracted wires
 # -----------------------------------------------------------------------------
-# Run through ORFS's run target after detailed routing. Global-route
-# estimates read 40 to 180 ps better than the extracted layout on the
-# partitions' long crossings, so the last repair works from the extracted
-# wires and routes only what it touched.
+# Run through ORFS's run target after the swap (vt_apply.tcl). Reads
+# 5_route_vt.odb and writes 5_route.odb.
+#
+# The timer reads the wires that vt_eco.tcl extracted (5_route_vt_before.spef):
+# the swap moves no wire, and extraction in this session would drop the
+# router's patches from the database that it writes. Slew and capacitance
+# are repaired, then hold, then setup by sizing; cells that repair leaves
+# alone are locked while new and resized cells are legalized, only the nets
+# of cells that changed or moved lose their wires, and detailed routing
+# routes those again. Nets that repair adds or changes are timed on
+# placement estimates, so the slack that this session prints is an
+# estimate; the final report and the sign-off read the new extraction.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_route_vt.odb 5_route.sdc
+# Any cell change calls the global router, which needs its layers
+source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# ---- Extracted parasitics ----
-# The timer reads extracted wires only through a SPEF
-proc read_extracted {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$name.spef
-    read_spef $::env(RESULTS_DIR)/$name.spef
+proc slack_ps {value} {
+    return [format %.1f [expr {$value * 1e12}]]
 }
 
-read_extracted 5_route_eco_before
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
+proc report_state {label} {
+    utl::info FLW 970 "$label: setup WNS [slack_ps [sta::worst_slack_cmd max]] ps, TNS [slack_ps [sta::total_negative_slack_cmd max]] ps, hold WNS [slack_ps [sta::worst_slack_cmd min]] ps"
+}
 
-# ---- Repair ----
-# Cells that repair leaves alone are locked while new and resized cells are
-# legalized, and only the nets of cells that changed or moved lose their
-# wires, so that detailed routing reroutes those alone.
+
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -36,15 +37,118 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
 
-# Rebuffering builds each net's tree from its global route, which some nets
-# lack after detailed routing (RSZ-0074); sizing and hold repair still serve.
-if {[catch {repair_timing_helper} message]} {
-    utl::warn FLW 981 "repair with buffering stopped: $message"
-    repair_timing_helper -skip_buffering
+# ---- Registers far from their clock driver ----
+# The tree builder leaves a few registers 30 to 80 um from the buffer that
+# drives their clock: on a net that also feeds tree buffers or clock gates,
+# or in a leaf cluster that is too wide. Their clock slew reaches 120 to
+# 160 ps against 60 (the lane's reset_q, the corner turn's
+# lane_write_valid). The registers of one net that lie more than 30 um from
+# its driver, and within 15 um of each other, get a leaf buffer of their own
+# at their centre, fed from that net. The registers that the stall loop
+# clocks early (EARLY_CLOCK_REGISTERS) stay where the tree stage put them.
+proc clock_sinks {net} {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $iterm
+        }
+    }
+    return $registers
 }
 
+set early  [expr {[info exists ::env(EARLY_CLOCK_REGISTERS)] ? $::env(EARLY_CLOCK_REGISTERS) : ""}]
+set reach  [expr {15 * [$block getDbUnitsPerMicron]}]
+set far    [expr {30 * [$block getDbUnitsPerMicron]}]
+set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set rehung {}
+set leaf_count 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set left {}
+    foreach iterm [clock_sinks $net] {
+        if {$early ne "" && [string match $early [[$iterm getInst] getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far} {
+            lappend left $iterm
+        }
+    }
+    while {[llength $left] > 0} {
+        lassign [[lindex $left 0] getAvgXY] found x0 y0
+        set group {}
+        set rest {}
+        foreach iterm $left {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $x0) + abs($y - $y0) <= $reach} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set left $rest
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        incr leaf_count
+        set buffer [odb::dbInst_create $block $leaf_master "far_leaf_buffer$leaf_count"]
+        set output [odb::dbNet_create $block "far_leaf_net$leaf_count"]
+        $output setSigType CLOCK
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+            utl::info FLW 976 "[[$iterm getInst] getName] moved from [$net getName] to far_leaf_net$leaf_count"
+        }
+        dict set rehung [$net getName] $net
+    }
+}
+global_connect
+utl::info FLW 977 "$leaf_count leaf buffers for registers far from their clock driver"
+
+# Placement estimates first, then the extracted wires over them: every net
+# is timed on its extracted wires until repair changes it, and a net that
+# repair adds or changes gets a placement estimate, not no wire at all. The
+# leaf buffers above come first, since the estimator stops on edits made
+# between the two (EST-0104); their new nets keep the placement estimate.
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/5_route_vt_before.spef
+report_state "routed, extracted, with the leaf buffers"
+
+repair_design_helper
+report_state "after slew and capacitance repair"
+
+# Hold first, at the margin of the tree stage; then setup by sizing alone.
+# Buffering, buffer removal and cloning build each net's tree from a global
+# route, which routed nets lack (RSZ-0074, RSZ-0075); where a move still
+# asks for one, setup repair stops and what it did stands. A pin swap
+# judges the swapped net on its placement estimate: on the corner turn it
+# moved a 71 um net with 490 ps of slew to the slower input of a NOR2 and
+# cost the worst path 40 ps once extracted, so there are none.
+repair_timing_helper -hold
+report_state "after hold repair"
+if {[catch {repair_timing_helper -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap} message]} {
+    utl::warn FLW 972 "setup repair stopped: $message"
+}
+report_state "after setup repair"
+
+# ---- Legalization of the changed cells alone ----
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -59,37 +163,80 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-set touched 0
+set changed 0
+set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
         continue
     }
+    incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-            incr touched
+            dict set touched [$net getName] 1
         }
     }
 }
-utl::info FLW 982 "[expr {[llength [$block getInsts]] - [llength $held]}] cells new, resized or moved, $touched nets to reroute"
+dict for {name net} $rehung {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set touched $name 1
+    }
+}
+utl::info FLW 971 "$changed cells new, resized or moved; [dict size $touched] nets lose their wires"
+# The routed nets fill the partitions' layers close to capacity, so the
+# incremental route may end over it; detailed routing resolves that.
 global_route -end_incremental -allow_congestion
 
 # ---- Routing of the touched nets ----
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[info exists ::env(OR_SEED)]} {
-    lappend route_args -or_seed $::env(OR_SEED)
+# The tree's non-default rule (double spacing on its upper nets) is taken
+# off first: on the corner turn, detailed routing in this session finds
+# about 200 spacing markers between those routed nets and the supply rails
+# and fixes none of them in 64 iterations, also on a database that the
+# round has not changed. The technology's own rules, which sign-off checks,
+# still hold on every net.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
 }
-detailed_route {*}$route_args
+
+# Detailed routing can stop on a pin that has lost its access point
+# (DRT-1231), also on a net that was not touched. That net loses its
+# wires too, and routing starts again, at most eight times.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_6_eco_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+for {set round 1} {1} {incr round} {
+    if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+        break
+    }
+    if {$round == 8 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+        utl::error FLW 973 "detailed routing failed: $message"
+    }
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        utl::error FLW 974 "no cell for pin $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    utl::warn FLW 975 "pin $pin_name has no access point; net [$net getName] is routed again"
+    global_route -start_incremental
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental -allow_congestion
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# ---- Result ----
-read_extracted 5_route_eco_after
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

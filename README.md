@@ -105,9 +105,9 @@ Icarus Verilog, Python 3 with NumPy, and pytest (installed by `.ci/run` from PyP
 |---|---|
 | `make ci` | the test command: model and vectors, lock, bench, coverage and mutants of every level, the partitions through placement, the floorplan checks, the four-state reset simulation, scan shift of the placed partitions, early sign-off of every level |
 | `make signoff` | every level to GDS, the whole `signoff run` of each level, partitions first, and the own checks (hours) |
-| `make checks` | the own checks on the routed levels: scan shift, four-state reset, floorplan targets, flat timing, placement IR estimate |
+| `make checks` | the own checks on the routed levels: scan shift, four-state reset, floorplan targets, flat timing, placement IR estimate, the top's drop at the partitions' pins (after the sign-off runs, whose power it reads) |
 | `make model` | model report, vector and twiddle table checks, model tests |
-| `make flow-noe_lane-final` | lane synthesis to GDS (also `noe_corner_turn`, `noe_top`; stages synth, floorplan, place, cts, route, final); the route stage ends with the swap to SLVT cells on extracted wires |
+| `make flow-noe_lane-final` | lane synthesis to GDS (also `noe_corner_turn`, `noe_top`; stages synth, floorplan, place, cts, route, final); the route stage ends with the swap to SLVT cells and an ECO round (leaf buffers for far clock sinks, slew, hold and sizing repair, routing of what changed) on extracted wires |
 | `make -f tb/bench.mk bench` | all top-level bench runs with Verilator |
 | `python3 model/noe_model.py --report` | schedule, layouts and conflict count per pass |
 
@@ -125,7 +125,7 @@ build/ holds every generated file; it starts empty in a fresh clone.
 | constraints/ | SDC by level and mode |
 | flow/ | stage scripts, floorplans and settings of each level |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
-| checks/ | the project's own checks: scan shift, four-state reset, flat timing, placement IR estimate |
+| checks/ | the project's own checks: scan shift, four-state reset, flat timing, placement IR estimate, the top's IR drop at the partitions' pins |
 | designs/ | design files of the three levels for signoff |
 | runs/ | run table, run records, runs/signoff.csv (the figures that sign-off's record check holds), pictures |
 | doc/ | specification, interface, review table |
