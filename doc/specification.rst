@@ -935,7 +935,7 @@ result at commit 2add9c9.
 
 Because no pass stalls with this schedule, the stall logic is exercised only where a bench forces
 the conflict flags or the stall. The other checks are listed below with their state on the routed
-levels of run record 012. Sign-off runs at the levels noe_lane, noe_corner_turn and noe_top, and for revision B at
+levels of run record 013. Sign-off runs at the levels noe_lane, noe_corner_turn and noe_top, and for revision B at
 noe_lane_half_even and noe_top_half_even.
 
 +----------------------------+----------------------------------------------------+--------------------------+
@@ -974,15 +974,19 @@ noe_lane_half_even and noe_top_half_even.
 | Four-state reset           | No control output unknown after reset, run on the  | pass, in CI              |
 | simulation                 | project's bank model.                              |                          |
 +----------------------------+----------------------------------------------------+--------------------------+
-| Flat timing                | Stall loop per segment, crossings between          | fails: setup -159.3 ps,  |
-|                            | partitions, hold at FF, clk_core insertion of each | hold -43.9 ps, two stall |
-|                            | level and its spread across levels.                | loop segments (open)     |
+| Flat timing                | Stall loop per segment, crossings between          | fails: setup -159.1 ps   |
+|                            | partitions, hold at FF, clk_core insertion of each | and two stall loop       |
+|                            | level and its spread across levels.                | segments; hold met       |
 +----------------------------+----------------------------------------------------+--------------------------+
 | Floorplan checks           | Utilization, keep-outs, pin edges, macro           | in CI; pass on every     |
 |                            | orientation, chains, routing layers.               | routed level             |
 +----------------------------+----------------------------------------------------+--------------------------+
 | M7 reserved track check    | No M7 shape on a reserved track.                   | pass on the routed top   |
 |                            |                                                    |                          |
++----------------------------+----------------------------------------------------+--------------------------+
+| Top IR drop at the         | The top's share from the bumps to the partitions'  | pass: top at most 1.25%, |
+| partition pins             | M6 pins (section 12), and its sum with each        | sum at most 1.85%        |
+|                            | partition's own drop.                              | (run record 013)         |
 +----------------------------+----------------------------------------------------+--------------------------+
 
 13.4  RTL Freeze

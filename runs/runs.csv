@@ -42,3 +42,9 @@ route,noe_top,-296.3,-16561.4,,0,,,abc5810
 route,noe_top,-152.2,-13065.8,,0,0,,7bd7ad9
 final,noe_top,-126.7,-3528.5,,,0,,7bd7ad9
 signoff,noe_top,-128.4,,-27.6,,0,3367,2e074e6
+final,noe_lane,-29.5,-232.4,,,0,,110b63c
+final,noe_corner_turn,-69.2,-466.8,,,0,,110b63c
+final,noe_top,-125.6,-2523.6,,,0,,110b63c
+signoff,noe_lane,-35.5,,0.9,,0,5721,110b63c
+signoff,noe_corner_turn,-72.0,,-6.9,,0,2232,110b63c
+signoff,noe_top,-126.3,,-0.3,,0,3443,110b63c

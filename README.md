@@ -8,7 +8,7 @@ with 24 fakeram_256x128 banks in three levels: noe_lane (placed four times), noe
 and noe_top. doc/specification.rst is the datasheet, doc/interface.rst the port and register
 reference, doc/design_review.rst the review table.
 
-The routed top (runs/012), drawn by flow/lib/placement_picture.py from its final database
+The routed top (runs/012; the repair after routing of runs/013 adds cells in place and moves none of the blocks), drawn by flow/lib/placement_picture.py from its final database
 (partitions in blue, the top's own cells in grey, in the south strip and the channels):
 
 ![Routed top](runs/images/noe_top_route.png)
@@ -17,35 +17,38 @@ The routed top (runs/012), drawn by flow/lib/placement_picture.py from its final
 
 Closed: the second review's cases on the register ring, the M7 track check of the second review,
 and the trial netlist. Open: the first full pass. Every level is routed to GDS on the derived
-floorplan (die 541.104 x 270.576 um, 2:1) with no router violation, and has had a whole
-`signoff run`. The lane and the corner turn end in `SIGNOFF OPEN` (runs/reports/signoff_noe_lane.txt,
-signoff_noe_corner_turn.txt), and so does the top, whose levels item stays open while its
-partitions are (runs/reports/signoff_noe_top.txt). Every miss is listed in signoff/pending with its figure. The project's own checks ran on the routed
-levels: scan shift, four-state reset and the floorplan targets pass; flat timing fails on the
-misses listed below. Nothing is signed off; only `SIGNOFF PASS` at every level signs the design
-off. RTL freeze is declared on the RTL of commit 321a1fb.
+floorplan (die 541.104 x 270.576 um, 2:1) with no router violation, repaired after routing on its
+extracted wires (specification section 11.5), and has had a whole `signoff run`. The lane and the
+corner turn end in `SIGNOFF OPEN` (runs/reports/signoff_noe_lane.txt, signoff_noe_corner_turn.txt),
+and so does the top, whose levels item stays open while its partitions are
+(runs/reports/signoff_noe_top.txt). Every miss is listed in signoff/pending with its figure. The
+top's ir item is pending as a fault of the tool ('tool:'), and the project's own check
+checks/ir_top stands in for it and passes. The own checks ran on the routed levels: scan shift,
+four-state reset, the floorplan targets and the top's drop at the partition pins pass; flat
+timing fails on the misses listed below. Nothing is signed off; only `SIGNOFF PASS` at every
+level signs the design off. RTL freeze is declared on the RTL of commit 321a1fb.
 
 Figures come from the runs named in the last column, on the RTL of commit 321a1fb: bench,
-coverage and mutants in CI and in each whole run; placement, routing and the swap after routing
-as recorded in runs/012 (flow of commit 7bd7ad9 for the top, 1e4e480 for the lane, and the corner
-turn of runs/010 with the swap of commit 1098e7a); the whole sign-off runs and own checks of
-commits 33ee8db (partitions) and 2e074e6 (top), on those databases (runs/signoff.csv). Figures
-on the typical-only bank view (bank paths, power, IR drop) are estimates.
+coverage and mutants in CI and in each whole run; placement and routing as recorded in runs/012,
+and the repair after routing with the flow of commit 110b63c (runs/013); the whole sign-off runs
+and own checks on those databases, recorded in runs/013 and runs/signoff.csv. Figures on the
+typical-only bank view (bank paths, power, IR drop) are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, sign-off | 0 | lane -35.4 ps (24 endpoints), corner turn -120.3 ps (39), top -128.4 ps (93; the flow's final report reads -126.7 ps) | `signoff run`, runs/012 |
-| Hold at FF, sign-off | 0 | lane met, corner turn -14.7 ps (23 scan inputs), top -27.6 ps (230 endpoints of the corner turn to lane crossing) | `signoff run`, runs/012 |
-| Setup and hold, flat | 0 | setup -159.3 ps at SS, hold -43.9 ps at FF (corner turn to lane) | runs/reports/flat_timing_final.txt |
-| Stall loop, flat (budget slack 83.8 ps) | 0 | +156.6 ps derated; the lane's flag-to-conflict segment 117.6 ps against 80 ps | runs/reports/flat_timing_final.txt |
+| Setup at SS, sign-off | 0 | lane -35.5 ps (25 endpoints), corner turn -72.0 ps (51), top -126.3 ps (36; the flow's final report reads -125.6 ps) | `signoff run`, runs/013 |
+| Hold at FF, sign-off | 0 | lane met, corner turn -6.9 ps (2 scan inputs), top -0.3 ps (1 endpoint) | `signoff run`, runs/013 |
+| Setup and hold, flat | 0 | setup -159.1 ps at SS (m_axis_tready to the stream buffer's gate enables), hold met at FF (+2.0 ps) | runs/reports/flat_timing_final.txt |
+| Stall loop, flat (budget slack 83.8 ps) | 0 | +157.5 ps derated; the lane's flag-to-conflict segment 117.6 ps against 80 ps | runs/reports/flat_timing_final.txt |
 | Frame cycles without stalls | 31,500 | 30,101 | bench run workload (`FIGURE frame_cycles`) |
 | Conflict stalls per frame | counted by the model | 0 (model and bench agree) | runs/006, bench run workload |
 | Lane read-to-write-back latency | 11 cycles | 10 | lane assertion in every bench run |
-| Cells, lane / corner turn / top own (plan 22,000 / 20,000 / 10,000) | locked 44,000 / 40,000 / 20,000 | routed 51,250 / 19,632 / 22,272 (8,308 of them hold buffers) | runs/010, runs/012 |
-| Utilization, lane / corner turn | 52% / 46% | 52.0% / 49.8% | runs/012, runs/010 |
-| SLVT share | 32% | 15.5% / 7.1% / 1.9% | floorplan checks, runs/reports/floorplan_route.txt |
+| Cells, lane / corner turn / top own (plan 22,000 / 20,000 / 10,000) | locked 44,000 / 40,000 / 20,000 | routed 51,430 / 19,852 / 23,274 | floorplan checks, runs/013 |
+| Utilization, lane / corner turn | 52% / 46% | 52.1% / 49.9% | floorplan checks, runs/reports/floorplan_route.txt |
+| SLVT share | 32% | 15.5% / 7.1% / 1.8% | floorplan checks, runs/reports/floorplan_route.txt |
 | Outline | 2:1 | 541.104 x 270.576 um (2.000:1, 146,410 um2) | specification, section 11.1 |
-| Static IR drop, partition share / top share | 0.5% / 2.5% | lane 0.60%, corner turn 0.78%, top 4.05% at the partition instances (all open) | `signoff run` |
+| Static IR drop, partition share | 0.5% | lane 0.60%, corner turn 0.79% (open) | `signoff run`, runs/013 |
+| Static IR drop, top share / top plus partition | 2.5% / 3.0% | own check: top at most 1.25% at the partitions' pins, sum at most 1.85%; sign-off's ir reads 4.05% at one node per partition (pending, 'tool:') | runs/reports/ir_top_route.txt, runs/013 |
 | Router violations, DRC, LVS | none | 0 at every level; DRC pass at every level (stock-rule markers aside); LVS pass at every level | `signoff run` |
 | Bench, coverage, mutants | pass | pass at all three levels | CI, `signoff run` |
 | Gate-level bench | pass | every run passes at every level | `signoff run` |
@@ -55,26 +58,28 @@ on the typical-only bank view (bank paths, power, IR drop) are estimates.
 Open items stand in signoff/pending with their figures. The project's own checks read their own
 rows (keys without a colon) and fail on a listed item that passes. By class:
 
-- Setup. The top misses by 128 ps at the stream buffer's clock-gate enables, fed from
+- Setup. The top misses by 126 ps at the stream buffer's clock-gate enables, fed from
   m_axis_tready in the same cycle through logic that no sizing reaches (RTL). The corner turn's
-  result crossing misses by 120 ps: about 70 ps of it is its own tree, which clocks the switch
-  registers before the register that the port budgets count from, and the rest long wires past
-  the bank rows (runs/011). The lane misses by 35 ps from pass_index through the setup decode.
-  The only repair after detailed routing is a swap to SLVT cells (runs/012).
-- Hold at the top: the corner turn to lane crossing misses by 28 ps at FF (44 ps flat), after the
-  tree delayed the clock pins of lanes 0 and 2 by about 250 ps. The tree stage also inserted
-  7,779 hold buffers, most ahead of the stream buffer's scan inputs; not traced (runs/012).
-- Clock trees: port skew at the lane (52 ps), the corner turn (84 ps) and the top's sequencer
-  (67 ps) against 44.4 ps, and clock slew over 60 ps at a few pins of each level.
-- Slew: long nets of the corner turn's result crossing (623 ps) and of the top's cross-die drivers
-  (415 ps) against 320 ps. No buffering follows detailed routing.
-- IR drop: lane 0.60% and corner turn 0.78% against their 0.5% share; top 4.05% at the partition
-  instances, at which each partition's whole power is counted, against 2.5%, while the top's own
-  cells read 1.8%. Whether that drop lies in the top's grid or in where the partition's current
-  is placed was not decided (runs/012).
-- Flat timing of the routed levels fails on the misses above and on two stall-loop segments (the
-  lane's flag-to-conflict path, 118 ps against 80 ps, and the flag clock's lead, 147 ps against
-  40 ps), while the loop as a whole has 157 ps of slack (runs/reports/flat_timing_final.txt).
+  result crossing misses by 72 ps: its own tree clocks the switch registers before the register
+  that the port budgets count from, and the rest is long wires past the bank rows (runs/011,
+  runs/013). The lane misses by 36 ps from pass_index through the setup decode.
+- Hold: the corner turn misses by 7 ps at FF on 2 scan inputs and the top by 0.3 ps on one input
+  path. The top's 7,779 hold buffers of the tree stage follow from the input budget's minimum
+  delay of 0 and the stream registers' clock, 72 ps after the budget's reference at FF (runs/013).
+- Clock trees: port skew at the lane (65 ps, worse after the leaf buffers of the repair after
+  routing), the corner turn (85 ps) and the top's sequencer (79 ps) against 44.4 ps; clock slew
+  passes at the lane and the top and reads 116 ps at 10 pins of the corner turn.
+- Slew: 7 pins of the corner turn's result crossing (516 ps) and 3 outputs of the top's
+  cross-die drivers (355 ps) against 320 ps, which slew repair on the extracted wires left.
+- IR drop: lane 0.60% and corner turn 0.79% against their 0.5% share. At the top, sign-off's ir
+  reads 4.05% at one node per partition (tool, see above); the own check reads at most 1.25%
+  at the partitions' pins and 1.85% with a partition's own drop.
+- Flat timing of the routed levels fails on the top's setup miss and on two stall-loop segments
+  (the lane's flag-to-conflict path, 118 ps against 80 ps, and the flag clock's lead, 147 ps
+  against 40 ps), while the loop as a whole has 158 ps of slack (runs/reports/flat_timing_final.txt).
+- The build folder's lane, corner turn and top were repaired after routing in an experiment
+  folder at 5 threads with the committed eco_repair.tcl and taken over with their stamps; a
+  clean `make signoff` runs that step inside the route stage at 8 threads, and was not run.
 - Revision B and the ECO rehearsal have not started.
 
 Mutants that survive at the levels' mutation checks, and why no test reaches them:
