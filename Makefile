@@ -14,7 +14,7 @@ export TMPDIR := /tmp
 include flow/flow.mk
 -include tb/bench.mk
 
-.PHONY: all ci ci-flow model lock function early floorplan-check pictures clean
+.PHONY: all ci ci-flow model lock function early floorplan-check pictures pictures-route clean
 .PHONY: power-sources signoff checks checks-reset checks-floorplan checks-scan checks-flat checks-ir checks-ir-top
 
 all: ci
@@ -143,9 +143,15 @@ clean:
 	rm -rf build/*
 
 # =============================================================================
-# Pictures of the placed levels (runs/images, committed)
+# Pictures of the placed and routed levels (runs/images, committed)
 # =============================================================================
 pictures: $(noe_lane_results)/3_place.odb $(noe_top_results)/3_place.odb
 	mkdir -p runs/images
 	openroad -python -exit flow/lib/placement_picture.py $(noe_lane_results)/3_place.odb runs/images/noe_lane_place.png 900
 	openroad -python -exit flow/lib/placement_picture.py $(noe_top_results)/3_place.odb runs/images/noe_top_place.png 1000
+
+pictures-route: $(noe_lane_results)/6_final.odb $(noe_corner_turn_results)/6_final.odb $(noe_top_results)/6_final.odb
+	mkdir -p runs/images
+	openroad -python -exit flow/lib/placement_picture.py $(noe_lane_results)/6_final.odb runs/images/noe_lane_route.png 1200
+	openroad -python -exit flow/lib/placement_picture.py $(noe_corner_turn_results)/6_final.odb runs/images/noe_corner_turn_route.png 409
+	openroad -python -exit flow/lib/placement_picture.py $(noe_top_results)/6_final.odb runs/images/noe_top_route.png 1200

@@ -34,11 +34,11 @@ The faults met on the way, each in a run of its own:
   had not touched. The round now takes that net's wires off and routes again,
   at most eight times; the retry worked once, but the second routing then
   stayed at 223 markers for 61 iterations.
-- Those 223 markers were all spacing between the supply rails and nets of
-  the tree that carry its non-default rule (double spacing). Detailed routing
-  of the unchanged corner turn in a session of its own found 173 of them in
-  its first iteration and fixed none; with the rule taken off the tree's
-  nets, it found 0. The round now takes the rule off before it routes; the
+- Those 223 markers were metal spacing, nearly all between the supply rails
+  and nets of the tree that carry its non-default rule (double spacing).
+  Detailed routing of the unchanged corner turn in a session of its own
+  found 173 markers in its first iteration and still 173 after its second;
+  with the rule taken off the tree's nets, its first iteration found 0. The round now takes the rule off before it routes; the
   technology's own rules, which sign-off's routing check applies, still hold.
   With that, the corner turn routed with 0 markers and no DRT-1231.
 - The resizer judged the nets it changed as having no wire at all
@@ -112,8 +112,8 @@ would need the buffer sized or the registers hung lower instead. The
 corner turn's remaining slew is on the result crossing's long nets
 (place5342, wire4187), which slew repair on the extracted wires did not
 buffer; why it left them was not traced. Its remaining clock slew is at the
-load registers of lane 0 (g_load[0].load_group[20]), within 30 um of their
-driver.
+load registers of lane 0 (g_load[0].load_group[20]), which the round did not
+move, so they lie within 30 um of their driver; not traced further.
 
 ==================================  =====================  =====================
 Top                                 Run record 012         This run
@@ -131,8 +131,8 @@ Port skew at SS (limit 44.4 ps)     67.0 ps at 36          79.4 ps at 32
 ==================================  =====================  =====================
 
 The top's round read the partitions' views written from their repaired
-databases. Its hold repair put 392 buffers on the corner turn to lane
-crossing and the stream inputs, and the crossing now meets hold at FF in
+databases. Its hold repair found 564 endpoints under the margin and
+inserted 392 buffers, and the corner turn to lane crossing now meets hold at FF in
 sign-off and in flat timing (+2.0 ps, was -43.9 ps). The worst setup path is
 still m_axis_tready to the stream buffer's gate enables (RTL). The port skew
 of the sequencer's registers grew by 12 ps.
@@ -142,7 +142,9 @@ lane 24 passed (open: ir, slack, clocks), corner turn 23 passed (open: ir,
 slack, clocks, electrical), top 24 passed (open: ir, slack, clocks, electrical, levels). Excerpts:
 runs/reports/signoff_*.txt.
 
-Own checks on these databases (make checks): scan shift passes on all three
+Own checks on these databases (make checks-scan, checks-floorplan,
+checks-reset, checks-flat and checks-ir-top; the placement IR estimate was
+not run again, since placement did not change): scan shift passes on all three
 levels with the planted fault caught, the floorplan checks pass at every
 level (SLVT 15.5% / 7.1% / 1.8%) and catch the planted M7 shape, the
 four-state reset simulation passes, and flat timing fails on setup -159.1 ps
@@ -200,3 +202,10 @@ u_lane2) and 3.71% on VSS (at u_lane1), at the partition nodes.
 The top's ir item stays open in signoff/pending with a reason starting
 'tool:', and this check stands in for it. Its negative run, with ten times
 the partitions' power, fails on every item.
+
+7 Pictures
+----------
+
+runs/images/noe_lane_route.png, noe_corner_turn_route.png and
+noe_top_route.png are drawn from the repaired final databases of this run by
+``make pictures-route`` (flow/lib/placement_picture.py).

@@ -8,7 +8,7 @@ with 24 fakeram_256x128 banks in three levels: noe_lane (placed four times), noe
 and noe_top. doc/specification.rst is the datasheet, doc/interface.rst the port and register
 reference, doc/design_review.rst the review table.
 
-The routed top (runs/012; the repair after routing of runs/013 adds cells in place and moves none of the blocks), drawn by flow/lib/placement_picture.py from its final database
+The routed top after the repair of runs/013, drawn by flow/lib/placement_picture.py from its final database
 (partitions in blue, the top's own cells in grey, in the south strip and the channels):
 
 ![Routed top](runs/images/noe_top_route.png)
@@ -111,6 +111,7 @@ Icarus Verilog, Python 3 with NumPy, and pytest (installed by `.ci/run` from PyP
 | `make ci` | the test command: model and vectors, lock, bench, coverage and mutants of every level, the partitions through placement, the floorplan checks, the four-state reset simulation, scan shift of the placed partitions, early sign-off of every level |
 | `make signoff` | every level to GDS, the whole `signoff run` of each level, partitions first, and the own checks (hours) |
 | `make checks` | the own checks on the routed levels: scan shift, four-state reset, floorplan targets, flat timing, placement IR estimate, the top's drop at the partitions' pins (after the sign-off runs, whose power it reads) |
+| `make pictures-route` | pictures of the routed levels in runs/images (`make pictures`: the placed lane and top) |
 | `make model` | model report, vector and twiddle table checks, model tests |
 | `make flow-noe_lane-final` | lane synthesis to GDS (also `noe_corner_turn`, `noe_top`; stages synth, floorplan, place, cts, route, final); the route stage ends with the swap to SLVT cells and an ECO round (leaf buffers for far clock sinks, slew, hold and sizing repair, routing of what changed) on extracted wires |
 | `make -f tb/bench.mk bench` | all top-level bench runs with Verilator |
