@@ -617,6 +617,14 @@ the hold slacks and the setup slacks less 50 ps kept back for routing. A chain c
 pin, so no partition is moved earlier. The top's tree has a repeater every 60 um of its wires,
 because the stream registers follow the south pins over 300 um.
 
+Before the chains are set, a partition pin whose clock would have to cross another partition is
+moved to the latest tree net on its own side that is not later than its old driver. The way back
+is followed through the repeaters of the clock net repair: a wire between the channels on either
+side of the corner turn, north of the strip, can only cross the corner turn, whose horizontal
+layers are blocked. In run record 014, lanes 0 and 2 hung on a repeater in the west channel that a
+leaf buffer in the east channel drove; global routing took that net over the corner turn, 206
+gcells over capacity, and detailed routing ended with 183 shorts there.
+
 The tree builder leaves a few registers on a net that also feeds tree buffers, up to 80 um from its
 driver, where their clock slew reaches 120 to 160 ps against 60 ps (the lane's reset_q, the corner
 turn's lane_write_valid). After routing, the registers of one such net that lie within 15 um of
@@ -805,7 +813,7 @@ Block           Edge           Pins
 ==============  =============  ===========================================================
 Lane (R0 view)  west           every pin, with conflict and stall at the south end
 Corner turn     west and east  matched to the lanes' pins across the channels
-Top             south          s_axis and m_axis
+Top             south          s_axis and m_axis, handshakes in the middle of the bits
 Top             west           ring, clocks, resets, scan_en, test_mode, scan_in, scan_out
 ==============  =============  ===========================================================
 
@@ -993,4 +1001,18 @@ noe_lane_half_even and noe_top_half_even.
 ----------------
 
 RTL freeze is declared on the RTL of commit 321a1fb, which the first full pass to GDS was built
-from. Later RTL changes need a reason from a report, a review finding or a failing test.
+from. Later RTL changes need a reason from a report, a review finding or a failing test. The
+changes since the freeze are listed below.
+
++---------------------+--------------------------------------------+-----------------------------------------+
+| Change              | Reason                                     | What it changes                         |
++=====================+============================================+=========================================+
+| Stream buffer gate  | Sign-off of the top, run record 013: setup | The memory's clock gates open for every |
+| enables             | -126.3 ps at SS from m_axis_tready to the  | pushed beat at the write pointer, also  |
+|                     | buffer's clock-gate enables (36 endpoints) | when the beat goes to the head register |
+|                     |                                            | (the copy is never read); m_axis_tready |
+|                     |                                            | reaches only the head's gate enable,    |
+|                     |                                            | through two gates. Ports and cycle      |
+|                     |                                            | behaviour are unchanged (bench figures  |
+|                     |                                            | equal).                                 |
++---------------------+--------------------------------------------+-----------------------------------------+

@@ -37,6 +37,7 @@ module noe_stream_out (
     logic                    head_valid;
     logic                    head_free;
     logic                    head_load;
+    logic                    head_wanted;
     logic                    head_bypass;
     logic                    head_clock;
     logic [4:0]              reserved;
@@ -58,11 +59,16 @@ module noe_stream_out (
     // ---------------------------------------------------------------------------
     // A beat goes straight to the head when the memory is empty, so the
     // buffer adds one cycle of latency only.
+    // m_axis_tready arrives 400 ps into the cycle, and the clock gates take
+    // their enables from a clock ahead of their branch. It therefore reaches
+    // one gate enable only, the head's, through two gates (head_wanted is
+    // early); the memory's gates open without it (see Memory).
     assign memory_empty = (memory_count == 4'd0);
     assign head_free    = ~head_valid | pop;
     assign head_bypass  = head_free & memory_empty & push;
     assign memory_read  = head_free & ~memory_empty;
-    assign head_load    = head_bypass | memory_read;
+    assign head_wanted  = push | ~memory_empty;
+    assign head_load    = head_wanted & (~head_valid | (port_enable & m_axis_tready));
     assign memory_write = push & ~head_bypass;
 
     always_comb begin
@@ -88,12 +94,16 @@ module noe_stream_out (
     // ---------------------------------------------------------------------------
     // Memory
     // ---------------------------------------------------------------------------
+    // Each pushed beat is written to the entry under write_select, also when
+    // it goes to the head instead; write_select and memory_count then stay, and
+    // the copy is never read. That happens only with the memory empty, so the
+    // entry holds no beat, and the gates need no m_axis_tready.
     for (genvar slot = 0; slot < MEMORY_DEPTH; slot++) begin : g_entry
         logic [255:0] value;
 
         noe_clock_gate u_gate (
             .clk     (clk),
-            .enable  (memory_write & write_select[slot]),
+            .enable  (push & write_select[slot]),
             .scan_en (scan_en),
             .gclk    (entry_clock[slot])
         );
@@ -147,6 +157,8 @@ module noe_stream_out (
             assert (reserved <= 5'(DEPTH));
             assert (!(unload_issue & ~credit_available));
             assert (!(m_axis_tvalid & ~m_axis_tready & head_load));
+            assert (head_load == (head_bypass | memory_read));
+            assert (!(push & ~memory_write & ~memory_empty));
             assert ((write_select & (write_select - 1'b1)) == '0);
             assert ((read_select & (read_select - 1'b1)) == '0);
             assert (!(memory_write & (write_select == '0)));

@@ -141,6 +141,72 @@ proc noe_buffered_clock_nets {block port} {
     return $found
 }
 
+# True when two points lie on either side of the corner turn, both north of
+# its south edge: a wire between them can only cross the full-height corner
+# turn, whose horizontal layers are blocked, or go round through the strip.
+proc noe_corner_turn_between {block from to} {
+    set box [[$block findInst u_corner_turn] getBBox]
+    lassign $from x0 y0
+    lassign $to x1 y1
+    if {min($y0, $y1) <= [$box yMin]} {
+        return 0
+    }
+    return [expr {($x0 < [$box xMin] && $x1 > [$box xMax]) || ($x1 < [$box xMin] && $x0 > [$box xMax])}]
+}
+
+# True when the way from a point on a net back to the tree buffer that
+# drives the net is blocked: its last wire runs through another partition,
+# or a wire further back, behind the repeaters that the clock net repair
+# puts on long wires (wire*), crosses the corner turn. Lanes 0 and 2 once
+# hung on a repeater in their own channel that a leaf east of the corner
+# turn drove; global routing took that net over the corner turn, 206 gcells
+# over capacity, and detailed routing left 183 shorts there.
+proc noe_clock_route_blocked {block net point skip} {
+    set last 1
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set from [lrange [$driver getAvgXY] 1 2]
+        if {$last ? [noe_segment_blocked $block $from $point $skip] : [noe_corner_turn_between $block $from $point]} {
+            return 1
+        }
+        set last 0
+        set inst [$driver getInst]
+        if {![string match wire* [$inst getName]]} {
+            return 0
+        }
+        set input [$inst findITerm A]
+        set point [lrange [$input getAvgXY] 1 2]
+        set net   [$input getNet]
+    }
+}
+
+# Repeaters that drive nothing after the pins were taken over, with their
+# output nets, until none is left
+proc noe_remove_idle_repeaters {block} {
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![string match wire* [$inst getName]]} {
+                continue
+            }
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                continue
+            }
+            utl::info FLW 978 "repeater [$inst getName] drives nothing and is removed"
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+        }
+    }
+}
+
 proc noe_rehome_partition_clocks {} {
     set block [ord::get_db_block]
     estimate_parasitics -placement
@@ -153,7 +219,7 @@ proc noe_rehome_partition_clocks {} {
         set iterm [$inst findITerm clk_core]
         set pin   [lrange [$iterm getAvgXY] 1 2]
         set driver [[$iterm getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![noe_segment_blocked $block [lrange [$driver getAvgXY] 1 2] $pin $name]} {
+        if {$driver eq "NULL" || ![noe_clock_route_blocked $block [$iterm getNet] $pin $name]} {
             continue
         }
         set old [noe_pin_arrival $name/clk_core slow]
@@ -161,7 +227,7 @@ proc noe_rehome_partition_clocks {} {
         set best_arrival -1.0
         foreach net $nets {
             set output [$net getFirstOutput]
-            if {$output eq "NULL" || [noe_segment_blocked $block [lrange [$output getAvgXY] 1 2] $pin $name]} {
+            if {$output eq "NULL" || [noe_clock_route_blocked $block $net $pin $name]} {
                 continue
             }
             set arrival [noe_pin_arrival "[[$output getInst] getName]/Y" slow]
@@ -179,6 +245,8 @@ proc noe_rehome_partition_clocks {} {
         utl::info FLW 977 [format "%s clock pin taken from %s across a partition to %s (%.1f ps, was %.1f ps)" \
             $name [[$driver getInst] getName] [$best getName] $best_arrival $old]
     }
+    noe_remove_idle_repeaters $block
+    estimate_parasitics -placement
 }
 
 proc noe_partition_clocks {} {

@@ -54,12 +54,19 @@ dict for {lane frame} $::lane_frames {
 # Streams on the south edge under the corner turn, input and output bits
 # interleaved; the register ring, clocks, resets and test pins on the west
 # edge beside the strip.
-set stream {}
+# The handshake and side-band pins stand in the middle of the data bits, next
+# to the stream buffers' control. At the east end of the span, m_axis_tready
+# crossed 190 um of the strip to the buffer's gate enables and counters, 200
+# ps of repeaters in the top's sign-off paths (run record 013).
+set data {}
 foreach input [port_names s_axis_tdata] output [port_names m_axis_tdata] {
-    lappend stream $input $output
+    lappend data $input $output
 }
-set stream [concat s_axis_tvalid s_axis_tlast s_axis_tuser s_axis_tready $stream \
-                   m_axis_tvalid m_axis_tlast {*}[port_names m_axis_tuser] m_axis_tready]
+set half   [expr {[llength $data] / 2}]
+set stream [concat [lrange $data 0 [expr {$half - 1}]] \
+                   s_axis_tvalid s_axis_tlast s_axis_tuser s_axis_tready \
+                   m_axis_tvalid m_axis_tlast {*}[port_names m_axis_tuser] m_axis_tready \
+                   [lrange $data $half end]]
 set stream_centre [expr {$corner_turn_x + $corner_turn_width / 2}]
 set stream_span   [expr {0.56 * [llength $stream]}]
 place_edge_pins south $stream [expr {$stream_centre - $stream_span / 2}] [expr {$stream_centre + $stream_span / 2}]
