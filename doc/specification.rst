@@ -847,10 +847,16 @@ and RVT cells on the worst path of each failing endpoint at SS are swapped for t
 round after round, and a swap that makes a hold path fail at FF is undone; the flavours share
 footprint and pins, so no wire moves. Then an ECO round runs on the same extracted wires: the leaf
 buffers for registers on tree trunks (section 9.4), slew and capacitance repair, hold repair at the
-margin of the tree stage, and setup repair by sizing and pin swaps. Cells that the round leaves
-alone keep their places while new and resized cells are legalized, and only the nets of cells that
-changed or moved are routed again. Extraction is never run in the session that writes the database,
-because it drops the router's patches.
+margin of the tree stage, and setup repair by sizing. Cells that the round leaves alone keep their
+places while new and resized cells are legalized, and only the nets of cells that changed or moved
+are routed again. Extraction is never run in the session that writes the database, because it drops
+the router's patches.
+
+The round times the nets that it changes on placement estimates. At the top, the first round ended
+at setup +1.5 ps and hold +16.5 ps on those estimates; a new extraction of its database read +1.4 ps
+and -4.7 ps, and sign-off -0.2 ps and -2.2 ps (run record 014). The top therefore takes a second
+round on the first round's own extraction, with setup repaired to a margin of 5 ps. The partitions
+take one round.
 
 12  Power
 =========

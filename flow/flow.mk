@@ -41,6 +41,12 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefil
 
 .PHONY: flow-force
 
+# ECO rounds on the routed database (eco_repair.tcl): the top takes a second,
+# on the first round's extraction. After its first round, sign-off read setup
+# -0.2 ps and hold -2.2 ps on nets that the round had timed on placement
+# estimates (run record 014).
+noe_top_eco_rounds := 2
+
 # The corner turn's lane-facing pins are placed from the lane's own pins; its
 # stamp holds the lane's height and pin shapes, not the whole floorplan
 noe_corner_turn_upstream        := $(FLOW_BUILD)/noe_lane/results/2_1_floorplan.pins
@@ -52,7 +58,7 @@ $(1)_stamp   := $(FLOW_BUILD)/$(1)/inputs.md5
 $(1)_stamp_cts := $(FLOW_BUILD)/$(1)/inputs_cts.md5
 $(1)_stamp_route := $(FLOW_BUILD)/$(1)/inputs_route.md5
 $(1)_inputs  := flow/$(1)/config.mk $(patsubst $(FLOW_ROOT)/%,%,$(filter-out $(FLOW_ROOT)/flow/$(1)/cts_%.tcl,$(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl))) \
-                $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl %/cts_prepare.tcl %/cts_finish.tcl %/eco_repair.tcl %/vt_eco.tcl %/vt_apply.tcl %/final_connect.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
+                $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl %/cts_prepare.tcl %/cts_finish.tcl %/eco_repair.tcl %/eco_extract.tcl %/vt_eco.tcl %/vt_apply.tcl %/final_connect.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
                 constraints/$(1).func.sdc \
                 constraints/noe_common.sdc constraints/noe_banks.sdc
 
@@ -88,7 +94,8 @@ $$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb $$($(1)_stamp_cts)
 
 # The swap after routing restarts the flow from routing
 $$($(1)_stamp_route): $$($(1)_results)/4_cts.odb flow-force
-	cd $(FLOW_ROOT) && md5sum flow/lib/vt_eco.tcl flow/lib/vt_apply.tcl flow/lib/eco_repair.tcl > $$@.new
+	cd $(FLOW_ROOT) && md5sum flow/lib/vt_eco.tcl flow/lib/vt_apply.tcl flow/lib/eco_repair.tcl flow/lib/eco_extract.tcl > $$@.new
+	echo "ECO rounds $$(or $$($(1)_eco_rounds),1)" >> $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # Detailed routing, then the threshold-voltage swap chosen on the extracted
@@ -101,6 +108,11 @@ $$($(1)_results)/5_route.odb: $$($(1)_results)/4_cts.odb $$($(1)_stamp_route)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply)
 	cp -p $$($(1)_results)/5_route.odb $$($(1)_results)/5_route_vt.odb
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco)
+	if [ "$$(or $$($(1)_eco_rounds),1)" = 2 ]; then \
+	    cp -p $$($(1)_results)/5_route.odb $$($(1)_results)/5_route_eco1.odb && \
+	    ECO_INPUT=5_route_eco1 $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_extract) && \
+	    ECO_INPUT=5_route_eco1 $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_8_eco); \
+	fi
 
 $$($(1)_results)/6_final.gds: $$($(1)_results)/5_route.odb
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-finish PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/lib/final_connect.tcl)

@@ -6,7 +6,9 @@
 #
 # The timer reads the wires that vt_eco.tcl extracted (5_route_vt_before.spef):
 # the swap moves no wire, and extraction in this session would drop the
-# router's patches from the database that it writes. Slew and capacitance
+# router's patches from the database that it writes. A second round (flow.mk,
+# LEVEL_eco_rounds) reads the first round's database and its own extraction,
+# written in a session of its own (eco_extract.tcl), named by ECO_INPUT. Slew and capacitance
 # are repaired, then hold, then setup by sizing; cells that repair leaves
 # alone are locked while new and resized cells are legalized, only the nets
 # of cells that changed or moved lose their wires, and detailed routing
@@ -14,7 +16,15 @@
 # placement estimates, so the slack that this session prints is an
 # estimate; the final report and the sign-off read the new extraction.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_vt.odb 5_route.sdc
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route_vt"}]
+set eco_spef  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route_vt_before"}]
+# The second round repairs setup to 5 ps: on the top, sign-off read the
+# worst path of the first round's final database 1.6 ps below this session's
+# reading of the same wires (-0.2 ps against +1.4 ps, run record 014).
+if {[info exists ::env(ECO_INPUT)]} {
+    set ::env(SETUP_SLACK_MARGIN) 5
+}
+load_design $eco_input.odb 5_route.sdc
 # Any cell change calls the global router, which needs its layers
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
@@ -128,7 +138,7 @@ utl::info FLW 977 "$leaf_count leaf buffers for registers far from their clock d
 # leaf buffers above come first, since the estimator stops on edits made
 # between the two (EST-0104); their new nets keep the placement estimate.
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_route_vt_before.spef
+read_spef $::env(RESULTS_DIR)/$eco_spef.spef
 report_state "routed, extracted, with the leaf buffers"
 
 repair_design_helper
