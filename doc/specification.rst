@@ -840,7 +840,7 @@ over the die and blocked for routing at the top. M7 is vertical with a pitch of 
 480 um width has 7,500 tracks, of which 2,500 are reserved.
 
 11.5  Repair After Routing
--------------------------
+--------------------------
 
 Each level is repaired on its extracted wires after detailed routing, in two steps. First, the LVT
 and RVT cells on the worst path of each failing endpoint at SS are swapped for their SLVT twins,

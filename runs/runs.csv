@@ -48,3 +48,10 @@ final,noe_top,-125.6,-2523.6,,,0,,110b63c
 signoff,noe_lane,-35.5,,0.9,,0,5721,110b63c
 signoff,noe_corner_turn,-72.0,,-6.9,,0,2232,110b63c
 signoff,noe_top,-126.3,,-0.3,,0,3443,110b63c
+route,noe_top,,,,0,3,,4708b78
+final,noe_top,1.5,0.0,,,0,,4708b78
+signoff,noe_top,-0.2,,-2.2,,0,3294,4708b78
+final,noe_top,0.3,0.0,,,0,,6dc2914
+signoff,noe_lane,-35.5,,0.9,,0,5721,4708b78
+signoff,noe_corner_turn,-72.0,,-6.9,,0,2232,4708b78
+signoff,noe_top,-2.9,,19.7,,0,3309,6dc2914

@@ -29,17 +29,17 @@ noe_lane,timed_endpoints,11390
 noe_lane,wire_length_um,210211
 noe_top,bench_frame_cycles,30101
 noe_top,bench_stall_cycles,0
-noe_top,cell_area_um2,3443.42
+noe_top,cell_area_um2,3309.28
 noe_top,core_area_um2,144635
 noe_top,die_area_um2,146410
-noe_top,excepted_endpoints,1376
+noe_top,excepted_endpoints,1378
 noe_top,exceptions,18
 noe_top,frame_cycles_without_stalls,30101
-noe_top,hold_slack_ns,-0.000266
+noe_top,hold_slack_ns,0.019671
 noe_top,max_delays_ns,0.8888
 noe_top,period_ns,0.8888
-noe_top,power_mw,298.929
-noe_top,setup_slack_ns,-0.126279
-noe_top,synth_cells,12507
-noe_top,timed_endpoints,23032
-noe_top,wire_length_um,211485
+noe_top,power_mw,298.539
+noe_top,setup_slack_ns,-0.002853
+noe_top,synth_cells,12578
+noe_top,timed_endpoints,23033
+noe_top,wire_length_um,208225
