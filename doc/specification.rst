@@ -949,7 +949,7 @@ result at commit 2add9c9.
 
 Because no pass stalls with this schedule, the stall logic is exercised only where a bench forces
 the conflict flags or the stall. The other checks are listed below with their state on the routed
-levels of run record 013. Sign-off runs at the levels noe_lane, noe_corner_turn and noe_top, and for revision B at
+levels of run record 014. Sign-off runs at the levels noe_lane, noe_corner_turn and noe_top, and for revision B at
 noe_lane_half_even and noe_top_half_even.
 
 +----------------------------+----------------------------------------------------+--------------------------+
@@ -988,7 +988,7 @@ noe_lane_half_even and noe_top_half_even.
 | Four-state reset           | No control output unknown after reset, run on the  | pass, in CI              |
 | simulation                 | project's bank model.                              |                          |
 +----------------------------+----------------------------------------------------+--------------------------+
-| Flat timing                | Stall loop per segment, crossings between          | fails: setup -159.1 ps   |
+| Flat timing                | Stall loop per segment, crossings between          | fails: setup -33.1 ps    |
 |                            | partitions, hold at FF, clk_core insertion of each | and two stall loop       |
 |                            | level and its spread across levels.                | segments; hold met       |
 +----------------------------+----------------------------------------------------+--------------------------+
@@ -1000,7 +1000,7 @@ noe_lane_half_even and noe_top_half_even.
 +----------------------------+----------------------------------------------------+--------------------------+
 | Top IR drop at the         | The top's share from the bumps to the partitions'  | pass: top at most 1.25%, |
 | partition pins             | M6 pins (section 12), and its sum with each        | sum at most 1.85%        |
-|                            | partition's own drop.                              | (run record 013)         |
+|                            | partition's own drop.                              | (run record 014)         |
 +----------------------------+----------------------------------------------------+--------------------------+
 
 13.4  RTL Freeze
