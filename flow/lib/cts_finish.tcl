@@ -46,6 +46,98 @@ proc clock_arrival_at {pin_name} {
     return [sta::time_sta_ui $latest]
 }
 
+# Mean latest rising arrival at the clock pins of a list of instances
+proc mean_clock_arrival_of {instances pin_name} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    foreach inst $instances {
+        set sum [expr {$sum + [get_property [get_pins "[$inst getName]/$pin_name"] arrival_max_rise]}]
+    }
+    return [expr {$sum / max(1, [llength $instances])}]
+}
+
+proc timing_on_estimates {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(NOE_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+
+# =============================================================================
+# Free-running registers against gated ones
+# =============================================================================
+# The tree builder balances the free-running registers against the clock
+# gates' subtrees by a chain of delay buffers at the root of their own tree.
+# Its estimate of the gated subtrees is long: in the routed lane of run
+# record 016 the free-running registers (49, among them most port
+# registers) came 44 ps after the gated ones (2,419) at SS, and the corner
+# turn's 26 ps, so the port registers on them were over the port skew
+# limit. Buffers of that chain are taken out, one at a time, while the
+# free-running registers come more than half a buffer delay after the gated
+# ones on the placement estimate.
+timing_on_estimates
+set free_running {}
+set gated {}
+set chain {}
+set ungated_nets {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [clock_leaf_of $inst]
+    if {$net eq "NULL" || [clock_driver_of $net] eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $ungated_nets $name]} {
+        dict set ungated_nets $name [clock_ungated $net]
+    }
+    if {![dict get $ungated_nets $name]} {
+        lappend gated $inst
+        continue
+    }
+    lappend free_running $inst
+    while {$net ne "NULL"} {
+        set driver [clock_driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        if {[string match delaybuf* [$driver getName]] && [lsearch -exact $chain [$driver getName]] < 0} {
+            lappend chain [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+if {[llength $free_running] > 0 && [llength $gated] > 0} {
+    while {1} {
+        set free_mean  [mean_clock_arrival_of $free_running CLK]
+        set gated_mean [mean_clock_arrival_of $gated CLK]
+        utl::info FLW 965 [format "free-running registers %.1f, gated registers %.1f (%d and %d), %d delay buffers" \
+            $free_mean $gated_mean [llength $free_running] [llength $gated] [llength $chain]]
+        if {[llength $chain] == 0} {
+            break
+        }
+        set buffer [$block findInst [lindex $chain end]]
+        set step [expr {[get_property [get_pins "[$buffer getName]/Y"] arrival_max_rise]
+                        - [get_property [get_pins "[$buffer getName]/A"] arrival_max_rise]}]
+        if {$free_mean - $gated_mean <= $step / 2} {
+            break
+        }
+        set input  [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        set chain [lrange $chain 0 end-1]
+        estimate_parasitics -placement
+    }
+}
+
 # =============================================================================
 # Banks onto the register tree
 # =============================================================================
@@ -119,10 +211,47 @@ detailed_placement
 # =============================================================================
 # Constraints against the built tree
 # =============================================================================
-set ::clock_tree_built 1
-read_sdc $::env(NOE_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+timing_on_estimates
+
+# =============================================================================
+# Bank clock arrival at the register mean
+# =============================================================================
+# From a register leaf, a bank's buffers clocked it 128 to 144 ps after the
+# registers' mean at SS (corner turn and lane, run record 016), and the bank
+# inputs' 50 ps hold then took about 2,800 hold buffers in the corner turn.
+# The first buffer of each bank's chain moves up the tree, one level at a
+# time, while that brings the bank's clock pin nearer the registers' mean.
+set registers [concat $free_running $gated]
+set register_mean [mean_clock_arrival_of $registers CLK]
+foreach entry $::bank_clock_pins {
+    lassign $entry bank_name
+    set bank  [$block findInst $bank_name]
+    set first [$block findInst "[string map {. _} $bank_name]_clock_buffer1"]
+    set arrival [mean_clock_arrival_of [list $bank] clk]
+    set levels 0
+    while {1} {
+        set feed   [[$first findITerm A] getNet]
+        set driver [clock_driver_of $feed]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set upper [[$driver findITerm A] getNet]
+        [$first findITerm A] disconnect
+        [$first findITerm A] connect $upper
+        estimate_parasitics -placement
+        set moved [mean_clock_arrival_of [list $bank] clk]
+        if {abs($moved - $register_mean) >= abs($arrival - $register_mean)} {
+            [$first findITerm A] disconnect
+            [$first findITerm A] connect $feed
+            estimate_parasitics -placement
+            break
+        }
+        set arrival $moved
+        incr levels
+    }
+    utl::info FLW 966 [format "bank %s clocked at %.1f, %d levels up, registers' mean %.1f" $bank_name \
+        [mean_clock_arrival_of [list $bank] clk] $levels $register_mean]
+}
 
 # =============================================================================
 # Early clock of the flag registers

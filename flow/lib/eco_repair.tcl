@@ -55,7 +55,11 @@ global_route -start_incremental
 # 160 ps against 60 (the lane's reset_q, the corner turn's
 # lane_write_valid). The registers of one net that lie more than 30 um from
 # its driver, and within 15 um of each other, get a leaf buffer of their own
-# at their centre, fed from that net. The registers that the stall loop
+# at their centre. The leaf buffer is fed from the net ahead of that net's
+# driver, so that it takes the driver's place in the registers' clock path
+# rather than adding a stage: fed from the leaf net itself, it clocked the
+# lane's load_word registers 67 ps after the registers' mean at SS, over
+# the port skew limit (run record 016). The registers that the stall loop
 # clocks early (EARLY_CLOCK_REGISTERS) stay where the tree stage put them.
 proc clock_sinks {net} {
     set registers {}
@@ -83,6 +87,10 @@ foreach net [$block getNets] {
         continue
     }
     lassign [[$driver getInst] getLocation] driver_x driver_y
+    set feed [[[$driver getInst] findITerm A] getNet]
+    if {$feed eq "NULL"} {
+        set feed $net
+    }
     set left {}
     foreach iterm [clock_sinks $net] {
         if {$early ne "" && [string match $early [[$iterm getInst] getName]]} {
@@ -119,7 +127,7 @@ foreach net [$block getNets] {
         $output setSigType CLOCK
         $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $net
+        [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $output
         foreach iterm $group {
             $iterm disconnect
@@ -127,6 +135,7 @@ foreach net [$block getNets] {
             utl::info FLW 976 "[[$iterm getInst] getName] moved from [$net getName] to far_leaf_net$leaf_count"
         }
         dict set rehung [$net getName] $net
+        dict set rehung [$feed getName] $feed
     }
 }
 global_connect

@@ -11,7 +11,10 @@
 # router, which has no routes here), so the swap is done here: every LVT or
 # RVT cell on the worst path of each failing endpoint at the slow corner takes
 # its SLVT twin, round after round. Clock tree cells and hold buffers are left
-# alone. A swap that makes a hold path fail at the fast corner is undone.
+# alone, except a clock gate at the end of a failing path: its enable's setup
+# time is on that path (64 ps in RVT at SS against 37 in SLVT, at the lane's
+# slews), and the stall reaches the gates' enables (run record 016). A swap
+# that makes a hold path fail at the fast corner is undone.
 #
 # Extraction drops the router's patches from the database, so this session
 # writes only the list of swaps (5_vt_swaps.txt), and vt_apply.tcl makes them
@@ -53,13 +56,16 @@ proc flavour_counts {} {
 }
 
 # The SLVT twin of a cell that may be swapped, or "" for one that may not
-proc swap_target {inst} {
+proc swap_target {inst {endpoint 0}} {
     set name [$inst getName]
     if {[string match hold* $name]} {
         return ""
     }
     if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} {
         return ""
+    }
+    if {$endpoint && [string match ICG* $base]} {
+        return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -104,12 +110,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     set this_round 0
     foreach end $ends {
-        foreach pin [[$end path] pins] {
+        set pins [[$end path] pins]
+        foreach pin $pins {
             set inst [db_instance_of $pin]
             if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
                 continue
             }
-            set twin [swap_target $inst]
+            set twin [swap_target $inst [expr {$pin eq [lindex $pins end]}]]
             if {$twin eq ""} {
                 continue
             }
