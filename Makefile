@@ -13,6 +13,7 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 include eco/eco.mk
+include flow/views.mk
 -include tb/bench.mk
 
 .PHONY: all ci ci-flow model round-bench lock function early floorplan-check pictures pictures-route clean
@@ -139,8 +140,11 @@ signoff-run-noe_lane: $(noe_lane_results)/6_final.gds
 signoff-run-noe_corner_turn: $(noe_corner_turn_results)/6_final.gds
 signoff-run-noe_top: $(noe_top_results)/6_final.gds
 
+# SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_FLAGS ?=
+
 signoff-run-%:
-	signoff run signoff/$*.toml -j $(JOBS) --record
+	signoff run signoff/$*.toml -j $(JOBS) --record $(SIGNOFF_FLAGS)
 
 # The top's IR-drop feed points follow its M9 straps; the file is committed
 # and this target writes it again from the top's floorplan
@@ -149,11 +153,14 @@ power-sources: $(noe_top_results)/2_floorplan.odb
 
 # Partitions first: the top's run reads their verdicts, and the top's drop
 # check reads the top's run. With make -j, the top's flow runs beside the
-# partitions' sign-off.
+# partitions' sign-off, and revision B's lane (the ECO on revision A's
+# routed lane) beside the top's sign-off. Revision B's top reads revision
+# B's lane run. The hand-off views come last, from the sign-off runs.
 signoff:
 	$(MAKE) -k signoff-run-noe_lane signoff-run-noe_corner_turn $(noe_top_results)/6_final.gds
-	$(MAKE) -k signoff-run-noe_top
-	$(MAKE) -k checks
+	$(MAKE) -k signoff-run-noe_top signoff-run-noe_lane_half_even
+	$(MAKE) -k signoff-run-noe_top_half_even checks
+	$(MAKE) -k views
 
 # =============================================================================
 # Continuous integration

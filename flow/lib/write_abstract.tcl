@@ -3,7 +3,10 @@
 # -----------------------------------------------------------------------------
 # Run through ORFS's run target with one corner in CORNERS: with several
 # loaded, every view gets the slow corner's clock-to-output. ABSTRACT_SOURCE
-# names the database, 3_place or the routed 6_final.
+# names the database, 3_place or the routed 6_final. VIEWS_FOLDER, when set,
+# takes the views in place of results/views_STAGE, and VIEWS_LEF_BLOAT = 0
+# writes the LEF with each shape's own obstruction instead of whole layers
+# (the hand-off views: the top's reserved M7 tracks stay open in its LEF).
 source $::env(SCRIPTS_DIR)/load.tcl
 set stem   $::env(ABSTRACT_SOURCE)
 set corner $::env(CORNERS)
@@ -30,9 +33,13 @@ if {$stem eq "6_final"} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-set views $::env(RESULTS_DIR)/views_$stem
+set views [expr {[info exists ::env(VIEWS_FOLDER)] ? $::env(VIEWS_FOLDER) : "$::env(RESULTS_DIR)/views_$stem"}]
 file mkdir $views
 write_timing_model -scene $corner $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+    if {[info exists ::env(VIEWS_LEF_BLOAT)] && $::env(VIEWS_LEF_BLOAT) == 0} {
+        write_abstract_lef $views/$::env(DESIGN_NAME).lef
+    } else {
+        write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+    }
 }
