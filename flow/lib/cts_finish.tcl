@@ -139,41 +139,95 @@ if {[llength $free_running] > 0 && [llength $gated] > 0} {
 }
 
 # =============================================================================
-# Banks onto the register tree
+# Banks onto the tree
 # =============================================================================
-# Each bank takes the leaf net of the nearest register that the tree clocks
-# through buffers alone, so that it is clocked with the free-running
-# registers around it and never through a clock gate.
-set leaves {}
-set ungated {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![regexp {^(SDF|DFF)} [$master getName]]} {
-        continue
+# The tree builder gives the banks no branch (cts_prepare.tcl). Each bank
+# gets a chain of buffers, one every 40 um, from a net that the tree
+# reaches through buffers alone, never through a clock gate, and the net is
+# chosen so that the bank is clocked at the registers' mean. From the
+# nearest register leaf, the banks came 128 to 144 ps after that mean at SS
+# (run record 016), and the bank inputs' 50 ps of hold then took about
+# 2,800 hold buffers in the corner turn. Moving the chain's first buffer up
+# the tree instead loaded the trunk of the free-running registers with
+# stubs of up to 100 um and made them 38 ps late in the corner turn and
+# 80 ps in the lane, so a chain starts beside the driver of its net.
+set ::buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set ::repeater_step [expr {40 * [$block getDbUnitsPerMicron]}]
+
+proc bank_chain_stages {distance} {
+    return [expr {1 + int($distance / $::repeater_step)}]
+}
+
+# A chain from (from_x, from_y), its first buffer there, to the bank's pin
+proc bank_chain_build {bank_name net from_x from_y} {
+    set block [ord::get_db_block]
+    set iterm [[$block findInst $bank_name] findITerm clk]
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x - [$::buffer_master getWidth] - 500}]
+    set stages [bank_chain_stages [expr {abs($from_x - $x) + abs($from_y - $y)}]]
+    set name "[string map {. _} $bank_name]_clock"
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $::buffer_master "${name}_buffer$stage"]
+        set output [odb::dbNet_create $block "${name}_net$stage"]
+        set share  [expr {double($stage - 1) / $stages}]
+        $buffer setLocation [expr {round($from_x + ($x - $from_x) * $share)}] [expr {round($from_y + ($y - $from_y) * $share)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set net $output
     }
-    set net [clock_leaf_of $inst]
-    if {$net eq "NULL" || [clock_driver_of $net] eq "NULL"} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $ungated $name]} {
-        dict set ungated $name [clock_ungated $net]
-    }
-    if {[dict get $ungated $name]} {
-        lappend leaves [list {*}[$inst getLocation] $net]
+    $iterm connect $net
+    return $stages
+}
+
+proc bank_chain_remove {bank_name} {
+    set block [ord::get_db_block]
+    [[$block findInst $bank_name] findITerm clk] disconnect
+    set name "[string map {. _} $bank_name]_clock"
+    for {set stage 1} {[set buffer [$block findInst "${name}_buffer$stage"]] ne "NULL"} {incr stage} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy [$block findNet "${name}_net$stage"]
     }
 }
 
-# A bank's clock pin is far from any leaf buffer, so each bank gets a buffer
-# of its own beside the pin, fed from the nearest such leaf net. Where that
-# leaf is far off, repeaters every 40 um keep the clock slew in bounds.
-set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set repeater_step [expr {40 * [$block getDbUnitsPerMicron]}]
+# The nets that the tree reaches from the clock port through buffers alone
+set tree_nets {}
+set roots {}
+foreach inst $free_running {
+    set net [clock_leaf_of $inst]
+    while {$net ne "NULL" && [set driver [clock_driver_of $net]] ne "NULL"} {
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$net ne "NULL"} {
+        dict set roots [$net getName] $net
+    }
+}
+set pending [dict values $roots]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && ![dict exists $tree_nets [$output getName]]} {
+                dict set tree_nets [$output getName] $output
+                lappend pending $output
+            }
+        }
+    }
+}
+
+# First, each bank from the nearest leaf of the free-running registers,
+# which gives the delay of a chain's stage on this layout
+set leaves {}
+foreach inst $free_running {
+    lappend leaves [list {*}[$inst getLocation] [clock_leaf_of $inst]]
+}
+set first_feed {}
 foreach entry $::bank_clock_pins {
     lassign $entry bank_name
-    set bank  [$block findInst $bank_name]
-    set iterm [$bank findITerm clk]
-    lassign [$iterm getAvgXY] found x y
+    lassign [[[$block findInst $bank_name] findITerm clk] getAvgXY] found x y
     set best ""
     set best_distance 1e30
     foreach leaf $leaves {
@@ -186,24 +240,47 @@ foreach entry $::bank_clock_pins {
     if {$best eq ""} {
         utl::error FLW 961 "no register leaf for bank $bank_name"
     }
-    set stages [expr {1 + int($best_distance / $repeater_step)}]
-    set name   "[string map {. _} $bank_name]_clock"
-    set net    $best
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-        set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer$stage"]
-        set output [odb::dbNet_create $block "${name}_net$stage"]
-        set share  [expr {double($stage) / $stages}]
-        set buffer_x [expr {round($best_x + ($x - [$buffer_master getWidth] - 500 - $best_x) * $share)}]
-        set buffer_y [expr {round($best_y + ($y - $best_y) * $share)}]
-        $buffer setLocation $buffer_x $buffer_y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        set net $output
+    set stages [bank_chain_build $bank_name $best $best_x $best_y]
+    dict set first_feed $bank_name [list $best $stages]
+}
+global_connect
+timing_on_estimates
+
+proc driver_arrival {net} {
+    return [get_property [get_pins "[[clock_driver_of $net] getName]/Y"] arrival_max_rise]
+}
+
+set register_mean [mean_clock_arrival_of [concat $free_running $gated] CLK]
+set stage_delays {}
+dict for {bank_name feed} $first_feed {
+    lassign $feed net stages
+    lappend stage_delays [expr {([mean_clock_arrival_of [list [$block findInst $bank_name]] clk] - [driver_arrival $net]) / $stages}]
+}
+set stage_delay [expr {[tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays]}]
+utl::info FLW 967 [format "bank chains: %.1f a stage, registers' mean %.1f" $stage_delay $register_mean]
+
+# Then each bank from the tree net whose driver's arrival and distance give
+# the arrival nearest the registers' mean, the nearer net on a tie within
+# half a stage
+set candidates {}
+dict for {name net} $tree_nets {
+    lappend candidates [list $net [driver_arrival $net] {*}[[clock_driver_of $net] getLocation]]
+}
+dict for {bank_name feed} $first_feed {
+    lassign [[[$block findInst $bank_name] findITerm clk] getAvgXY] found x y
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net arrival driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        set error [expr {abs($arrival + [bank_chain_stages $distance] * $stage_delay - $register_mean)}]
+        if {$best eq "" || $error < $best_error - $stage_delay / 2
+            || ($error < $best_error + $stage_delay / 2 && $distance < $best_distance)} {
+            lassign [list $candidate $error $distance] best best_error best_distance
+        }
     }
-    $iterm connect $net
-    utl::info FLW 962 [format "bank %s clocked through %d buffers from %s, %.1f um away" $bank_name $stages \
-        [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    lassign $best net arrival driver_x driver_y
+    bank_chain_remove $bank_name
+    bank_chain_build $bank_name $net $driver_x $driver_y
 }
 global_connect
 detailed_placement
@@ -212,45 +289,12 @@ detailed_placement
 # Constraints against the built tree
 # =============================================================================
 timing_on_estimates
-
-# =============================================================================
-# Bank clock arrival at the register mean
-# =============================================================================
-# From a register leaf, a bank's buffers clocked it 128 to 144 ps after the
-# registers' mean at SS (corner turn and lane, run record 016), and the bank
-# inputs' 50 ps hold then took about 2,800 hold buffers in the corner turn.
-# The first buffer of each bank's chain moves up the tree, one level at a
-# time, while that brings the bank's clock pin nearer the registers' mean.
-set registers [concat $free_running $gated]
-set register_mean [mean_clock_arrival_of $registers CLK]
 foreach entry $::bank_clock_pins {
     lassign $entry bank_name
-    set bank  [$block findInst $bank_name]
-    set first [$block findInst "[string map {. _} $bank_name]_clock_buffer1"]
-    set arrival [mean_clock_arrival_of [list $bank] clk]
-    set levels 0
-    while {1} {
-        set feed   [[$first findITerm A] getNet]
-        set driver [clock_driver_of $feed]
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-            break
-        }
-        set upper [[$driver findITerm A] getNet]
-        [$first findITerm A] disconnect
-        [$first findITerm A] connect $upper
-        estimate_parasitics -placement
-        set moved [mean_clock_arrival_of [list $bank] clk]
-        if {abs($moved - $register_mean) >= abs($arrival - $register_mean)} {
-            [$first findITerm A] disconnect
-            [$first findITerm A] connect $feed
-            estimate_parasitics -placement
-            break
-        }
-        set arrival $moved
-        incr levels
-    }
-    utl::info FLW 966 [format "bank %s clocked at %.1f, %d levels up, registers' mean %.1f" $bank_name \
-        [mean_clock_arrival_of [list $bank] clk] $levels $register_mean]
+    set first [[$block findInst "[string map {. _} $bank_name]_clock_buffer1"] findITerm A]
+    utl::info FLW 966 [format "bank %s clocked at %.1f from %s, registers' mean %.1f" $bank_name \
+        [mean_clock_arrival_of [list [$block findInst $bank_name]] clk] [[$first getNet] getName] \
+        [mean_clock_arrival_of [concat $free_running $gated] CLK]]
 }
 
 # =============================================================================
