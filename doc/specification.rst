@@ -627,9 +627,18 @@ second. The 40 ns minimum gives about 45 cycles. Benches apply both resets at ex
 Each partition builds its own clk_core tree from BUFx12f cells on M5, with leaf clusters of at most
 12 flops within 20 um. The banks are kept off the tree while it is built, because the tree builder
 would give them a macro tree of their own that clocks them long before the registers that feed them.
-Each bank then takes its clock from the nearest register leaf that no clock gate drives, through a
-buffer beside its clock pin and a repeater every 40 um. In the lane, the conflict flag register
-taps the tree early by the stall loop's 60 ps share (section 5.3).
+Each bank then takes its clock through a chain of BUFx6f repeaters, one every 40 um, from a net
+that the tree reaches through buffers alone, never through a clock gate. The net is the one whose
+arrival and distance give the bank a clock arrival nearest the registers' mean on the placement
+estimate, and the chain starts beside that net's driver, so that the net takes no long stub. From
+the nearest register leaf, the banks came 128 to 144 ps after the registers' mean at SS (run record
+016), and the bank inputs' 50 ps of hold then took about 2,800 hold buffers in the corner turn.
+
+The tree builder balances the free-running registers against the clock gates' subtrees by a chain
+of delay buffers at the root of their own tree. After the tree is built, buffers of that chain are
+taken out, one at a time, while the free-running registers come more than half a buffer delay after
+the gated ones on the placement estimate. In the lane, the conflict flag register taps the tree
+early by the stall loop's 60 ps share (section 5.3).
 
 The top's tree drives the partitions' clock pins and the top's own registers. The tree builder
 balances a partition's pin by the latest sink of its view (max_clock_tree_path, 503 ps in the corner
@@ -654,8 +663,16 @@ gcells over capacity, and detailed routing ended with 183 shorts there.
 The tree builder leaves a few registers on a net that also feeds tree buffers, up to 80 um from its
 driver, where their clock slew reaches 120 to 160 ps against 60 ps (the lane's reset_q, the corner
 turn's lane_write_valid). After routing, the registers of one such net that lie within 15 um of
-each other get a BUFx6f leaf buffer of their own at their centre, fed from that net (section 11.5).
-The conflict flag register, which taps the tree early on purpose, keeps its tap.
+each other get a BUFx6f leaf buffer of their own at their centre (section 11.5). The leaf buffer is
+fed from the net ahead of that net's driver, so that it takes the driver's place in the registers'
+clock path: fed from the net itself, it clocked the lane's load_word registers 67 ps after the
+registers' mean at SS, over the port skew limit (run record 016). The conflict flag register,
+which taps the tree early on purpose, keeps its tap.
+
+Clock gates are mapped as RVT cells. Where a gate's enable is the end of a failing path after
+routing, the threshold swap (section 11.5) may give the gate its SLVT twin: the enable's setup time
+at SS is 64 ps in RVT and 37 ps in SLVT at the lane's slews, and the stall reaches about 100 gate
+enables in each lane.
 
 The top's scan chains are stitched by location at placement and stitched again once the tree is
 built, in the order of a walk down the clock tree. The flops of one leaf follow one another by
