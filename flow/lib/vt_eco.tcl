@@ -110,13 +110,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     set this_round 0
     foreach end $ends {
-        set pins [[$end path] pins]
-        foreach pin $pins {
+        foreach pin [[$end path] pins] {
             set inst [db_instance_of $pin]
             if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
                 continue
             }
-            set twin [swap_target $inst [expr {$pin eq [lindex $pins end]}]]
+            set twin [swap_target $inst [string match */ENA [get_full_name $pin]]]
             if {$twin eq ""} {
                 continue
             }
