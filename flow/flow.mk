@@ -96,8 +96,9 @@ $$($(1)_results)/3_place.odb: $$($(1)_results)/2_floorplan.odb
 $$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb $$($(1)_stamp_cts)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-cts)
 
-# The swap after routing restarts the flow from routing
-$$($(1)_stamp_route): $$($(1)_results)/4_cts.odb flow-force
+# The swap and the ECO rounds after routing restart from the routed
+# database (5_3_fillcell.odb, which ORFS copies to 5_route.odb)
+$$($(1)_stamp_route): $$($(1)_results)/5_3_fillcell.odb flow-force
 	cd $(FLOW_ROOT) && md5sum flow/lib/vt_eco.tcl flow/lib/vt_apply.tcl flow/lib/eco_repair.tcl flow/lib/eco_extract.tcl > $$@.new
 	echo "ECO rounds $$(or $$($(1)_eco_rounds),1)" >> $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -106,8 +107,11 @@ $$($(1)_stamp_route): $$($(1)_results)/4_cts.odb flow-force
 # wires (vt_eco.tcl) and made on the routed database in place, keeping every
 # wire (vt_apply.tcl), then the last repair on those extracted wires with
 # routing of what it touched (eco_repair.tcl, from 5_route_vt.odb)
-$$($(1)_results)/5_route.odb: $$($(1)_results)/4_cts.odb $$($(1)_stamp_route)
+$$($(1)_results)/5_3_fillcell.odb: $$($(1)_results)/4_cts.odb
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-route)
+
+$$($(1)_results)/5_route.odb: $$($(1)_results)/5_3_fillcell.odb $$($(1)_stamp_route)
+	cp -p $$($(1)_results)/5_3_fillcell.odb $$($(1)_results)/5_route.odb
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply)
 	cp -p $$($(1)_results)/5_route.odb $$($(1)_results)/5_route_vt.odb

@@ -148,6 +148,14 @@ utl::info FLW 977 "$leaf_count leaf buffers for registers far from their clock d
 # between the two (EST-0104); their new nets keep the placement estimate.
 estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/$eco_spef.spef
+# The port budgets count from the mean clock arrival, which 5_route.sdc
+# holds as the tree stage estimated it. Read again on the extracted tree,
+# as sign-off reads it: in the corner turn of this build (run record 018)
+# the second round read +5.3 ps against stale references and sign-off
+# -1.5 ps at an input.
+set ::clock_tree_built 1
+read_sdc $::env(NOE_SDC)
+set_propagated_clock [all_clocks]
 report_state "routed, extracted, with the leaf buffers"
 
 repair_design_helper

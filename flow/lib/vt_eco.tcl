@@ -31,6 +31,11 @@ proc read_extracted {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/$name.spef
     read_spef $::env(RESULTS_DIR)/$name.spef
+    # The port budgets from the mean clock arrival on the extracted tree, as
+    # sign-off reads them (eco_repair.tcl)
+    set ::clock_tree_built 1
+    read_sdc $::env(NOE_SDC)
+    set_propagated_clock [all_clocks]
 }
 
 proc slack_ps {value} {
