@@ -158,6 +158,85 @@ read_sdc $::env(NOE_SDC)
 set_propagated_clock [all_clocks]
 report_state "routed, extracted, with the leaf buffers"
 
+# ---- Free-running registers after the gated ones ----
+# The tree stage balanced the free-running registers against the gated
+# ones (cts_finish.tcl). Where the swap gave the clock gates their SLVT
+# twins (vt_eco.tcl), the gated registers come about 20 ps earlier, and the
+# lane's free-running port registers then came 53 ps after the mean (run
+# record 018). In the first round, as many buffers of the free-running
+# registers' delay chain as the difference holds are taken out; their nets
+# are routed again.
+proc clock_pin_net {inst} {
+    set iterm [$inst findITerm CLK]
+    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+# The clock gate above a clock net, "" where buffers alone lead to the port,
+# and the delay chain's buffers on the way
+proc clock_path_of {net} {
+    set chain {}
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [list $inst $chain]
+        }
+        if {![string match BUF* $master]} {
+            return [list $inst $chain]
+        }
+        if {[string match delaybuf* [$inst getName]]} {
+            lappend chain $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [list "" $chain]
+}
+if {![info exists ::env(ECO_INPUT)]} {
+    set sums {free 0.0 gated 0.0}
+    set counts {free 0 gated 0}
+    set chain {}
+    set paths {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [set net [clock_pin_net $inst]] eq "NULL"} {
+            continue
+        }
+        if {![dict exists $paths [$net getName]]} {
+            dict set paths [$net getName] [clock_path_of $net]
+        }
+        lassign [dict get $paths [$net getName]] gate path_chain
+        set group [expr {$gate eq "" ? "free" : "gated"}]
+        if {$gate eq "" && [llength $path_chain] > [llength $chain]} {
+            set chain $path_chain
+        }
+        dict set sums $group [expr {[dict get $sums $group] + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+        dict incr counts $group
+    }
+    if {[dict get $counts free] > 0 && [dict get $counts gated] > 0 && [llength $chain] > 0} {
+        set late [expr {[dict get $sums free] / [dict get $counts free] - [dict get $sums gated] / [dict get $counts gated]}]
+        set buffer [lindex $chain end]
+        set step [expr {[get_property [get_pins "[$buffer getName]/Y"] arrival_max_rise]
+                        - [get_property [get_pins "[$buffer getName]/A"] arrival_max_rise]}]
+        set remove [expr {max(0, min([llength $chain], int($late / $step + 0.5)))}]
+        utl::info FLW 978 [format "free-running registers %.1f ps after the gated ones, %d of %d delay buffers of %.1f ps out" \
+            $late $remove [llength $chain] $step]
+        foreach buffer [lrange $chain end-[expr {$remove - 1}] end] {
+            if {$remove == 0} {
+                break
+            }
+            set input  [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] ne $buffer} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            dict set rehung [$input getName] $input
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+        }
+    }
+}
+
 repair_design_helper
 report_state "after slew and capacitance repair"
 

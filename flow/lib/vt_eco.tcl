@@ -136,6 +136,34 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 # =============================================================================
+# Every clock gate with the one whose enable needed it
+# =============================================================================
+# A gate's SLVT twin clocks its registers about 20 ps earlier at SS. Where
+# one gate takes it, every gate of the level does, so that the gated
+# registers stay balanced among themselves; the repair after the swap
+# (eco_repair.tcl) brings the free-running registers after them.
+set gates_swapped 0
+foreach inst [$block getInsts] {
+    if {[dict exists $swapped [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        set gates_swapped 1
+        break
+    }
+}
+if {$gates_swapped} {
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $swapped [$inst getName]]
+            || ![regexp {^(ICG.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} {
+            continue
+        }
+        dict set swapped [$inst getName] [[$inst getMaster] getName]
+        $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
+        incr gates
+    }
+    report_state "$gates more clock gates swapped with the others"
+}
+
+# =============================================================================
 # Hold
 # =============================================================================
 # A swapped cell on the worst path of a failing hold endpoint goes back to
