@@ -141,23 +141,6 @@ foreach net [$block getNets] {
 global_connect
 utl::info FLW 977 "$leaf_count leaf buffers for registers far from their clock driver"
 
-# Placement estimates first, then the extracted wires over them: every net
-# is timed on its extracted wires until repair changes it, and a net that
-# repair adds or changes gets a placement estimate, not no wire at all. The
-# leaf buffers above come first, since the estimator stops on edits made
-# between the two (EST-0104); their new nets keep the placement estimate.
-estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/$eco_spef.spef
-# The port budgets count from the mean clock arrival, which 5_route.sdc
-# holds as the tree stage estimated it. Read again on the extracted tree,
-# as sign-off reads it: in the corner turn of this build (run record 018)
-# the second round read +5.3 ps against stale references and sign-off
-# -1.5 ps at an input.
-set ::clock_tree_built 1
-read_sdc $::env(NOE_SDC)
-set_propagated_clock [all_clocks]
-report_state "routed, extracted, with the leaf buffers"
-
 # ---- Free-running registers after the gated ones ----
 # The tree stage balanced the free-running registers against the gated
 # ones (cts_finish.tcl). Where the swap gave the clock gates their SLVT
@@ -165,7 +148,9 @@ report_state "routed, extracted, with the leaf buffers"
 # lane's free-running port registers then came 53 ps after the mean (run
 # record 018). In the first round, as many buffers of the free-running
 # registers' delay chain as the difference holds are taken out; their nets
-# are routed again.
+# are routed again. The difference is read on the extracted wires alone,
+# before the placement estimates, since the estimator stops on edits made
+# after it (EST-0104).
 proc clock_pin_net {inst} {
     set iterm [$inst findITerm CLK]
     return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
@@ -191,6 +176,7 @@ proc clock_path_of {net} {
     return [list "" $chain]
 }
 if {![info exists ::env(ECO_INPUT)]} {
+    read_spef $::env(RESULTS_DIR)/$eco_spef.spef
     set sums {free 0.0 gated 0.0}
     set counts {free 0 gated 0}
     set chain {}
@@ -236,6 +222,24 @@ if {![info exists ::env(ECO_INPUT)]} {
         }
     }
 }
+
+# Placement estimates first, then the extracted wires over them: every net
+# is timed on its extracted wires until repair changes it, and a net that
+# repair adds or changes gets a placement estimate, not no wire at all. The
+# leaf buffers above come first, since the estimator stops on edits made
+# between the two (EST-0104); their new nets keep the placement estimate.
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/$eco_spef.spef
+# The port budgets count from the mean clock arrival, which 5_route.sdc
+# holds as the tree stage estimated it. Read again on the extracted tree,
+# as sign-off reads it: in the corner turn of this build (run record 018)
+# the second round read +5.3 ps against stale references and sign-off
+# -1.5 ps at an input.
+set ::clock_tree_built 1
+read_sdc $::env(NOE_SDC)
+set_propagated_clock [all_clocks]
+report_state "routed, extracted, with the leaf buffers"
+
 
 repair_design_helper
 report_state "after slew and capacitance repair"
