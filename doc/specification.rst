@@ -894,9 +894,15 @@ over the die and blocked for routing at the top, in bands of 16 tracks (1.024 um
 Each level is repaired on its extracted wires after detailed routing, in two steps. First, the LVT
 and RVT cells on the worst path of each failing endpoint at SS are swapped for their SLVT twins,
 round after round, and a swap that makes a hold path fail at FF is undone; the flavours share
-footprint and pins, so no wire moves. Then an ECO round runs on the same extracted wires: the leaf
-buffers for registers on tree trunks (section 9.4), slew and capacitance repair, hold repair at the
-margin of the tree stage, and setup repair by sizing. Cells that the round leaves alone keep their
+footprint and pins, so no wire moves. A clock gate whose enable ends a failing path may take its
+SLVT twin too, and then every clock gate of the level takes it, so that the gated registers stay
+balanced among themselves. Then an ECO round runs on the same extracted wires: the leaf buffers
+for registers on tree trunks (section 9.4); in the first round, as many buffers of the
+free-running registers' delay chain as their lateness after the gated registers holds, since the
+gates' swap clocks the gated registers about 20 ps earlier; slew and capacitance repair, hold
+repair at the margin of the tree stage, and setup repair by sizing. Each session reads the
+constraints again on the extracted tree, so that the port budgets count from the mean clock
+arrival as sign-off counts them, and not from the reference pins that the tree stage chose. Cells that the round leaves alone keep their
 places while new and resized cells are legalized, and only the nets of cells that changed or moved
 are routed again. Extraction is never run in the session that writes the database, because it drops
 the router's patches.
@@ -904,8 +910,10 @@ the router's patches.
 The round times the nets that it changes on placement estimates. At the top, the first round ended
 at setup +1.5 ps and hold +16.5 ps on those estimates; a new extraction of its database read +1.4 ps
 and -4.7 ps, and sign-off -0.2 ps and -2.2 ps (run record 014). The top therefore takes a second
-round on the first round's own extraction, with setup repaired to a margin of 5 ps. The partitions
-take one round.
+round on the first round's own extraction, with setup repaired to a margin of 5 ps, and so does
+the corner turn, whose first round left 6.4 ps of setup and 15 slew misses at its unload outputs
+(run record 016). The lane takes one round. The swap and the rounds are a stage of their own on the
+routed database, so that a change to them does not route the level again.
 
 12  Power
 =========

@@ -256,7 +256,7 @@ dict for {bank_name feed} $first_feed {
     lassign $feed net stages
     lappend stage_delays [expr {([mean_clock_arrival_of [list [$block findInst $bank_name]] clk] - [driver_arrival $net]) / $stages}]
 }
-set stage_delay [expr {[tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays]}]
+set stage_delay [expr {[llength $stage_delays] > 0 ? [tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays] : 0.0}]
 utl::info FLW 967 [format "bank chains: %.1f a stage, registers' mean %.1f" $stage_delay $register_mean]
 
 # Then each bank from the tree net whose driver's arrival and distance give
