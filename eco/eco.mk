@@ -59,6 +59,9 @@ $(NOE_RTL_HALF_EVEN)/noe_round.sv: rtl/noe_round.sv eco/noe_round_half_even.patc
 
 rtl-half-even: $(NOE_RTL_HALF_EVEN)/noe_round.sv
 
+# The revision B netlist names the file by its full path
+$(ECO_ROOT)/$(NOE_RTL_HALF_EVEN)/noe_round.sv: $(NOE_RTL_HALF_EVEN)/noe_round.sv
+
 # =============================================================================
 # Revision B netlist, for equivalence
 # =============================================================================
