@@ -56,6 +56,13 @@ noe_corner_turn_eco_rounds     := 2
 noe_corner_turn_upstream        := $(FLOW_BUILD)/noe_lane/results/2_1_floorplan.pins
 noe_corner_turn_upstream_target := $(FLOW_BUILD)/noe_lane/results/2_1_floorplan.pins
 
+# The top's stamp holds its partitions' abstracts: synthesis alone does not
+# run again when only a view changes, and a top placed on an older abstract
+# of the corner turn failed sign-off's comparison of the LEF (run record 018)
+noe_top_upstream        := $(FLOW_BUILD)/noe_lane/results/views_$(ABSTRACT_STAGE)/noe_lane.lef \
+                           $(FLOW_BUILD)/noe_corner_turn/results/views_$(ABSTRACT_STAGE)/noe_corner_turn.lef
+noe_top_upstream_target := $(noe_top_upstream)
+
 define flow_level
 $(1)_results := $(FLOW_BUILD)/$(1)/results
 $(1)_stamp   := $(FLOW_BUILD)/$(1)/inputs.md5

@@ -58,3 +58,6 @@ signoff,noe_top,-2.9,,19.7,,0,3309,6dc2914
 signoff,noe_lane,-21.8,,1.7,,0,5828,c11aaa8
 signoff,noe_corner_turn,-6.4,,1.3,,0,1959,c11aaa8
 signoff,noe_top,-7.4,,13.5,,0,3373,c11aaa8
+signoff,noe_lane,-3.8,,3.2,,0,5770,7eb8d85
+signoff,noe_corner_turn,7.8,,10.8,,0,1782,7eb8d85
+signoff,noe_lane_half_even,-3.5,,3.2,,0,,7eb8d85

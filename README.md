@@ -23,7 +23,7 @@ revision B with its release 1.0, which has not been made. The corner turn is sig
 
 The figures come from run record 018: `make -f flow/flow.mk` of each level and `signoff run
 --record` of each level, on the build folder of run record 016 (a clean build of commit c11aaa8),
-with the scripts of commit COMMIT. make redid the stages whose inputs changed: each partition from
+with the scripts of commit 7eb8d85 (the partitions' tree stage ran before commit 8dc63fc, whose change acts only on a level without banks). make redid the stages whose inputs changed: each partition from
 its clock tree on, the top from its clock tree on. The top's synthesis, floorplan and placement are
 those of run record 016, whose stamps hold the partitions' pins (unchanged), not their timing
 views. After a fix that acts only on a level without banks, the tree stage's stamps of the lane
