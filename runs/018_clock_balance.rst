@@ -134,7 +134,7 @@ Sign-off (``signoff run --record``, build/signoff of the build):
 =========================  =================  =================  =================  =================
 Figure                     Lane, run 016      Lane, this build   Corner turn, 016   Corner turn, this
 =========================  =================  =================  =================  =================
-Verdict                    OPEN               see below          OPEN               PASS (27 items)
+Verdict                    OPEN               OPEN (26 items)    OPEN               PASS (27 items)
 Setup at SS                -21.8 ps (65)      -3.8 ps (5         -6.4 ps (2)        +7.8 ps
                                               result outputs)
 Hold at FF                 +1.7 ps            +3.2 ps            +1.3 ps            +10.8 ps
@@ -146,9 +146,64 @@ Utilization                52.6%              52.3%              48.9%          
 =========================  =================  =================  =================  =================
 
 The lane's first run of the build ended in FAIL only because its clocks
-row in signoff/pending no longer had a miss under it; its setup misses
-are the result outputs alone, 3.8 ps at 5 of 143 endpoints, where the
+row in signoff/pending no longer had a miss under it; the run after the
+row was removed ended OPEN. Its setup misses are the result outputs alone, 3.8 ps at 5 of 143 endpoints, where the
 corner turn's second repair round closed its own outputs.
+
+Revision B (``make eco-noe_lane`` on this build's lane, then ``signoff run``
+of noe_lane_half_even):
+
+::
+
+    176 cells added for 8 rounding instances
+    before sizing: worst slack -66.1 ps, through the new cones -66.1 ps at SS
+    after sizing: worst slack -3.3 ps, through the new cones 61.1 ps at SS
+    176 cells added, 37 cells of revision A resized, 3 moved
+    SIGNOFF FAIL noe_lane_half_even (not signed off): 28 passed; failed: slack
+
+The slack item fails on revision A's result outputs (-3.5 ps at 5 of 143),
+which the ECO leaves as they are; its pending row was added after the
+run. frozen, equiv and goals pass (179 cells added or moved, at most 500).
+
+Top (``make -f flow/flow.mk flow-noe_top-final`` from its tree stage, then
+``signoff run --record``). Its first tree run stopped on a division by zero
+in the bank section, which the top, with no banks, reached with an empty
+list (commit 8dc63fc). Its repair rounds:
+
+::
+
+    free-running registers -132.3 ps after the gated ones, 0 of 27 delay buffers of 20.1 ps out
+    43 leaf buffers for registers far from their clock driver
+    round 1: routed, extracted, with the leaf buffers: setup WNS -14.3 ps, TNS -15.8 ps
+    round 1: after setup repair: setup WNS 1.4 ps, TNS 0.0 ps (nets it changed on placement estimates)
+    round 2: routed, extracted, with the leaf buffers: setup WNS -33.1 ps, TNS -1311.4 ps
+    round 2: after setup repair: setup WNS -27.0 ps, TNS -667.0 ps
+
+The first round fed the 43 far-leaf buffers from the nets ahead of their
+drivers and routed those trunk nets again; on its own extraction the
+second round read -33.1 ps. In the partitions the same change passed.
+
+Sign-off of the top: SIGNOFF FAIL. macros fails without a pending row: the
+top was placed on run record 016's abstract of the corner turn, since the
+top's stamps held the partitions' pins and not their abstracts (flow.mk's
+top stamp now holds them). Setup -16.1 ps at 30 endpoints (s_axis_tuser to
+u_sequencer.cycle_count[9]), port skew 58.6 ps at 96 of 888 port registers
+(u_stream_in.beat_count[1] 58.6 ps before the mean), slew 572 ps at 3 strip
+pins, hold +17.4 ps at FF. ir, run again with signoff 1.6d, still lists
+each partition as one node (4.09% at u_lane2).
+
+Flat timing (checks/flat_timing, this build): setup -7.95 ps at SS, hold
+-11.48 ps at FF; the stall loop +70.7 ps derated, with the segments:
+
+::
+
+    Lane, flag register to conflict pin               89      80  FAIL   u_lane3 to u_lane0
+    Channel, lane to corner turn                      84      20  FAIL   u_lane0 to u_lane0
+    Corner turn, conflict pins to stall pins         177     230  PASS   u_lane0 to u_lane1
+    Channel, corner turn to lane                       2      20  PASS   u_lane1 to u_lane1
+    Lane, stall pin to enables, with setup           296     330  PASS   u_lane1 to u_lane1
+    Clock, flag latency less endpoint latency        254      40  FAIL   u_lane2 to u_lane0
+    Loop slack, derated (1312 endpoint paths)       70.7       0  PASS
 
 5 Left
 ------
@@ -159,5 +214,10 @@ corner turn's second repair round closed its own outputs.
 - The corner turn's utilization, 48.2% against 48.0% at most: its hold
   repair at the tree stage keeps 12 ps of margin where the specification
   keeps 6 ps for flat timing.
+- The top: its placement on the current abstracts, its far-leaf buffers
+  (fed from their own nets again, or given their own branch at the tree
+  stage), the s_axis_tuser path and the strip repeaters.
+- The stall loop's clock row: the gates' SLVT twins moved it from 163 to
+  254 ps; the budget table has not been derived again.
 - The lane's IR drop rose from 0.54% to 0.90% (limit 1.0%) and its port
   skew is 43.0 ps against 44.4 ps: both pass with little room.

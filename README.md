@@ -44,27 +44,27 @@ rounds are a stage of their own on the routed database.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Verdict | `SIGNOFF PASS` | corner turn `SIGNOFF PASS` (27 items); lane `SIGNOFF OPEN` (26 pass, slack open); top TOPVERDICT | `signoff run`, runs/018 |
-| Setup at SS, sign-off | 0 | lane -3.8 ps (5 of 143 result outputs; every internal path met, was -21.8 ps on 65 stall paths), corner turn +7.8 ps (was -6.4 ps), top TOPSETUP | `signoff run`, runs/018 |
-| Hold at FF, sign-off | 0 | lane +3.2 ps, corner turn +10.8 ps, top TOPHOLD | `signoff run`, runs/018 |
-| Port skew at SS | 44.4 ps | lane 43.0 ps (was 66.8), corner turn 37.0 ps (was 69.7), top TOPSKEW | `signoff run`, runs/018 |
-| Clock slew at TT | 60 ps | lane 26.6 ps (was 72.5), corner turn 25.7 ps, top TOPCSLEW | `signoff run`, runs/018 |
-| Slew at SS | 320 ps | lane and corner turn pass (the corner turn's 386 ps of runs/016 cleared), top TOPSLEW | `signoff run`, runs/018 |
-| Setup and hold, flat; stall loop | 0; budget table of specification 5.3 | FLATRESULT | checks/flat_timing, runs/018 |
+| Verdict | `SIGNOFF PASS` | corner turn `SIGNOFF PASS` (27 items); lane `SIGNOFF OPEN` (26 pass, slack open); top `SIGNOFF FAIL`: its macros item fails (the top was placed on run record 016's corner-turn abstract) without a pending row; setup, clocks, slew and ir open | `signoff run`, runs/018 |
+| Setup at SS, sign-off | 0 | lane -3.8 ps (5 of 143 result outputs; every internal path met, was -21.8 ps on 65 stall paths), corner turn +7.8 ps (was -6.4 ps), top -16.1 ps (30 endpoints, s_axis_tuser to the sequencer's cycle count; was -7.4 ps on 3) | `signoff run`, runs/018 |
+| Hold at FF, sign-off | 0 | lane +3.2 ps, corner turn +10.8 ps, top +17.4 ps | `signoff run`, runs/018 |
+| Port skew at SS | 44.4 ps | lane 43.0 ps (was 66.8), corner turn 37.0 ps (was 69.7), top 58.6 ps (96 registers; was 51.4 ps at 1) | `signoff run`, runs/018 |
+| Clock slew at TT | 60 ps | lane 26.6 ps (was 72.5), corner turn 25.7 ps, top passes | `signoff run`, runs/018 |
+| Slew at SS | 320 ps | lane and corner turn pass (the corner turn's 386 ps of runs/016 cleared), top 572 ps at 3 pins (was 562 ps at 1) | `signoff run`, runs/018 |
+| Setup and hold, flat; stall loop | 0; budget table of specification 5.3 | setup -7.95 ps at SS, hold -11.48 ps at FF; stall loop +70.7 ps derated (was +122.5), with the flag-to-conflict segment 89 ps against 80, the channel from lane 0 84 ps against 20 and the flag clock 254 ps after the gates' against 40 | checks/flat_timing, runs/018 |
 | Frame cycles without stalls | 31,500 | 30,101 | bench run workload (`FIGURE frame_cycles`) |
 | Conflict stalls per frame | counted by the model | 0 (model and bench agree) | runs/006, bench run workload |
 | Lane read-to-write-back latency | 11 cycles | 10 | lane assertion in every bench run |
-| Synthesized cells, lane / corner turn / top own | at most 1.5 times 44,000 / 40,000 / 20,000 | 40,133 / 9,762 / 11,777 (placed, taps aside: 51,345 / 14,637 / TOPCELLS) | `signoff run` size item, runs/018 |
+| Synthesized cells, lane / corner turn / top own | at most 1.5 times 44,000 / 40,000 / 20,000 | 40,133 / 9,762 / 11,777 (placed, taps aside: 51,345 / 14,637 / top not counted) | `signoff run` size item, runs/018 |
 | Hold buffers, lane / corner turn | (utilization) | 2,820 / 1,942 (3,618 / 4,473 in runs/016) | flow/lib/cell_census.py, runs/018 |
 | Utilization, lane / corner turn | 52% / 46% (+-2 points) | 52.3% / 48.2% (open) | floorplan check on the routed levels, runs/018 |
 | SLVT share | 32% | lane 13.1%, corner turn 1.5% | floorplan check, runs/018 |
 | Outline, die area | 2:1 within one 0.048 um step, at most 152,000 um2 | 541.104 x 270.576 um (height 0.024 um from 2:1), 146,410 um2 | floorplan check, specification 11.1 |
 | Static IR drop, partition share | 1.0% | lane 0.90%, corner turn 0.80% | `signoff run`, runs/018 |
-| Static IR drop, top share / top plus partition | 2.0% / 3.0% | IRTOP | checks/ir_top |
-| Router violations, DRC, LVS | none | lane and corner turn: 0 router violations, DRC and LVS pass (stock-rule markers aside); top TOPDRC | `signoff run`, runs/018 |
+| Static IR drop, top share / top plus partition | 2.0% / 3.0% | own check not run on this build's top; sign-off's ir reads 4.09% at one node per partition (pending, 'tool:'); in runs/016 the own check read the top at most 1.41% and the sum at most 1.95% | checks/ir_top |
+| Router violations, DRC, LVS | none | lane and corner turn: 0 router violations, DRC and LVS pass (stock-rule markers aside); top: 0 router violations; DRC and LVS TOPDRCRES | `signoff run`, runs/018 |
 | Bench, coverage, mutants | pass, release bars on the own bench | pass at every level; lane and corner turn 96.7% of mutants (85% of control mutants), 100% of lines and branches | CI, `signoff run` |
 | Revision B ECO, cells added plus moved | 500 | 179 (176 added, 3 moved, 37 resized); new cones +61.1 ps at SS | eco/round_eco.tcl, runs/018 |
-| Revision B lane, sign-off | `SIGNOFF PASS` | LANEB | `signoff run`, runs/018 |
+| Revision B lane, sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` (28 pass): revision A's result outputs -3.5 ps, without a pending row in that run (added after); frozen items, equivalence with the resynthesized revision B RTL and the 500-cell goal pass | `signoff run`, runs/018 |
 
 ## Open
 
@@ -72,7 +72,34 @@ Open items stand in signoff/pending with their figures. The rows of the project'
 keys without a colon; the floorplan check reads its rows (a row may hold for one stage's database)
 and fails on a listed item that passes, and the flat timing row is kept by hand. By class:
 
-OPENLIST
+- Setup. The lane misses by 3.8 ps at 5 of its 143 result outputs, which sit at the lane's
+  177.8 ps share of the result crossing; the corner turn's second repair round closed its own
+  outputs, and the lane has one round. Its stall paths to the clock-gate enables, -21.8 ps in
+  runs/016, pass with the gates' SLVT twins. The top misses by 16.1 ps on 30 endpoints from
+  s_axis_tuser to the sequencer's cycle count: the top's free-running registers are clocked about
+  130 ps before its gated ones, and the input budget counts from the mean.
+- Clock trees: the partitions pass. The top's port skew is 58.6 ps at 96 of 888 port registers
+  (the stream input registers early against the mean). The top's first repair round fed its 43
+  far-leaf buffers from the nets ahead of their drivers and routed those nets again; its second
+  round then read -33.1 ps on the first round's extraction (runs/018).
+- Slew: three strip nets of the top (572 ps at wire2674/A), repeaters that the repair rounds place
+  on placement estimates and that routing takes around the partitions.
+- Macros: the top was placed on run record 016's abstract of the corner turn (its stamps held the
+  partitions' pins, not their abstracts), and sign-off's comparison of the LEF fails; flow.mk's
+  top stamp now holds the abstracts, so the next build places the top again.
+- Utilization: the routed corner turn uses 48.2% of its core against 46% +-2 (4,473 hold buffers
+  in runs/016, 1,942 now); hold is repaired at its tree stage to a 12 ps margin.
+- IR drop at the top: sign-off's ir reads 4.09% at one node per partition (tool, see above).
+- Flat timing and the stall loop: setup -7.95 ps and hold -11.48 ps flat; the loop as a whole has
+  70.7 ps of derated slack, but three segments exceed the budget that the partitions' SDC uses, and
+  the flag register's clock comes 254 ps after the gates', where the budget has it early: the
+  gates' SLVT twins clock them earlier still (run record 017 has the segments of run record 016).
+  The budget table has not been derived again.
+- Revision B: the ECO on this build's lane adds 176 cells and moves 3 (179 against 500), keeps
+  every frozen item, and its run fails only on revision A's result outputs (-3.5 ps; the pending
+  row was added after the run). The revision B top was not run. The hand-off views were written
+  for the lane, the corner turn and revision B's lane (make views); the top's were not.
+- Release 1.0: not made.
 
 Mutants that survive with the top-level bench alone, and why no test reaches them: those of the
 lane and the corner turn act only during a stall, which the full design never has (specification
