@@ -89,10 +89,9 @@ to the stream buffers' control, because m_axis_tready at the east end of the spa
 repeaters (run record 014).
 
 ``make flow-noe_top-final`` writes the routed top's DEF (6_final.def in the top's results folder),
-which holds the exact pin shapes of run record 014 today. ``make flow-noe_top-abstract`` writes the
-top's LEF abstract (views_6_final/noe_top.lef in the same folder) with the same pins, but it has not
-been run for the top, and section 8 gives two faults that its views would carry. Neither file is
-committed.
+which holds the exact pin shapes. ``make views-noe_top`` writes the top's hand-off LEF
+(build/views/noe_top/noe_top.lef) with the same pins and each shape's own obstruction (section 8).
+Neither file is committed.
 
 3  Routing Resources
 ====================
@@ -341,42 +340,35 @@ modes func and shift only.
 ===========================
 
 The corners are SS (slow), TT (typical) and FF (fast), and the flow times every level at SS and FF.
-One set of RC rules serves the slow and the fast corner (sign-off's note, run record 014). The
-views that make builds today are listed below.
+One set of RC rules serves the slow and the fast corner (sign-off's note, run record 014).
+``make views`` (flow/views.mk) writes the hand-off views of each level and revision (noe_lane,
+noe_corner_turn, noe_top, noe_lane_half_even, noe_top_half_even) into build/views/NAME/, from the
+level's final database and its sign-off run, which must exist.
 
-===============  ==========================================  ===================  ================
-View             Written by                                  Make target          Built today
-===============  ==========================================  ===================  ================
-LEF abstract     write_abstract.tcl, in the SS session       flow-LEVEL-abstract  lane, corner turn
-Liberty SS,      write_abstract.tcl, one corner a session,   flow-LEVEL-abstract  lane, corner turn
-TT, FF           routed SPEF, propagated clocks, zero
-                 source latency
-GDS              the flow's finish stage                     flow-LEVEL-final     every level
-Netlist          the flow's finish stage (6_final.v)         flow-LEVEL-final     every level
-SPEF             the flow's finish stage, one a level        flow-LEVEL-final     every level
-SDC by mode      by hand, LEVEL.func.sdc, LEVEL.shift.sdc    none                 committed
-Revision B       the ECO, then write_abstract.tcl for the    eco-noe_lane,        not built
-                 lane, and the top's GDS                     eco-noe_top
-===============  ==========================================  ===================  ================
+===============  ==============================================================  =================
+View             Written by                                                      File
+===============  ==============================================================  =================
+GDS              the flow's finish stage (partitions: banks as black boxes)      NAME.gds
+LEF              write_abstract.tcl without -bloat_occupied_layers: each shape   NAME.lef
+                 its own obstruction, so the top's reserved M7 tracks stay open
+Liberty SS,      write_abstract.tcl, one corner a session, routed SPEF,          NAME_slow.lib,
+TT, FF           propagated clocks, zero source latency, from the constraints    NAME_typical.lib,
+                 without set_driving_cell                                        NAME_fast.lib
+Netlist          the flow's finish stage (6_final.v)                             NAME.v
+SPEF             sign-off's extraction at each corner                            NAME_SS.spef and
+                                                                                 so on
+SDC by mode      the constraints as sign-off read them at SS (write_sdc, with    NAME.func.sdc,
+                 the built tree's reference pins and plain figures)              NAME.shift.sdc
+===============  ==============================================================  =================
 
 The Liberty views are written from the level's SDC with every set_driving_cell removed, because
-the model writer counts the clock port's driving cell into every arc. Today views_6_final holds the
-LEF, GDS and Liberty of the partitions, which the top reads. The following are not yet built by a
-make target.
-
-- A hand-off target for the LEF, Liberty, netlist, SPEF, SDC and GDS of every level and both
-  revisions does not exist.
-- The top has no views. flow-noe_top-abstract exists by the partitions' rule but has not been run.
-  Its TT session would read the partitions' SS views, which the top's config.mk lists as
-  ADDITIONAL_LIBS.
-- write_abstract.tcl writes the LEF with -bloat_occupied_layers, which covers every layer holding a
-  shape with one obstruction over the whole block, as the partitions' LEFs show on M1 to M6. A top
-  LEF written so would close the reserved M7 bands to the chip's router.
-- There is one SPEF a level, and none for each corner.
-- The repository's SDCs take the mean clock arrival from the sign-off tool's SDC helper, and the
-  flow's 6_final.sdc leaves the test pins free, so a hand-off SDC with plain figures does not exist.
-- The revision B targets have not run in the build folder. eco-noe_top writes the revision B top's
-  GDS only, and its netlist, SPEF and SDC are revision A's.
+the model writer counts the clock port's driving cell into every arc. The top reads the partitions'
+views_6_final, whose LEF is written with -bloat_occupied_layers; the hand-off LEF is not. In run
+record 018 the views were written for the lane, the corner turn and revision B's lane; the top's
+and revision B's top were not, since the top's sign-off run was not complete when they would have
+run. The top's TT session reads the partitions' typical views (views_typical_noe_top in
+flow/views.mk). eco-noe_top writes the revision B top's GDS only; its netlist, SPEF and SDC are
+revision A's, as the ECO leaves the top unchanged.
 
 9  Open Items
 =============
