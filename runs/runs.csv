@@ -61,3 +61,4 @@ signoff,noe_top,-7.4,,13.5,,0,3373,c11aaa8
 signoff,noe_lane,-3.8,,3.2,,0,5770,7eb8d85
 signoff,noe_corner_turn,7.8,,10.8,,0,1782,7eb8d85
 signoff,noe_lane_half_even,-3.5,,3.2,,0,,7eb8d85
+signoff,noe_top,-16.1,,17.4,,0,,7eb8d85

@@ -61,7 +61,7 @@ rounds are a stage of their own on the routed database.
 | Outline, die area | 2:1 within one 0.048 um step, at most 152,000 um2 | 541.104 x 270.576 um (height 0.024 um from 2:1), 146,410 um2 | floorplan check, specification 11.1 |
 | Static IR drop, partition share | 1.0% | lane 0.90%, corner turn 0.80% | `signoff run`, runs/018 |
 | Static IR drop, top share / top plus partition | 2.0% / 3.0% | own check not run on this build's top; sign-off's ir reads 4.09% at one node per partition (pending, 'tool:'); in runs/016 the own check read the top at most 1.41% and the sum at most 1.95% | checks/ir_top |
-| Router violations, DRC, LVS | none | lane and corner turn: 0 router violations, DRC and LVS pass (stock-rule markers aside); top: 0 router violations; DRC and LVS TOPDRCRES | `signoff run`, runs/018 |
+| Router violations, DRC, LVS | none | lane and corner turn: 0 router violations, DRC and LVS pass (stock-rule markers aside); top: 0 router violations, DRC and LVS pass | `signoff run`, runs/018 |
 | Bench, coverage, mutants | pass, release bars on the own bench | pass at every level; lane and corner turn 96.7% of mutants (85% of control mutants), 100% of lines and branches | CI, `signoff run` |
 | Revision B ECO, cells added plus moved | 500 | 179 (176 added, 3 moved, 37 resized); new cones +61.1 ps at SS | eco/round_eco.tcl, runs/018 |
 | Revision B lane, sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` (28 pass): revision A's result outputs -3.5 ps, without a pending row in that run (added after); frozen items, equivalence with the resynthesized revision B RTL and the 500-cell goal pass | `signoff run`, runs/018 |
