@@ -60,7 +60,7 @@ rounds are a stage of their own on the routed database.
 | SLVT share | 32% | lane 13.1%, corner turn 1.5% | floorplan check, runs/018 |
 | Outline, die area | 2:1 within one 0.048 um step, at most 152,000 um2 | 541.104 x 270.576 um (height 0.024 um from 2:1), 146,410 um2 | floorplan check, specification 11.1 |
 | Static IR drop, partition share | 1.0% | lane 0.90%, corner turn 0.80% | `signoff run`, runs/018 |
-| Static IR drop, top share / top plus partition | 2.0% / 3.0% | own check not run on this build's top; sign-off's ir reads 4.09% at one node per partition (pending, 'tool:'); in runs/016 the own check read the top at most 1.41% and the sum at most 1.95% | checks/ir_top |
+| Static IR drop, top share / top plus partition | 2.0% / 3.0% | own check: top at most 1.40% at the partitions' pins (1.28% at its own cells), sum with each partition's own drop at most 2.31%, pass; sign-off's ir reads 4.09% at one node per partition (pending, 'tool:') | checks/ir_top |
 | Router violations, DRC, LVS | none | lane and corner turn: 0 router violations, DRC and LVS pass (stock-rule markers aside); top: 0 router violations, DRC and LVS pass | `signoff run`, runs/018 |
 | Bench, coverage, mutants | pass, release bars on the own bench | pass at every level; lane and corner turn 96.7% of mutants (85% of control mutants), 100% of lines and branches | CI, `signoff run` |
 | Revision B ECO, cells added plus moved | 500 | 179 (176 added, 3 moved, 37 resized); new cones +61.1 ps at SS | eco/round_eco.tcl, runs/018 |
