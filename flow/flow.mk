@@ -47,9 +47,12 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefil
 # the round had timed on placement estimates (run record 014), and -6.4 ps
 # and 15 slew misses at the corner turn's unload outputs (run record 016).
 # The second round repairs slew 10% under the limit, where the level sets no
-# margin of its own.
+# margin of its own. The lane takes one too: after its first round,
+# sign-off read -3.8 ps at 5 of its 143 result outputs on nets that the
+# round had timed on estimates (run record 018).
 noe_top_eco_rounds             := 2
 noe_corner_turn_eco_rounds     := 2
+noe_lane_eco_rounds            := 2
 
 # The corner turn's lane-facing pins are placed from the lane's own pins; its
 # stamp holds the lane's height and pin shapes, not the whole floorplan

@@ -74,7 +74,15 @@ proc timing_on_estimates {} {
 # turn's 26 ps, so the port registers on them were over the port skew
 # limit. Buffers of that chain are taken out, one at a time, while the
 # free-running registers come more than half a buffer delay after the gated
-# ones on the placement estimate.
+# ones on the placement estimate. At the top the estimate is short instead:
+# its free-running registers came 132 ps before its gated ones (run record
+# 018), with u_stream_in's port registers 58.6 ps before the port
+# registers' mean at sign-off. There, copies of the chain's buffer nearest
+# the root are added after it, one at a time, while the free-running
+# registers come more than half a buffer delay before the gated ones. A
+# copy that does not bring them at least a quarter of a buffer delay nearer
+# is taken out again and the chain is left as it is (a chain that also
+# clocks gated registers).
 timing_on_estimates
 set free_running {}
 set gated {}
@@ -108,6 +116,47 @@ foreach inst [$block getInsts] {
         set net [[$driver findITerm A] getNet]
     }
 }
+# A copy of the chain's buffer after it, driving all that it drove; 0 and
+# the copy taken out again when it brings the free-running registers less
+# than a quarter of a buffer delay nearer the gated ones
+set ::chain_added 0
+proc free_running_chain_extend {buffer free_running gated step} {
+    set block [ord::get_db_block]
+    set before [expr {[mean_clock_arrival_of $gated CLK] - [mean_clock_arrival_of $free_running CLK]}]
+    incr ::chain_added
+    set copy   [odb::dbInst_create $block [$buffer getMaster] "delaybuf_added_$::chain_added"]
+    set output [odb::dbNet_create $block "delaybuf_added_net_$::chain_added"]
+    $output setSigType CLOCK
+    set input [[$buffer findITerm Y] getNet]
+    foreach iterm [$input getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+    $copy setLocation {*}[$buffer getLocation]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $output
+    estimate_parasitics -placement
+    set after [expr {[mean_clock_arrival_of $gated CLK] - [mean_clock_arrival_of $free_running CLK]}]
+    if {$before - $after >= $step / 4} {
+        return 1
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $copy} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    utl::info FLW 969 [format "a copy of %s moved the free-running registers %.1f nearer the gated ones; chain left as it is" \
+        [$buffer getName] [expr {$before - $after}]]
+    return 0
+}
+
 if {[llength $free_running] > 0 && [llength $gated] > 0} {
     while {1} {
         set free_mean  [mean_clock_arrival_of $free_running CLK]
@@ -120,6 +169,12 @@ if {[llength $free_running] > 0 && [llength $gated] > 0} {
         set buffer [$block findInst [lindex $chain end]]
         set step [expr {[get_property [get_pins "[$buffer getName]/Y"] arrival_max_rise]
                         - [get_property [get_pins "[$buffer getName]/A"] arrival_max_rise]}]
+        if {$gated_mean - $free_mean > $step / 2} {
+            if {![free_running_chain_extend $buffer $free_running $gated $step]} {
+                break
+            }
+            continue
+        }
         if {$free_mean - $gated_mean <= $step / 2} {
             break
         }

@@ -59,8 +59,12 @@ global_route -start_incremental
 # driver, so that it takes the driver's place in the registers' clock path
 # rather than adding a stage: fed from the leaf net itself, it clocked the
 # lane's load_word registers 67 ps after the registers' mean at SS, over
-# the port skew limit (run record 016). The registers that the stall loop
-# clocks early (EARLY_CLOCK_REGISTERS) stay where the tree stage put them.
+# the port skew limit (run record 016). At the top, feeding from the net
+# ahead rerouted the tree's trunk nets, and the second round read -33.1 ps
+# on the first round's extraction (run record 018): a level that sets
+# FAR_LEAF_FEED = leaf feeds the leaf buffer from the leaf net itself. The
+# registers that the stall loop clocks early (EARLY_CLOCK_REGISTERS) stay
+# where the tree stage put them.
 proc clock_sinks {net} {
     set registers {}
     foreach iterm [$net getITerms] {
@@ -76,6 +80,10 @@ proc clock_sinks {net} {
 }
 
 set early  [expr {[info exists ::env(EARLY_CLOCK_REGISTERS)] ? $::env(EARLY_CLOCK_REGISTERS) : ""}]
+set feed_from_leaf [expr {[info exists ::env(FAR_LEAF_FEED)] && $::env(FAR_LEAF_FEED) eq "leaf"}]
+if {[info exists ::env(FAR_LEAF_FEED)] && $::env(FAR_LEAF_FEED) ni {leaf ahead}} {
+    utl::error FLW 968 "FAR_LEAF_FEED is $::env(FAR_LEAF_FEED), not leaf or ahead"
+}
 set reach  [expr {15 * [$block getDbUnitsPerMicron]}]
 set far    [expr {30 * [$block getDbUnitsPerMicron]}]
 set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
@@ -88,7 +96,7 @@ foreach net [$block getNets] {
     }
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set feed [[[$driver getInst] findITerm A] getNet]
-    if {$feed eq "NULL"} {
+    if {$feed eq "NULL" || $feed_from_leaf} {
         set feed $net
     }
     set left {}

@@ -22,3 +22,6 @@ export CTS_BUF_DISTANCE       = 60
 # slacks with 50 ps of setup kept back for routing (cts_partition_clocks.tcl)
 export PARTITION_CLOCK_BUFFER        = BUFx12f_ASAP7_75t_L
 export PARTITION_CLOCK_SETUP_RESERVE = 50
+# Far registers' leaf buffers hang on their own leaf net: fed from the net
+# ahead, they rerouted the trunk nets and cost 33 ps (eco_repair.tcl)
+export FAR_LEAF_FEED = leaf
