@@ -266,6 +266,14 @@ if {[catch {repair_timing_helper -setup -skip_buffering -skip_buffer_removal -sk
 }
 report_state "after setup repair"
 
+# ---- A level's own moves (ECO_MOVES_TCL) ----
+# The top moves the repeaters that would route around a lane into the
+# channel beside the corner turn, as its placement does. A moved cell is
+# legalized with the changed ones.
+if {[info exists ::env(ECO_MOVES_TCL)]} {
+    source $::env(ECO_MOVES_TCL)
+}
+
 # ---- Legalization of the changed cells alone ----
 set held {}
 foreach inst [$block getInsts] {

@@ -25,3 +25,5 @@ export PARTITION_CLOCK_SETUP_RESERVE = 50
 # Far registers' leaf buffers hang on their own leaf net: fed from the net
 # ahead, they rerouted the trunk nets and cost 33 ps (eco_repair.tcl)
 export FAR_LEAF_FEED = leaf
+# The repair rounds after routing move repeaters as placement does
+export ECO_MOVES_TCL = $(NOE_ROOT)/flow/noe_top/place_channels.tcl

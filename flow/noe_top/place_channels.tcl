@@ -10,6 +10,19 @@
 # side channel with a load in the other channel is moved into the strip under
 # the corner turn, at the mouth of the far channel where all its loads are
 # there, else midway, and the placement is legalized again.
+#
+# The lanes block the top's layers the same way: a net between the channel
+# that runs between two stacked lanes (or a lane's outer margin) and the
+# strip can only run through the inner channel beside the corner turn, and
+# placement estimates it straight across the lane below. Routed, three scan
+# nets of that kind took 220 um of lower-layer wire for 160 um estimated
+# and reached 572 ps of slew against 320 (run record 018), after the
+# repair rounds had put their repeaters in the channel between the lanes.
+# A buffer or inverter there with a load in the strip, or in the strip with
+# a load there, is moved into the inner channel at the strip, so that each
+# of its nets has a route as long as its estimate. The ECO rounds after
+# routing make the same moves on the cells that they add or change
+# (ECO_MOVES_TCL), ahead of their legalization.
 set block [ord::get_db_block]
 set unit  [$block getDbUnitsPerMicron]
 set corner_turn [[$block findInst u_corner_turn] getBBox]
@@ -74,5 +87,105 @@ foreach net [$block getNets] {
     lappend moved [$driver getName]
 }
 utl::info FLW 940 "[llength $moved] drivers of nets across the corner turn moved into the strip: [join [lrange $moved 0 9] {, }]"
-detailed_placement
-check_placement -verbose
+
+# ---- Repeaters between the channel of stacked lanes and the strip ----
+# The inner channels: from the west lanes' east edge to the corner turn, and
+# from the corner turn to the east lanes' west edge
+set west_lane_edges {}
+set east_lane_edges {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst getName] eq "u_corner_turn"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= $::west_edge} {
+        lappend west_lane_edges [$box xMax]
+    } elseif {[$box xMin] >= $::east_edge} {
+        lappend east_lane_edges [$box xMin]
+    }
+}
+if {[llength $west_lane_edges] == 0 || [llength $east_lane_edges] == 0} {
+    utl::error FLW 942 "no lanes on both sides of the corner turn"
+}
+set ::inner_west [tcl::mathfunc::max {*}$west_lane_edges]
+set ::strip_margin [expr {round(1.0 * $unit)}]
+set ::inner_east [tcl::mathfunc::min {*}$east_lane_edges]
+
+# strip, inner (the channel beside the corner turn), outer (above the strip
+# and beyond the lanes' inner edge) or over (the corner turn). A point up to
+# 1 um above the strip counts as in it: the lanes' south-edge pins face it.
+proc lane_region {x y} {
+    if {$y < $::strip_top + $::strip_margin} {
+        return strip
+    }
+    if {$x < $::inner_west || $x > $::inner_east} {
+        return outer
+    }
+    if {$x < $::west_edge || $x > $::east_edge} {
+        return inner
+    }
+    return over
+}
+
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+set inner_moved {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || ![regexp {^(BUF|INV)} [$master getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set own [lane_region $x $y]
+    if {$own ni {outer strip}} {
+        continue
+    }
+    # Regions of the cells on its input and output nets, itself aside
+    set outer_x {}
+    set strip_side 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} {
+                continue
+            }
+            lassign [pin_point $other] other_x other_y
+            set region [lane_region $other_x $other_y]
+            if {$region eq "strip"} {
+                set strip_side 1
+            } elseif {$region eq "outer"} {
+                lappend outer_x $other_x
+            }
+        }
+    }
+    if {$own eq "outer" && $strip_side} {
+        set side_x $x
+    } elseif {$own eq "strip" && [llength $outer_x] > 0} {
+        set side_x [lindex $outer_x 0]
+        set sides [lsort -unique [lmap value $outer_x {expr {$value < $::west_edge}}]]
+        if {[llength $sides] > 1} {
+            continue
+        }
+    } else {
+        continue
+    }
+    if {$side_x < $::west_edge} {
+        set new_x [expr {($::inner_west + $::west_edge) / 2}]
+    } else {
+        set new_x [expr {($::east_edge + $::inner_east) / 2}]
+    }
+    $inst setLocation $new_x [expr {$::strip_top + round(2.0 * $unit)}]
+    lappend inner_moved [$inst getName]
+}
+utl::info FLW 943 "[llength $inner_moved] repeaters between the lanes' outer channels and the strip moved into the inner channels: [join [lrange $inner_moved 0 9] {, }]"
