@@ -77,12 +77,16 @@ proc timing_on_estimates {} {
 # ones on the placement estimate. At the top the estimate is short instead:
 # its free-running registers came 132 ps before its gated ones (run record
 # 018), with u_stream_in's port registers 58.6 ps before the port
-# registers' mean at sign-off. There, copies of the chain's buffer nearest
-# the root are added after it, one at a time, while the free-running
-# registers come more than half a buffer delay before the gated ones. A
-# copy that does not bring them at least a quarter of a buffer delay nearer
-# is taken out again and the chain is left as it is (a chain that also
-# clocks gated registers).
+# registers' mean at sign-off. A level that sets FREE_RUNNING_MAX_LEAD (ps)
+# gets copies of the chain's buffer nearest the root added after it, one at
+# a time, while the free-running registers lead the gated ones by more than
+# that. A copy that does not bring them at least a quarter of a buffer
+# delay nearer is taken out again and the chain is left as it is (a chain
+# that also clocks gated registers). Brought to the gated registers' mean
+# (12 copies) on the top of run record 018, the tree stage's repair ended
+# at -107.7 ps of setup and -84.2 ps of hold on the stream registers: the
+# top's paths had been repaired to the early free-running clock, so no
+# level sets it yet.
 timing_on_estimates
 set free_running {}
 set gated {}
@@ -169,7 +173,7 @@ if {[llength $free_running] > 0 && [llength $gated] > 0} {
         set buffer [$block findInst [lindex $chain end]]
         set step [expr {[get_property [get_pins "[$buffer getName]/Y"] arrival_max_rise]
                         - [get_property [get_pins "[$buffer getName]/A"] arrival_max_rise]}]
-        if {$gated_mean - $free_mean > $step / 2} {
+        if {[info exists ::env(FREE_RUNNING_MAX_LEAD)] && $gated_mean - $free_mean > max($step / 2, $::env(FREE_RUNNING_MAX_LEAD))} {
             if {![free_running_chain_extend $buffer $free_running $gated $step]} {
                 break
             }
