@@ -27,3 +27,12 @@ export PARTITION_CLOCK_SETUP_RESERVE = 50
 export FAR_LEAF_FEED = leaf
 # The repair rounds after routing move repeaters as placement does
 export ECO_MOVES_TCL = $(NOE_ROOT)/flow/noe_top/place_channels.tcl
+# The free-running registers led the gated ones by 145 ps on the tree
+# stage's estimate, and sign-off read u_stream_in's free-running port
+# registers 58.6 ps before the port registers' mean, over the 44.4 ps
+# bound (run record 018). A lead of at most 110 ps takes three buffers onto
+# their delay chain, about 40 ps; brought to the gated registers' mean
+# instead (12 buffers), the stage's repair ended at -107.7 ps of setup and
+# -84.2 ps of hold on the stream registers, and with three at +2.6 ps and
+# +24.8 ps (cts_finish.tcl)
+export FREE_RUNNING_MAX_LEAD = 110
