@@ -351,30 +351,46 @@ The stall path is one cycle long and crosses two partition boundaries. The held 
 clocked through about 100 clock gates in each lane, so the stall drives gate enables instead of
 thousands of enable pins. A gate's enable is checked at its clock pin, which leads the flops it
 feeds. The flag registers are clocked early by their own tap, because their compare input has room.
-The budget at the slow corner is listed below. It is also the port budget of conflict and stall at
-each partition. A port budget counts from the partition's mean register clock arrival, and the
-gates' clock pins lead that mean, so the lane's stall input delay is 888.8 - 25 - 330 - 50 = 483.8 ps
-and the gate lead is not charged twice. The corner turn's segment holds the figure measured at its first placement (run
-record 004, 214 ps) with 16 ps of margin, in place of the 150 ps planned, because the OR output
-crosses the whole 117 um width of the partition to reach the stall pins on both edges.
 
-==============================================================  ===========
-Segment                                                         Budget (ps)
-==============================================================  ===========
-Lane, flag register to conflict pin                             80
-Channel, lane to corner turn                                    20
-Corner turn, conflict pins through the OR to the stall pins     230
-Channel, corner turn to lane                                    20
-Lane, stall pin to gate enables, counters and flag, with setup  330
-Clock gate lead (gate clock pin before its flops)               50
-Setup uncertainty                                               25
-Clock skew between partitions                                   50
-OCV, 5% of data paths and of clock paths not in common          60
-Early clock on the flag registers                               -60
-Total                                                           805
-Period                                                          888.8
-Slack                                                           83.8
-==============================================================  ===========
+The budget at the slow corner is listed below. Each partition's port budget counts from that
+partition's mean register clock arrival, and the table states the budget at each partition pin in
+the same way, so the table, the partitions' SDC and the flat check (checks/flat_timing) read the same
+figures. The flag registers' early clock lies inside the lane's row: the conflict pin's budget counts
+from the lane's mean, and the early tap gives the flag's data path that much more room. The channel
+rows hold the top's wires together with the offset between the two partitions' mean clock arrivals,
+which the top sets on purpose (section 9.4). The lane's stall input gives back a 50 ps gate lead, so
+a gate whose clock pin leads the lane's mean by more charges the rest to the lane's last row. The
+corner turn's segment holds the figure measured at its first placement (run record 004, 214 ps) with
+16 ps of margin, because the OR output crosses the whole width of the partition to reach the stall
+pins on both edges. OCV (5% of data paths and of clock paths not in common) has no row: the flat
+check judges it on the whole loop, as sta's derated slack of every flag-to-enable path.
+
+========================================================================  =========  ==============
+Segment                                                                   Share      Budget at the
+                                                                          (ps)       pin, from the
+                                                                                     partition's
+                                                                                     mean (ps)
+========================================================================  =========  ==============
+Lane, flag register (clock and data) to conflict pin                      80         80
+Channel, lane to corner turn, with the offset of their clocks             20         100
+Corner turn, conflict pins through the OR to the stall pins               230        330
+Channel, corner turn to lane, with the offset of their clocks             153.8      483.8
+Lane, stall pin to gate enables, counters and flag, with setup            330
+Clock gate lead given back by the stall input                             50
+Setup uncertainty                                                         25
+Total                                                                     888.8
+Period                                                                    888.8
+========================================================================  =========  ==============
+
+The SDC sets these budgets as the lane's conflict output delay (888.8 - 25 - 80 ps), the corner
+turn's conflict input delay (100 ps) and stall output delay (888.8 - 25 - 100 - 230 ps), and the
+lane's stall input delay (888.8 - 25 - 330 - 50 = 483.8 ps). The table of the plan split the
+153.8 ps of the second channel row into 20 ps of wire, 50 ps of clock skew between partitions and
+83.8 ps of slack, with 60 ps of OCV against the flag registers' 60 ps early clock, and judged the
+flag clock against the gates' clock as a row of 40 ps. That row measured 163 to 254 ps on routed
+builds (run records 017 and 018), because the top clocks the lanes up to 185 ps apart, while the
+loop kept +70.7 ps of derated slack; the table was derived again from the SDC's budgets in run
+record 019, with no change to any partition's SDC.
 
 6  Arithmetic
 =============
@@ -638,7 +654,7 @@ The tree builder balances the free-running registers against the clock gates' su
 of delay buffers at the root of their own tree. After the tree is built, buffers of that chain are
 taken out, one at a time, while the free-running registers come more than half a buffer delay after
 the gated ones on the placement estimate. In the lane, the conflict flag register taps the tree
-early by the stall loop's 60 ps share (section 5.3).
+60 ps early, which gives its data path room inside the conflict pin's budget (section 5.3).
 
 The top's tree drives the partitions' clock pins and the top's own registers. The tree builder
 balances a partition's pin by the latest sink of its view (max_clock_tree_path, 503 ps in the corner
@@ -1048,9 +1064,9 @@ noe_lane_half_even and noe_top_half_even.
 | Four-state reset           | No control output unknown after reset, run on the  | pass, in CI              |
 | simulation                 | project's bank model.                              |                          |
 +----------------------------+----------------------------------------------------+--------------------------+
-| Flat timing                | Stall loop per segment, crossings between          | fails: setup -4.6 ps,    |
-|                            | partitions, hold at FF, clk_core insertion of each | hold -28.2 ps, three     |
-|                            | level and its spread across levels.                | stall loop segments      |
+| Flat timing                | Stall loop at each partition pin and derated loop  | fails: setup -4.6 ps,    |
+|                            | slack, crossings between partitions, hold at FF,   | hold -28.2 ps, three     |
+|                            | clk_core insertion of each level and its spread.   | stall loop segments      |
 +----------------------------+----------------------------------------------------+--------------------------+
 | Floorplan checks           | Utilization within 2 points, keep-outs, pin edges, | in CI; on the routed     |
 |                            | macro orientation, chains, routing layers, the     | levels pass but for the  |

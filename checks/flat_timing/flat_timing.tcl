@@ -187,7 +187,8 @@ write_report $output/worst_paths.txt {
 # =============================================================================
 # Arrival of clk_core at every register clock pin, by the partition instance
 # that holds the register or the top's own cells
-if {$clocks eq "propagated"} {
+proc write_insertion {file} {
+    global partitions
     set insertion [dict create]
     foreach pin [all_registers -clock_pins] {
         if {[lsearch -exact [get_full_name [get_property $pin clocks]] clk_core] < 0} {
@@ -202,7 +203,7 @@ if {$clocks eq "propagated"} {
         }
         dict lappend insertion $level [get_property $pin arrival_max_rise]
     }
-    set handle [open $output/clock_insertion.txt w]
+    set handle [open $file w]
     dict for {level arrivals} $insertion {
         set total 0.0
         foreach arrival $arrivals {
@@ -212,6 +213,9 @@ if {$clocks eq "propagated"} {
             [tcl::mathfunc::min {*}$arrivals] [expr {$total / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
     }
     close $handle
+}
+if {$clocks eq "propagated"} {
+    write_insertion $output/clock_insertion.txt
 }
 
 # =============================================================================
@@ -256,6 +260,11 @@ if {[setting STALL_LOOP]} {
         }
     }
     report_stall_loop $output/stall_loop/nominal
+    # The partitions' port budgets count from their mean register clock
+    # arrival, so the segments are judged against the nominal means
+    if {$clocks eq "propagated"} {
+        write_insertion $output/stall_loop/clock_insertion_nominal.txt
+    }
 }
 
 # =============================================================================

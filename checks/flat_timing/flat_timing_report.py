@@ -16,15 +16,23 @@ LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 PARTITION = re.compile(r"^(u_lane[0-3]|u_corner_turn)/")
 
 # Stall loop budget at the slow corner (specification, section 5.3 Stall
-# Loop Budget). The clock row is the gate lead and the skew between
-# partitions less the flag registers' early clock (50 + 50 - 60).
+# Loop Budget). Each row is a partition's port budget as its SDC states it:
+# the arrival at its pins counted from the mean register clock arrival of
+# that partition (the lane's conflict output, the corner turn's conflict
+# inputs and stall outputs, the lane's stall input), and the lane's stall
+# paths to the gate enables, where a gate lead over the 50 ps that the
+# stall input gives back is charged. The channels and the clock offsets
+# between the partitions' means (specification, section 9.4) fall between
+# two rows.
+GATE_LEAD = 50.0
+# A partition's mean clock arrival moved by the negative run (--plant)
+PLANTED = None
 SEGMENTS = [
-    ("flag", "Lane, flag register to conflict pin", 80.0),
-    ("channel_in", "Channel, lane to corner turn", 20.0),
-    ("corner_turn", "Corner turn, conflict pins to stall pins", 230.0),
-    ("channel_out", "Channel, corner turn to lane", 20.0),
+    ("flag", "Lane conflict pin, from the lane's mean", 80.0),
+    ("turn_in", "Corner turn conflict pins, from its mean", 100.0),
+    ("turn_out", "Corner turn stall pins, from its mean", 330.0),
+    ("stall_pin", "Lane stall pin, from the lane's mean", 483.8),
     ("receiver", "Lane, stall pin to enables, with setup", 330.0),
-    ("clock", "Clock, flag latency less endpoint latency", 40.0),
 ]
 
 CROSSINGS = [
@@ -180,7 +188,7 @@ def latency(check, side, clocks):
     return points[-1]["arrival"] * PICO
 
 
-def segments(check, sender, receiver, clocks):
+def segments(check, sender, receiver, clocks, means):
     points = [(owner(point["pin"]), point["arrival"] * PICO) for point in check["source_path"]]
     route = [name for index, (name, _) in enumerate(points) if index == 0 or name != points[index - 1][0]]
     if [name for name in route if name != "top"] != [sender, "u_corner_turn", receiver]:
@@ -192,21 +200,36 @@ def segments(check, sender, receiver, clocks):
     receiver_in = [time for name, time in points[final + 1:] if name == receiver][0]
     launch = latency(check, "source", clocks)
     capture = latency(check, "target", clocks)
+    # Each pin's arrival in the frame of the partition that holds it
+    flag_pin = sender_out - means[sender]
+    turn_in = points[first][1] - means["u_corner_turn"]
+    turn_out = points[final][1] - means["u_corner_turn"]
+    stall_pin = receiver_in - means[receiver]
+    stall_to_end = (check["data_arrival_time"] + check["margin"]) * PICO - receiver_in
     return {
-        "flag": sender_out - launch,
-        "channel_in": points[first][1] - sender_out,
-        "corner_turn": points[final][1] - points[first][1],
-        "channel_out": receiver_in - points[final][1],
-        "receiver": (check["data_arrival_time"] + check["margin"]) * PICO - receiver_in,
-        "clock": launch - capture,
-        "launch": launch,
-        "capture": capture,
+        "flag": flag_pin,
+        "turn_in": turn_in,
+        "turn_out": turn_out,
+        "stall_pin": stall_pin,
+        "channel_in": turn_in - flag_pin,
+        "corner_turn": turn_out - turn_in,
+        "channel_out": stall_pin - turn_out,
+        "receiver": stall_to_end + (means[receiver] - capture) - GATE_LEAD,
+        "lead": means[sender] - launch,
+        "gate_lead": means[receiver] - capture,
         "slack": check["slack"] * PICO,
         "endpoint": check["endpoint"],
     }
 
 
 def stall_loop(folder, clocks, warnings):
+    if clocks == "ideal":
+        means = {name: 0.0 for name in LANES + ["u_corner_turn"]}
+    else:
+        levels = read_insertion(os.path.join(folder, "clock_insertion_nominal.txt"), warnings)
+        means = {name: levels[name][2] for name in LANES + ["u_corner_turn"]}
+    if PLANTED:
+        means[PLANTED[0]] -= PLANTED[1]
     pairs = {}
     for sender in range(4):
         for receiver in range(4):
@@ -215,10 +238,10 @@ def stall_loop(folder, clocks, warnings):
             nominal = read_checks(os.path.join(folder, "nominal", name), warnings)
             if not derated or not nominal:
                 raise Failure(f"no stall path from u_lane{sender} to u_lane{receiver}")
-            rows = [segments(check, LANES[sender], LANES[receiver], clocks) for check in nominal]
+            rows = [segments(check, LANES[sender], LANES[receiver], clocks, means) for check in nominal]
             worst = min(check["slack"] for check in derated) * PICO
             pairs[(sender, receiver)] = {"rows": rows, "slack": worst, "endpoints": len(derated)}
-    return pairs
+    return pairs, means
 
 
 # =============================================================================
@@ -273,6 +296,8 @@ def build(folder):
     report.add("=" * 22)
     if inputs["negative"]:
         report.add(f"NEGATIVE RUN: {inputs['negative']}")
+    if PLANTED:
+        report.add(f"NEGATIVE RUN: {PLANTED[0]}'s mean clock arrival taken {PLANTED[1]:.0f} ps earlier in the stall loop's budget rows")
     report.add(f"  data         {inputs['data']}")
     for level, path in inputs["netlists"].items():
         report.add(f"  netlist      {level:<16} {path}")
@@ -411,22 +436,27 @@ def build(folder):
             report.failures.append("stall loop not measured")
             report.add()
             continue
-        pairs = state["stall"]
-        report.add("   Segments are nominal delays of the worst path of each pair, because OCV has a budget")
-        report.add("   row of its own. The slack is sta's, with the derates and the setup uncertainty.")
-        report.add("   sta reports paths in four digits, so the figures hold to about 1 ps.")
+        pairs, means = state["stall"]
+        report.add("   Figures are nominal delays of the worst path of each pair, because OCV is judged by the")
+        report.add("   derated loop slack. Each pin's arrival is counted from the nominal mean register clock")
+        report.add("   arrival of the partition that holds it, as that partition's SDC counts its port budget;")
+        report.add("   the table gives each segment's share (the channels with the partitions' clock offsets).")
+        report.add("   The slack is sta's, with the derates and the setup uncertainty. sta reports paths in four")
+        report.add("   digits, so the figures hold to about 1 ps.")
         report.add()
-        report.add(f"   {'flag':<6} {'stall':<6} {'flag':>6} {'chan':>6} {'turn':>6} {'chan':>6} {'lane':>6} {'flag':>7} {'end':>7} {'slack':>8}  worst endpoint")
-        report.add(f"   {'lane':<6} {'lane':<6} {'':>6} {'in':>6} {'':>6} {'out':>6} {'':>6} {'clock':>7} {'clock':>7} {'':>8}")
+        report.add("   Mean register clock arrival, nominal: " + ", ".join(f"{name} {means[name]:.1f}" for name in LANES + ["u_corner_turn"]))
+        report.add()
+        report.add(f"   {'flag':<6} {'stall':<6} {'flag':>6} {'chan':>6} {'turn':>6} {'chan':>6} {'lane':>6} {'flag':>7} {'gate':>7} {'slack':>8}  worst endpoint")
+        report.add(f"   {'lane':<6} {'lane':<6} {'':>6} {'in':>6} {'':>6} {'out':>6} {'':>6} {'lead':>7} {'lead':>7} {'':>8}")
         for (sender, receiver), pair in sorted(pairs.items()):
             row = min(pair["rows"], key=lambda item: item["slack"])
             report.add(
                 f"   {sender:<6} {receiver:<6} {row['flag']:>6.0f} {row['channel_in']:>6.0f} {row['corner_turn']:>6.0f} "
-                f"{row['channel_out']:>6.0f} {row['receiver']:>6.0f} {row['launch']:>7.0f} {row['capture']:>7.0f} "
+                f"{row['channel_out']:>6.0f} {row['receiver']:>6.0f} {row['lead']:>7.0f} {row['gate_lead']:>7.0f} "
                 f"{pair['slack']:>8.1f}  {row['endpoint']}"
             )
         report.add()
-        report.add(f"   {'Segment':<44} {'worst':>7} {'budget':>7}  {'result':<6} where")
+        report.add(f"   {'Budget row':<48} {'worst':>7} {'budget':>7}  {'result':<6} where")
         for key, label, budget in SEGMENTS:
             best = None
             for (sender, receiver), pair in pairs.items():
@@ -434,13 +464,13 @@ def build(folder):
                     if best is None or row[key] > best[0]:
                         best = (row[key], sender, receiver, row["endpoint"])
             value, sender, receiver, endpoint = best
-            verdict = report.judge(value <= budget, f"stall loop: {label} {value:.1f} ps over {budget:.0f} ps")
-            where = f"u_lane{sender} to u_lane{receiver}" + (f", {endpoint}" if key in ("receiver", "clock") else "")
-            report.add(f"   {label:<44} {value:>7.0f} {budget:>7.0f}  {verdict:<6} {where}")
+            verdict = report.judge(value <= budget, f"stall loop: {label} {value:.1f} ps over {budget:.1f} ps")
+            where = f"u_lane{sender} to u_lane{receiver}" + (f", {endpoint}" if key == "receiver" else "")
+            report.add(f"   {label:<48} {value:>7.0f} {budget:>7.1f}  {verdict:<6} {where}")
         loop = min(pair["slack"] for pair in pairs.values())
         endpoints = sum(pair["endpoints"] for pair in pairs.values())
         verdict = report.judge(loop >= 0, "stall loop: negative slack")
-        report.add(f"   {'Loop slack, derated (' + str(endpoints) + ' endpoint paths)':<44} {loop:>7.1f} {'0':>7}  {verdict}")
+        report.add(f"   {'Loop slack, derated (' + str(endpoints) + ' endpoint paths)':<48} {loop:>7.1f} {'0':>7}  {verdict}")
         report.add()
 
     # ---- Crossings ----
@@ -500,13 +530,28 @@ def build(folder):
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: flat_timing_report.py RUN_FOLDER")
+    # --plant LEVEL=PS takes one partition's mean clock arrival PS earlier,
+    # as if the top clocked it that much before the others, and writes
+    # report_planted.txt: the negative run of the stall loop's budget rows
+    arguments = sys.argv[1:]
+    planted = None
+    if len(arguments) == 3 and arguments[1] == "--plant":
+        match = re.fullmatch(r"(u_lane[0-3]|u_corner_turn)=(-?\d+(?:\.\d+)?)", arguments[2])
+        if not match:
+            print(f"flat_timing_report.py: --plant takes LEVEL=PS, not {arguments[2]}")
+            return 2
+        planted = (match.group(1), float(match.group(2)))
+        arguments = arguments[:1]
+    if len(arguments) != 1:
+        print("usage: flat_timing_report.py RUN_FOLDER [--plant LEVEL=PS]")
         return 2
-    report = build(sys.argv[1])
+    global PLANTED
+    PLANTED = planted
+    report = build(arguments[0])
     text = "\n".join(report.lines) + "\n"
     print(text, end="")
-    with open(os.path.join(sys.argv[1], "report.txt"), "w") as handle:
+    name = "report_planted.txt" if planted else "report.txt"
+    with open(os.path.join(arguments[0], name), "w") as handle:
         handle.write(text)
     return 1 if report.failures else 0
 
