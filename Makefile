@@ -17,7 +17,7 @@ include flow/views.mk
 -include tb/bench.mk
 
 .PHONY: all ci ci-flow model round-bench lock function early floorplan-check pictures pictures-route clean
-.PHONY: power-sources signoff checks checks-reset checks-floorplan checks-scan checks-flat checks-ir checks-ir-top
+.PHONY: power-sources signoff release checks checks-reset checks-floorplan checks-scan checks-flat checks-ir checks-ir-top
 
 all: ci
 
@@ -145,11 +145,19 @@ signoff-run-noe_lane: $(noe_lane_results)/6_final.gds
 signoff-run-noe_corner_turn: $(noe_corner_turn_results)/6_final.gds
 signoff-run-noe_top: $(noe_top_results)/6_final.gds
 
-# SIGNOFF_FLAGS=--release applies the release bars
-SIGNOFF_FLAGS ?=
-
+# Each run records its figures in runs/signoff.csv. signoff takes the
+# release bars in a run of their own (it refuses --record with --release),
+# which compares its figures with that record: make release, after make
+# signoff, into build/signoff/NAME.release.
 signoff-run-%:
-	signoff run signoff/$*.toml -j $(JOBS) --record $(SIGNOFF_FLAGS)
+	signoff run signoff/$*.toml -j $(JOBS) --record
+
+RELEASE_LEVELS := noe_lane noe_corner_turn noe_top noe_lane_half_even noe_top_half_even
+
+release-run-%:
+	signoff run signoff/$*.toml -j $(JOBS) --release --out build/signoff/$*.release
+
+release: $(addprefix release-run-,$(RELEASE_LEVELS))
 
 # The top's IR-drop feed points follow its M9 straps; the file is committed
 # and this target writes it again from the top's floorplan
@@ -160,11 +168,13 @@ power-sources: $(noe_top_results)/2_floorplan.odb
 # check reads the top's run. With make -j, the top's flow runs beside the
 # partitions' sign-off, and revision B's lane (the ECO on revision A's
 # routed lane) beside the top's sign-off. Revision B's top reads revision
-# B's lane run. The hand-off views come last, from the sign-off runs.
+# B's lane run. The hand-off views come last, from the sign-off runs. A
+# level whose run does not pass stops none of the later steps; each run
+# prints its own verdict, and make's status is that of the views.
 signoff:
-	$(MAKE) -k signoff-run-noe_lane signoff-run-noe_corner_turn $(noe_top_results)/6_final.gds
-	$(MAKE) -k signoff-run-noe_top signoff-run-noe_lane_half_even
-	$(MAKE) -k signoff-run-noe_top_half_even checks
+	-$(MAKE) -k signoff-run-noe_lane signoff-run-noe_corner_turn $(noe_top_results)/6_final.gds
+	-$(MAKE) -k signoff-run-noe_top signoff-run-noe_lane_half_even
+	-$(MAKE) -k signoff-run-noe_top_half_even checks
 	$(MAKE) -k views
 
 # =============================================================================

@@ -111,7 +111,7 @@ partition benches with forced stalls reach the stall arms.
 ## Release
 
 Release 1.0 has not been made: no level but the corner turn passes sign-off, and revision B has
-not been signed off at any level. `make signoff SIGNOFF_FLAGS=--release` is the release run.
+not been signed off at any level. `make release`, after `make signoff`, is the release run.
 
 ## Tools
 
@@ -124,7 +124,8 @@ Icarus Verilog, Python 3 with NumPy, and pytest (installed by `.ci/run` from PyP
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model and vectors, lock, bench, coverage and mutants of every level, the partitions through placement, the floorplan checks, the four-state reset simulation, scan shift of the placed partitions, early sign-off of every level |
-| `make signoff` | every level of both revisions to GDS, the whole `signoff run --record` of each level (partitions first, revision B's lane beside the top's run), the own checks and the hand-off views (hours); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every level of both revisions to GDS, the whole `signoff run --record` of each level (partitions first, revision B's lane beside the top's run), the own checks and the hand-off views (hours) |
+| `make release` | `signoff run --release` of every level of both revisions into build/signoff/NAME.release, after `make signoff`, whose record it compares with (signoff takes the release bars in a run of their own) |
 | `make views` | hand-off views of each level and revision in build/views/NAME/: GDS, LEF by shape, Liberty at SS, TT and FF, netlist, sign-off's SPEF at each corner, SDC of each mode (flow/views.mk; needs the level's sign-off run) |
 | `make checks` | the own checks on the routed levels: scan shift, four-state reset, floorplan targets, flat timing, placement IR estimate, the top's drop at the partitions' pins (after the sign-off runs, whose power it reads) |
 | `make pictures-route` | pictures of the routed levels in runs/images (`make pictures`: the placed lane and top) |
