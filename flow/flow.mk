@@ -54,6 +54,14 @@ noe_top_eco_rounds             := 2
 noe_corner_turn_eco_rounds     := 2
 noe_lane_eco_rounds            := 2
 
+# A third round, on the second round's extraction, as a stage of its own on
+# 5_route.odb. In the build of run record 019, sign-off read the lane's
+# second round at -0.6 ps on 1 result output, and the corner turn's at
+# -2.5 ps on one output and 7 output buffers' inputs over the slew limit,
+# on nets that the second round had timed on placement estimates.
+noe_lane_eco_round3            := 1
+noe_corner_turn_eco_round3     := 1
+
 # The corner turn's lane-facing pins are placed from the lane's own pins; its
 # stamp holds the lane's height and pin shapes, not the whole floorplan
 noe_corner_turn_upstream        := $(FLOW_BUILD)/noe_lane/results/2_1_floorplan.pins
@@ -132,7 +140,21 @@ $$($(1)_results)/5_route.odb: $$($(1)_results)/5_3_fillcell.odb $$($(1)_stamp_ro
 	    ECO_INPUT=5_route_eco1 SLEW_MARGIN=10 $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_8_eco); \
 	fi
 
-$$($(1)_results)/6_final.gds: $$($(1)_results)/5_route.odb
+# The third round reads the second round's database (5_route_eco2.odb) and
+# its extraction, and writes 5_route.odb again
+$(1)_stamp_round3 := $(FLOW_BUILD)/$(1)/inputs_round3.md5
+$$($(1)_stamp_round3): $$($(1)_results)/5_route.odb flow-force
+	cd $(FLOW_ROOT) && md5sum flow/lib/eco_repair.tcl flow/lib/eco_extract.tcl > $$@.new
+	echo "ECO round 3" >> $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$$($(1)_results)/5_route_round3.done: $$($(1)_results)/5_route.odb $$($(1)_stamp_round3)
+	cp -p $$($(1)_results)/5_route.odb $$($(1)_results)/5_route_eco2.odb
+	ECO_INPUT=5_route_eco2 $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_extract)
+	ECO_INPUT=5_route_eco2 SLEW_MARGIN=10 $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_10_eco)
+	touch $$@
+
+$$($(1)_results)/6_final.gds: $$($(1)_results)/5_route.odb $$(if $$($(1)_eco_round3),$$($(1)_results)/5_route_round3.done)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-finish PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/lib/final_connect.tcl)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-gds)
 
