@@ -22,7 +22,9 @@
 # a load there, is moved into the inner channel at the strip, so that each
 # of its nets has a route as long as its estimate. The ECO rounds after
 # routing make the same moves on the cells that they add or change
-# (ECO_MOVES_TCL), ahead of their legalization.
+# (ECO_MOVES_TCL), ahead of their legalization. The drivers across the
+# corner turn are moved after these, so that a repeater moved into an inner
+# channel with a load on the other side still goes into the strip.
 set block [ord::get_db_block]
 set unit  [$block getDbUnitsPerMicron]
 set corner_turn [[$block findInst u_corner_turn] getBBox]
@@ -43,50 +45,6 @@ proc channel_side {x y} {
     }
     return over
 }
-
-set moved {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL}} {
-        continue
-    }
-    set driver ""
-    set sides {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            set box [[$iterm getInst] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-            set driver_side [channel_side $x $y]
-        } else {
-            dict set sides [channel_side $x $y] 1
-        }
-    }
-    if {$driver eq "" || [[$driver getMaster] isBlock] || [$driver isFixed]} {
-        continue
-    }
-    if {$driver_side ni {west east}} {
-        continue
-    }
-    set far [expr {$driver_side eq "west" ? "east" : "west"}]
-    if {![dict exists $sides $far]} {
-        continue
-    }
-    if {[dict exists $sides $driver_side] || [dict exists $sides strip]} {
-        set x [expr {($::west_edge + $::east_edge) / 2}]
-    } elseif {$far eq "east"} {
-        set x [expr {$::east_edge - $channel}]
-    } else {
-        set x [expr {$::west_edge + $channel}]
-    }
-    set y [expr {$::strip_top - round(2.0 * $unit) - [[$driver getMaster] getHeight]}]
-    $driver setLocation $x $y
-    lappend moved [$driver getName]
-}
-utl::info FLW 940 "[llength $moved] drivers of nets across the corner turn moved into the strip: [join [lrange $moved 0 9] {, }]"
 
 # ---- Repeaters between the channel of stacked lanes and the strip ----
 # The inner channels: from the west lanes' east edge to the corner turn, and
@@ -113,12 +71,16 @@ set ::inner_east [tcl::mathfunc::min {*}$east_lane_edges]
 
 # strip, inner (the channel beside the corner turn), outer (above the strip
 # and beyond the lanes' inner edge) or over (the corner turn). A point up to
-# 1 um above the strip counts as in it: the lanes' south-edge pins face it.
+# 1 um above the strip counts as in it, and one up to 1 um inside a lane's
+# inner edge as in the inner channel: the lanes' pins on those edges face
+# them. Counted as outer, lane 3's status_busy pin sent its repeater to the
+# inner channel at the strip, and the net from that pin to the west channel
+# then crossed the corner turn on M2 (206 gcells over, run record 019).
 proc lane_region {x y} {
     if {$y < $::strip_top + $::strip_margin} {
         return strip
     }
-    if {$x < $::inner_west || $x > $::inner_east} {
+    if {$x < $::inner_west - $::strip_margin || $x > $::inner_east + $::strip_margin} {
         return outer
     }
     if {$x < $::west_edge || $x > $::east_edge} {
@@ -189,3 +151,48 @@ foreach inst [$block getInsts] {
     lappend inner_moved [$inst getName]
 }
 utl::info FLW 943 "[llength $inner_moved] repeaters between the lanes' outer channels and the strip moved into the inner channels: [join [lrange $inner_moved 0 9] {, }]"
+
+# ---- Drivers across the corner turn, after the moves above ----
+set moved {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL}} {
+        continue
+    }
+    set driver ""
+    set sides {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            set driver_side [channel_side $x $y]
+        } else {
+            dict set sides [channel_side $x $y] 1
+        }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [$driver isFixed]} {
+        continue
+    }
+    if {$driver_side ni {west east}} {
+        continue
+    }
+    set far [expr {$driver_side eq "west" ? "east" : "west"}]
+    if {![dict exists $sides $far]} {
+        continue
+    }
+    if {[dict exists $sides $driver_side] || [dict exists $sides strip]} {
+        set x [expr {($::west_edge + $::east_edge) / 2}]
+    } elseif {$far eq "east"} {
+        set x [expr {$::east_edge - $channel}]
+    } else {
+        set x [expr {$::west_edge + $channel}]
+    }
+    set y [expr {$::strip_top - round(2.0 * $unit) - [[$driver getMaster] getHeight]}]
+    $driver setLocation $x $y
+    lappend moved [$driver getName]
+}
+utl::info FLW 940 "[llength $moved] drivers of nets across the corner turn moved into the strip: [join [lrange $moved 0 9] {, }]"
