@@ -160,6 +160,7 @@ foreach net [$block getNets] {
     }
     set driver ""
     set sides {}
+    set loads {}
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] found x y
         if {!$found} {
@@ -172,16 +173,29 @@ foreach net [$block getNets] {
             set driver_side [channel_side $x $y]
         } else {
             dict set sides [channel_side $x $y] 1
+            lappend loads [$iterm getInst] [channel_side $x $y]
         }
     }
-    if {$driver eq "" || [[$driver getMaster] isBlock] || [$driver isFixed]} {
-        continue
-    }
-    if {$driver_side ni {west east}} {
+    if {$driver eq "" || $driver_side ni {west east}} {
         continue
     }
     set far [expr {$driver_side eq "west" ? "east" : "west"}]
     if {![dict exists $sides $far]} {
+        continue
+    }
+    # A partition's pin drives the net: its movable loads in the far channel
+    # go into the strip, midway. Lane 3's status_busy reached a gate in the
+    # west channel directly, and global routing took it across the corner
+    # turn on M2 (206 gcells over, run record 019).
+    if {[[$driver getMaster] isBlock] || [$driver isFixed]} {
+        foreach {load side} $loads {
+            if {$side ne $far || [[$load getMaster] isBlock] || [$load isFixed]} {
+                continue
+            }
+            $load setLocation [expr {($::west_edge + $::east_edge) / 2}] \
+                [expr {$::strip_top - round(2.0 * $unit) - [[$load getMaster] getHeight]}]
+            lappend moved [$load getName]
+        }
         continue
     }
     if {[dict exists $sides $driver_side] || [dict exists $sides strip]} {
@@ -195,4 +209,4 @@ foreach net [$block getNets] {
     $driver setLocation $x $y
     lappend moved [$driver getName]
 }
-utl::info FLW 940 "[llength $moved] drivers of nets across the corner turn moved into the strip: [join [lrange $moved 0 9] {, }]"
+utl::info FLW 940 "[llength $moved] drivers of nets across the corner turn, or loads of a partition's pin there, moved into the strip: [join [lrange $moved 0 9] {, }]"
