@@ -653,7 +653,12 @@ the nearest register leaf, the banks came 128 to 144 ps after the registers' mea
 The tree builder balances the free-running registers against the clock gates' subtrees by a chain
 of delay buffers at the root of their own tree. After the tree is built, buffers of that chain are
 taken out, one at a time, while the free-running registers come more than half a buffer delay after
-the gated ones on the placement estimate. In the lane, the conflict flag register taps the tree
+the gated ones on the placement estimate. At the top the tree builder leaves them early instead
+(145 ps before the gated registers on the estimate, and sign-off read the free-running port
+registers 58.6 ps before the port registers' mean, run record 018), so the top lets them lead by at
+most 110 ps, and copies of the chain's buffer nearest the root are added until they do. Brought to
+the gated registers' mean, the stage's repair ended at -107.7 ps of setup and -84.2 ps of hold on
+the stream registers, whose paths had been repaired to the early clock (run record 019). In the lane, the conflict flag register taps the tree
 60 ps early, which gives its data path room inside the conflict pin's budget (section 5.3).
 
 The top's tree drives the partitions' clock pins and the top's own registers. The tree builder
@@ -852,7 +857,13 @@ one or two horizontal tracks over capacity in 43 to 74 of the strip's gcells, wh
 meets the corner turn's pin span, and four sequencing nets from the west channel to the east lanes
 were routed over the corner turn, which has no horizontal track free (run record 011). The
 27.456 um strip has 68% more horizontal tracks. A net from one side channel to the other can only
-run through the strip, so the drivers of such nets are placed in the strip under the corner turn. The first full pass's databases before run record
+run through the strip, so the drivers of such nets are placed in the strip under the corner turn,
+and where a partition's pin drives such a net, its loads in the far channel are (run record 019:
+lane 3's status_busy to a gate in the west channel crossed the corner turn on M2). The lanes block
+the top's layers the same way: a repeater in the channel between stacked lanes, or in the die's
+margin, that drives into the strip or is driven from it is placed in the inner channel beside the
+corner turn at the strip, so that its nets route as long as their estimates (three scan nets so
+placed reached 572 ps of slew on 220 um of lower metal, run record 018). The first full pass's databases before run record
 012 use the first floorplan (lane 175.392 x 114.480 um, die 496.176 x 259.440 um).
 
 11.2  Banks
@@ -928,8 +939,17 @@ at setup +1.5 ps and hold +16.5 ps on those estimates; a new extraction of its d
 and -4.7 ps, and sign-off -0.2 ps and -2.2 ps (run record 014). The top therefore takes a second
 round on the first round's own extraction, with setup repaired to a margin of 5 ps, and so does
 the corner turn, whose first round left 6.4 ps of setup and 15 slew misses at its unload outputs
-(run record 016). The lane takes one round. The swap and the rounds are a stage of their own on the
-routed database, so that a change to them does not route the level again.
+(run record 016), and the lane, whose first round left 3.8 ps at 5 result outputs (run record
+018). The lane and the corner turn take a third round on the second round's extraction, a stage of
+its own on 5_route.odb: sign-off read their second rounds at -0.6 ps on one lane output and at
+-2.5 ps with 7 slew misses at the corner turn's output buffers (run record 019). The swap and the
+rounds are a stage of their own on the routed database, so that a change to them does not route the
+level again.
+
+At the top, a far register's leaf buffer hangs on its own leaf net (FAR_LEAF_FEED = leaf): fed from
+the net ahead of its driver, as in the partitions, it made the router take the top's trunk nets
+again, and the second round read -33.1 ps (run record 018). The top's repair rounds also move the
+cells that they add or change as its placement does (section 11.1).
 
 12  Power
 =========

@@ -116,7 +116,80 @@ checks-flat) fails that row, as it must:
     NEGATIVE RUN: u_corner_turn's mean clock arrival taken 40 ps earlier in the stall loop's budget rows
     Corner turn conflict pins, from its mean             172   100.0  FAIL   u_lane2 to u_lane0
 
-5 Results
----------
+5 Results: the partitions
+-------------------------
 
-RESULTS
+Repair rounds after routing, as each session printed them (setup and hold
+worst slack on that session's extraction; the changed nets on estimates):
+
+::
+
+    lane, swap:     before -24.5 ps setup, -2.9 ps hold; 88 cells to SLVT, then all clock gates: -3.4 ps, -7.5 ps
+    lane, round 1:  read -3.1 / -24.0 ps; repaired +0.3 / +12.0 ps; 196 cells new, resized or moved
+    lane, round 2:  read -4.0 / +0.8 ps;  repaired +5.2 / +8.2 ps;  68 cells
+    lane, round 3:  read -0.8 / +8.2 ps;  repaired +5.0 / +11.3 ps; 17 cells
+    corner turn, round 1: read -7.8 / -7.5 ps;  repaired +4.1 / +6.0 ps; 208 cells
+    corner turn, round 2: read -12.7 / -14.2 ps; repaired +7.7 / +6.0 ps; 213 cells
+    corner turn, round 3: read +2.1 / +1.5 ps;  repaired +10.1 / +6.1 ps; 35 cells
+
+Sign-off (``signoff run --record``; the lane also ``--release``, into
+build/signoff/noe_lane.release):
+
+::
+
+    SIGNOFF PASS noe_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults      (--release)
+    SIGNOFF FAIL noe_corner_turn (not signed off): 26 passed; failed: slack
+
+=================================  ==================  ==================
+Item (SS unless named)             Lane                Corner turn
+=================================  ==================  ==================
+Setup                              +5.1 ps (outputs)   -2.7 ps (scan_out[7])
+Setup, internal                    +14.6 ps            +11.1 ps
+Hold at FF                         +11.7 ps            +6.2 ps
+Port skew (limit 44.4 ps)          42.3 ps             29.8 ps
+Clock slew at TT (limit 60 ps)     26.6 ps             27.8 ps
+Slew (limit 320 ps)                258.6 ps            pass
+IR drop (limit 1.0%)               0.90%               0.80%
+Utilization (target +-2 points)    52.3% (52%)         48.1% (46%)
+SLVT share (at most 32%)           13.1%               1.6%
+Hold buffers                       2,856               1,235
+=================================  ==================  ==================
+
+The lane's record run itself ended SIGNOFF FAIL on a stale pending row
+(its result outputs, which now pass); the row was taken out, and the
+release run above passed. The corner turn's miss is a path that no repair
+round sees: when the flow reads the corner turn's SDC (NOE_FLOW), setup to
+scan_out is a false path, left to the shift mode, while sign-off times
+the scan ports in the functional mode at the registered-crossing budget of
+the configuration. The first sign-off run of the second rounds read the
+lane at -0.6 ps on one result output and the corner turn at -2.5 ps with 7
+slew misses at output buffers (output1577/A 360 ps), which the third round
+cleared.
+
+6 Revision B lane
+-----------------
+
+``make eco-noe_lane`` on this build's lane (its third round), then
+``signoff run signoff/noe_lane_half_even.toml --record`` (a first run
+without NOE_RTL_HALF_EVEN in its environment stopped on the missing
+revision B file; make exports it, the run by hand did not):
+
+::
+
+    176 cells added for 8 rounding instances; 694 cells may be resized on the new cones' fan-in
+    before sizing: worst slack -65.8 ps, through the new cones -65.8 ps at SS
+    after sizing: worst slack 4.8 ps, through the new cones 38.3 ps at SS
+    176 cells added, 38 cells of revision A resized, 1 moved; 409 nets to route
+    SIGNOFF FAIL noe_lane_half_even (not signed off): 28 passed; failed: slack
+
+frozen (clock tree, ports, pins, pin order, outline: 0 changes), equiv
+(135 outputs and 2,468 registers proved equal to the resynthesized
+revision B netlist) and the goal (177 cells added or moved, at most 500)
+pass; port skew 42.2 ps, clock slew 26.6 ps. The slack item fails at one
+endpoint, -9.1 ps from setup[7] through u_round3's new cone to
+u_result.g_slice[2].slice_q[80]: the ECO sized the new cones to +38.3 ps
+on placement estimates of the new nets, and routed, the cone's last
+AO21x1 drives 7.8 fF at 126 ps of slew. A pending row was added after the
+run. A sizing pass on the ECO's own extraction is what is left.
+
+RESULTS_TOP
