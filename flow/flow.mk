@@ -62,6 +62,12 @@ noe_lane_eco_rounds            := 2
 noe_lane_eco_round3            := 1
 noe_corner_turn_eco_round3     := 1
 
+# The corner turn takes one more round in the functional mode as sign-off
+# reads it (eco_signoff_mode.tcl): its third round could not see setup to
+# scan_out, which its SDC leaves to the shift mode when the flow reads it,
+# and sign-off read -2.7 ps there (run record 019).
+noe_corner_turn_eco_round4     := 1
+
 # The corner turn's lane-facing pins are placed from the lane's own pins; its
 # stamp holds the lane's height and pin shapes, not the whole floorplan
 noe_corner_turn_upstream        := $(FLOW_BUILD)/noe_lane/results/2_1_floorplan.pins
@@ -154,7 +160,21 @@ $$($(1)_results)/5_route_round3.done: $$($(1)_results)/5_route.odb $$($(1)_stamp
 	ECO_INPUT=5_route_eco2 SLEW_MARGIN=10 $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_10_eco)
 	touch $$@
 
-$$($(1)_results)/6_final.gds: $$($(1)_results)/5_route.odb $$(if $$($(1)_eco_round3),$$($(1)_results)/5_route_round3.done)
+# The round in sign-off's functional mode reads the third round's database
+# (5_route_eco3.odb) and writes 5_route.odb again
+$(1)_stamp_round4 := $(FLOW_BUILD)/$(1)/inputs_round4.md5
+$$($(1)_stamp_round4): $$($(1)_results)/5_route_round3.done flow-force
+	cd $(FLOW_ROOT) && md5sum flow/lib/eco_repair.tcl flow/lib/eco_extract.tcl flow/lib/eco_signoff_mode.tcl > $$@.new
+	echo "ECO round 4, sign-off's functional mode" >> $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$$($(1)_results)/5_route_round4.done: $$($(1)_results)/5_route_round3.done $$($(1)_stamp_round4)
+	cp -p $$($(1)_results)/5_route.odb $$($(1)_results)/5_route_eco3.odb
+	ECO_INPUT=5_route_eco3 $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_11_extract)
+	ECO_INPUT=5_route_eco3 SLEW_MARGIN=10 $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_signoff_mode.tcl RUN_LOG_NAME_STEM=5_12_eco)
+	touch $$@
+
+$$($(1)_results)/6_final.gds: $$($(1)_results)/5_route.odb $$(if $$($(1)_eco_round3),$$($(1)_results)/5_route_round3.done) $$(if $$($(1)_eco_round4),$$($(1)_results)/5_route_round4.done)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-finish PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/lib/final_connect.tcl)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-gds)
 
