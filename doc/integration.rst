@@ -373,33 +373,33 @@ revision A's, as the ECO leaves the top unchanged.
 9  Open Items
 =============
 
-The design is not signed off. Every level's whole sign-off run ends in SIGNOFF OPEN (run record
-014), and only SIGNOFF PASS at every level signs it off. The open items are listed below, from the
-sign-off pending list and the README's Open section.
+The design is not signed off. In the build of run record 019, the first from an empty folder of
+these scripts, the lane and the corner turn end SIGNOFF PASS in their release runs; revision B's
+lane does not, and that build's top stopped in detailed routing, so the top's figures are still
+those of run record 018. Only SIGNOFF PASS at every level signs the block off. The open items are listed
+below, from the sign-off pending list and the README's Open section.
 
 ==============  ================  ===================================================================
 Item            Level             Figure
 ==============  ================  ===================================================================
-Setup at SS     top               -2.9 ps at 1 endpoint, m_axis_tready to the head register's gate
-                                  enable
-Setup at SS     lane              -35.5 ps at 25 endpoints from pass_index, conflict output -4.9 ps
-Setup, hold     corner turn       -72.0 ps at 51 endpoints of the result crossing, hold -6.9 ps at FF
-                                  on 2 scan inputs
-Clock trees     lane, corner      port skew 65.5 ps and 85.1 ps against 44.4 ps, corner-turn clock
-                turn              slew 115.9 ps against 60 ps
-Slew            corner turn, top  516 ps at 7 pins and 350.5 ps at 3 pins against 320 ps
-IR drop         top               sign-off reads 4.06% on VDD at one node a partition, pending as a
-                                  fault of the tool, and the own check stands in (section 4.2)
-Flat timing     all               setup -33.1 ps (the lane's miss), stall-loop segments 117.6 ps
-                                  against 80 ps and 117.0 ps against 40 ps
-Utilization     corner turn       49.9% against 46% +- 2
+Setup at SS     lane, revision B  -9.1 ps at 1 endpoint through a new rounding cone of the ECO
+Setup at SS     top               -16.1 ps at 30 endpoints, s_axis_tuser to the cycle count (run
+                                  record 018)
+Clock trees     top               port skew 58.6 ps against 44.4 ps (run record 018)
+Slew            top               572 ps at 3 strip pins against 320 ps (run record 018)
+Routing         top               the build of run record 019 stopped at 2,092 violations in the
+                                  detailed routing of its first repair round
+IR drop         top               sign-off reads each partition as one node, pending as a fault of
+                                  the tool; the own check stands in (section 4.2)
+Flat timing     all               setup -7.95 ps, hold -11.48 ps (run record 018); of the stall
+                                  loop's pin budgets the corner turn's conflict pins read 132 ps
+                                  against 100, with +70.7 ps of derated loop slack
+Utilization     corner turn       48.1% against 46% +- 2
 ==============  ================  ===================================================================
 
-Three RTL changes after the freeze address the three setup misses (specification, section 13.4).
-They are later than the routed databases of run record 014, so no routed level or sign-off run holds
-them yet. The repair after routing in the build folder ran in experiment folders, and a clean
-``make signoff`` has not been run. Revision B has only the rehearsal of run record 015, whose frozen
-lane tree keeps revision A's port skew.
+The hand-off views of section 8 were made for the lane and revision B's lane from the build of run
+record 019 (the corner turn's before its fourth repair round, so they are out of date); the top's
+and revision B's top's were not, and revision B's top has not been run.
 
 Integration must obtain or confirm the items listed below before the block is placed.
 

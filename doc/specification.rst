@@ -28,28 +28,29 @@ Top          noe_top          design top          10,000 own      none          
 Total                                             118,000         24
 ===========  ===============  ==================  ==============  ========================  ===========
 
-The measured sizes of the build of commit c11aaa8 (run record 016) are listed below, synthesized and
-routed, with the routed cells by the class of the step that inserted them (flow/lib/cell_census.py).
-Taps and end caps are not counted in the routed total, banks and partitions neither.
+The measured sizes are listed below, synthesized and routed, with the routed cells by the class of
+the step that inserted them (flow/lib/cell_census.py): the lane and the corner turn from the build of
+run record 019, the top from that of run record 016 (run record 019's top did not reach its final
+database). Taps and end caps are not counted in the routed total, banks and partitions neither.
 
 =========================  ===========  ===========  ===========  ===============================
 Cells                      Lane         Corner turn  Top (own)    Total (four lanes)
 =========================  ===========  ===========  ===========  ===============================
 Synthesized                40,133       9,762        11,777       182,071
-Routed                     52,144       17,099       21,485       247,160
-Logic from synthesis       38,797       9,185        11,124
-Placement repair buffers   8,392        1,142        1,001
-Hold buffers               3,618        4,473        8,103
-Clock tree                 656          516          718
+Routed                     51,381       13,956       21,485       240,965
+Logic from synthesis       38,801       9,179        11,124
+Placement repair buffers   8,392        1,240        1,001
+Hold buffers               2,856        1,235        8,103
+Clock tree                 655          519          718
 Port buffers               324          1,782        524
-Timing repair after route  357          1            15
+Timing repair after route  353          1            15
 Taps and end caps          3,734        7,350        5,107
 =========================  ===========  ===========  ===========  ===============================
 
 The lane is about 1.8 times its estimate. Its butterflies are synthesized with Booth multipliers and
 ABC's delay-driven script, which gave 37,689 cells where the area script gave 26,767 but missed the
 period by 365 ps (run record 002). Placement repair adds 8,392 buffers on the datapath's long and
-wide nets, and hold repair 3,618 buffers at the partition and bank inputs. The hold buffers of the
+wide nets, and hold repair 2,856 buffers at the partition and bank inputs. The hold buffers of the
 corner turn and the top follow from the port budgets, which let an input change at the mean clock
 arrival (0 ps minimum input delay), while the registers behind a port are clocked up to the port
 skew limit after that mean. Sign-off holds the synthesized cells of each level at most 1.5 times the
@@ -942,9 +943,13 @@ the corner turn, whose first round left 6.4 ps of setup and 15 slew misses at it
 (run record 016), and the lane, whose first round left 3.8 ps at 5 result outputs (run record
 018). The lane and the corner turn take a third round on the second round's extraction, a stage of
 its own on 5_route.odb: sign-off read their second rounds at -0.6 ps on one lane output and at
--2.5 ps with 7 slew misses at the corner turn's output buffers (run record 019). The swap and the
-rounds are a stage of their own on the routed database, so that a change to them does not route the
-level again.
+-2.5 ps with 7 slew misses at the corner turn's output buffers (run record 019). The corner turn
+takes a fourth round in the functional mode as sign-off reads it: the flow reads the functional SDC
+with scan_en free and the scan ports' setup left to the shift mode, so that hold repair sees the
+shift paths, while sign-off times the scan ports in the functional mode at the registered-crossing
+budget, and read -2.7 ps at scan_out[7], a path that no other round sees (eco_signoff_mode.tcl).
+The swap and the rounds are a stage of their own on the routed database, so that a change to them
+does not route the level again.
 
 At the top, a far register's leaf buffer hangs on its own leaf net (FAR_LEAF_FEED = leaf): fed from
 the net ahead of its driver, as in the partitions, it made the router take the top's trunk nets
@@ -1084,13 +1089,14 @@ noe_lane_half_even and noe_top_half_even.
 | Four-state reset           | No control output unknown after reset, run on the  | pass, in CI              |
 | simulation                 | project's bank model.                              |                          |
 +----------------------------+----------------------------------------------------+--------------------------+
-| Flat timing                | Stall loop at each partition pin and derated loop  | fails: setup -4.6 ps,    |
-|                            | slack, crossings between partitions, hold at FF,   | hold -28.2 ps, three     |
-|                            | clk_core insertion of each level and its spread.   | stall loop segments      |
+| Flat timing                | Stall loop at each partition pin and derated loop  | fails: setup -7.95 ps,   |
+|                            | slack, crossings between partitions, hold at FF,   | hold -11.48 ps, the      |
+|                            | clk_core insertion of each level and its spread.   | corner turn's conflict   |
+|                            |                                                    | pins (run record 019)    |
 +----------------------------+----------------------------------------------------+--------------------------+
 | Floorplan checks           | Utilization within 2 points, keep-outs, pin edges, | in CI; on the routed     |
 |                            | macro orientation, chains, routing layers, the     | levels pass but for the  |
-|                            | outline within one grid step of 2:1.               | corner turn's 48.9%      |
+|                            | outline within one grid step of 2:1.               | corner turn's 48.1%      |
 +----------------------------+----------------------------------------------------+--------------------------+
 | M7 reserved track check    | No M7 shape on a reserved track.                   | pass on the routed top   |
 |                            |                                                    |                          |

@@ -8,13 +8,21 @@ One build folder, begun empty, at 8 threads (flow.mk's FLOW_CORES). The
 partitions were made with ``make -j2 flow-noe_lane-abstract
 flow-noe_corner_turn-abstract`` (synthesis to their routed views, every
 repair round inside make); then ``make -j3 signoff SIGNOFF_FLAGS=--release``
-found their stamps current, made the top, and ran sign-off of every level
-with ``--record --release``, revision B, the own checks and the hand-off
-views. The partitions' inputs did not change between the two commands: the
-later commits changed the top's scripts, the flat timing check and the
-documents only, and make redid no partition stage (its stamps compare
-content). Commits: partitions made at the scripts of commit 71b040e, top
-and sign-off at RESULT_COMMIT.
+was to find their stamps current, make the top, and run sign-off of every
+level, revision B, the own checks and the hand-off views. The partitions'
+flow inputs did not change after they were made; flow.mk's third repair
+round (commit ef1c098) added a stage, which make ran on them, with their
+final stage and views after it, and make redid nothing else of theirs (its
+stamps compare content). Commits: the partitions with the inputs of commit
+71b040e (no later commit changes them), their third round at ef1c098, their
+sign-off runs, the lane's release run and revision B at 8abaf5b; the top at
+31ee806 (inside the first make signoff), 8936a38 and 8abaf5b (section 7).
+That ``make -j3 signoff SIGNOFF_FLAGS=--release`` stopped at once on the
+partitions' runs: signoff refuses ``--record`` with ``--release`` ("CI and releases
+compare figures with the record; write it in a run of your own"); the
+Makefile now keeps them apart (``make release``), and the steps were run
+by hand in make's order, while the top was made by that make and then by
+``make flow-noe_top-final``.
 
 2 Changes since run record 018
 ------------------------------
@@ -132,8 +140,9 @@ worst slack on that session's extraction; the changed nets on estimates):
     corner turn, round 2: read -12.7 / -14.2 ps; repaired +7.7 / +6.0 ps; 213 cells
     corner turn, round 3: read +2.1 / +1.5 ps;  repaired +10.1 / +6.1 ps; 35 cells
 
-Sign-off (``signoff run --record``; the lane also ``--release``, into
-build/signoff/noe_lane.release):
+Sign-off after the third round (``signoff run --record``; the lane also
+``--release``, into build/signoff/noe_lane.release); the corner turn's
+fourth round and its runs follow in section 5b:
 
 ::
 
@@ -166,6 +175,53 @@ lane at -0.6 ps on one result output and the corner turn at -2.5 ps with 7
 slew misses at output buffers (output1577/A 360 ps), which the third round
 cleared.
 
+5b The corner turn's fourth round
+---------------------------------
+
+The corner turn's miss lies on a path that its SDC leaves to the shift
+mode when the flow reads it (NOE_FLOW: setup from scan_en and scan_in and
+to scan_out are false paths, so that hold repair sees the shift paths),
+while the sign-off configuration times the scan ports in the functional
+mode at the registered-crossing budget. flow.mk now gives the corner turn
+a fourth round in the functional mode as sign-off reads it
+(eco_signoff_mode.tcl: the SDC read without NOE_FLOW, the flow's setup
+false paths on the scan ports taken out of 5_route.sdc; commits 6b64e95
+and 968f3f5):
+
+::
+
+    [INFO FLW-0962] 2 setup false paths on the scan ports taken out of 5_route.sdc
+    routed, extracted, with the leaf buffers: setup WNS -1.8 ps, TNS -1.8 ps, hold WNS 6.1 ps
+    after setup repair: setup WNS 10.1 ps, TNS 0.0 ps, hold WNS 6.1 ps
+    3 cells new, resized or moved; 6 nets lose their wires
+
+The first ``make`` of that stage redid the floorplan, placement, tree and
+global route of both partitions before it was stopped: the new script in
+flow/lib entered the partitions' floorplan stamp, which holds the flow/lib
+scripts that the later stages do not list (the next commit lists it with
+eco_repair.tcl). Those stages' files now carry new dates, and the stamps
+of this folder hold the script's checksum, so make would build both
+partitions again here. The fourth round, the corner turn's final stage and
+its views were therefore run by the commands of flow.mk's recipes outside
+make (the same ORFS targets and variables). The lane's routed database,
+views and runs are untouched by it.
+
+Sign-off of the corner turn after the fourth round (``signoff run
+--record``, then ``signoff run --release`` into
+build/signoff/noe_corner_turn.release):
+
+::
+
+    output_setup/func/SS  +9.3 ps, g_unload[3].unload_group[4] to unload_data[196]
+    setup/func/SS         +11.1 ps;  hold/func/FF +6.2 ps;  port skew 29.8 ps;  clock slew 27.8 ps at TT
+    slew/func/SS          288.2 ps at most;  IR drop 0.80%
+    SIGNOFF FAIL noe_corner_turn (not signed off): 26 passed; failed: slack
+        fail pending/*: nothing fails under the pending row noe_corner_turn:slack:*: remove the row
+    SIGNOFF PASS noe_corner_turn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults   (--release)
+
+The record run read the pending row of the miss that the round closed,
+and failed on it; the row was taken out before the release run.
+
 6 Revision B lane
 -----------------
 
@@ -192,4 +248,73 @@ on placement estimates of the new nets, and routed, the cone's last
 AO21x1 drives 7.8 fF at 126 ps of slew. A pending row was added after the
 run. A sizing pass on the ECO's own extraction is what is left.
 
-RESULTS_TOP
+7 The top
+---------
+
+``make flow-noe_top-final``, three times:
+
+::
+
+    1st (commit 31ee806): placement moved 66 channel repeaters; global route stopped:
+        [ERROR FLW-0973] global route: overflow over partitions, gcells by instance: u_corner_turn 206 (congestion.rpt)
+        205 of the 206 gcells hold status_busy[3] alone, on M2 at y = 34.8 um across the corner turn:
+        lane 3's pin on its inner edge (341.2, 132.5) um drives a gate in the west channel (204.8, 131.0) um.
+    2nd (commit 8936a38): lane pins within 1 um of a lane's inner edge count as in the inner channel
+        (17 repeaters moved); the same overflow, on the same net.
+    3rd (commit 8abaf5b): a partition pin's loads in the far channel go into the strip (_17809_):
+        global route without overflow; tree stage -0.07 ps setup, +3.22 ps hold (margin 25 ps), on estimates
+        free-running registers 656.9 ps, gated 760.6 ps after four delay buffers (lead 103.7 ps)
+        swap: -43.5 ps -> +6.0 ps setup, hold -6.7 ps; 62 cells to SLVT
+        round 1: read +6.0 / -6.8 ps; repaired +0.5 / +25.0 ps; 42 far-leaf buffers; 650 cells new, resized or moved, 626 nets
+        detailed routing of round 1: 10,346, 3,453, 3,173, 2,113, 2,095, 2,093, 2,092 violations (iterations 0 to 6)
+
+The run was stopped in the seventh iteration, which had not ended after
+more than five minutes. The router's report of iteration 6 holds 1,019
+shorts, 623 end-of-line keep-outs, 196 spacing and 122 cut spacing
+markers; by 20 um squares, most lie in the strip between 160 and 320 um
+east and below 40 um, around the west inner channel's mouth and under the
+corner turn's west half. Run record 018's first round, on its own
+placement, went from 7,305 to 96 violations in three iterations. The
+cause was not traced. In that area lie the repeaters and loads that the
+new placement rules move, and the round's hold buffers: the top repairs
+hold to 25 ps in the rounds as at its tree stage, and round 1 took hold
+from -6.8 to +25.0 ps at a cost of 5.5 ps of setup. The top of this build
+has no sign-off run; the top's figures in the README stay those of run
+record 018.
+
+A picture of this top's routed database before the rounds
+(5_3_fillcell.odb) is runs/images/noe_top_route_019_unrepaired.png.
+
+8 Stall loop rows on this build
+-------------------------------
+
+The flat check (``run_flat_timing.py --runs func:ss``) on the placed and
+the tree-stage databases of this build (``--database`` 3_place.odb with
+ideal clocks, 4_cts.odb with the built tree, no wire parasitics):
+
+::
+
+    Budget row                                 budget  placement  tree
+    Lane conflict pin, from the lane's mean    80      65         49
+    Corner turn conflict pins, from its mean   100     65         167  FAIL (u_lane2 to u_lane0)
+    Corner turn stall pins, from its mean      330     193        277
+    Lane stall pin, from the lane's mean       483.8   193        281
+    Lane, stall pin to enables, with setup     330     126        220
+    Loop slack, derated                        0       +478.2     +270.1
+
+    Mean register clock arrival at the tree stage, nominal: u_lane0 461.0, u_lane1 389.0,
+    u_lane2 511.0, u_lane3 389.0, u_corner_turn 393.0
+
+At the tree stage the top clocks lanes 0 and 2 68 and 118 ps after the
+corner turn, and their flags reach the corner turn's pins that much later
+in its frame. The routed figures of run record 018 (section 4) show the
+same row over its budget. Flat timing of the routed build did not run:
+its top has no final database.
+
+9 Views
+-------
+
+``make views-noe_lane views-noe_corner_turn views-noe_lane_half_even``
+(flow/views.mk) on this build, before the corner turn's fourth round: the
+corner turn's views there are out of date. The top's and revision B's
+top's were not made.

@@ -62,3 +62,8 @@ signoff,noe_lane,-3.8,,3.2,,0,5770,7eb8d85
 signoff,noe_corner_turn,7.8,,10.8,,0,1782,7eb8d85
 signoff,noe_lane_half_even,-3.5,,3.2,,0,,7eb8d85
 signoff,noe_top,-16.1,,17.4,,0,,7eb8d85
+signoff,noe_lane,5.1,,11.7,,0,5774,8abaf5b
+signoff,noe_corner_turn,-2.7,,6.2,,0,1733,8abaf5b
+signoff,noe_lane_half_even,-9.1,,11.8,,0,5792,8abaf5b
+route,noe_top,,,,0,2092,,8abaf5b
+signoff,noe_corner_turn,9.3,,6.2,,0,1734,968f3f5

@@ -1,47 +1,47 @@
 name,figure,value
 noe_corner_turn,bench_frame_cycles,30101
 noe_corner_turn,bench_stall_cycles,0
-noe_corner_turn,cell_area_um2,1781.5
+noe_corner_turn,cell_area_um2,1733.46
 noe_corner_turn,core_area_um2,27427.2
 noe_corner_turn,die_area_um2,28209.7
 noe_corner_turn,excepted_endpoints,0
 noe_corner_turn,exceptions,2
-noe_corner_turn,hold_slack_ns,0.010799
+noe_corner_turn,hold_slack_ns,0.006154
 noe_corner_turn,period_ns,0.8888
-noe_corner_turn,power_mw,72.5264
-noe_corner_turn,setup_slack_ns,0.00775
+noe_corner_turn,power_mw,72.4866
+noe_corner_turn,setup_slack_ns,0.009306
 noe_corner_turn,synth_cells,9762
 noe_corner_turn,timed_endpoints,11772
-noe_corner_turn,wire_length_um,325748
+noe_corner_turn,wire_length_um,324322
 noe_lane,bench_frame_cycles,30101
 noe_lane,bench_stall_cycles,0
-noe_lane,cell_area_um2,5769.58
+noe_lane,cell_area_um2,5773.96
 noe_lane,core_area_um2,21980.6
 noe_lane,die_area_um2,22650.6
 noe_lane,excepted_endpoints,0
 noe_lane,exceptions,2
-noe_lane,hold_slack_ns,0.003247
+noe_lane,hold_slack_ns,0.011707
 noe_lane,period_ns,0.8888
-noe_lane,power_mw,55.8113
-noe_lane,setup_slack_ns,-0.003803
+noe_lane,power_mw,55.8445
+noe_lane,setup_slack_ns,0.005067
 noe_lane,synth_cells,40133
 noe_lane,timed_endpoints,11418
-noe_lane,wire_length_um,223143
+noe_lane,wire_length_um,223239
 noe_lane_half_even,bench_frame_cycles,30101
 noe_lane_half_even,bench_stall_cycles,0
-noe_lane_half_even,cell_area_um2,5787.43
-noe_lane_half_even,cells_added_or_moved,179
+noe_lane_half_even,cell_area_um2,5791.56
+noe_lane_half_even,cells_added_or_moved,177
 noe_lane_half_even,core_area_um2,21980.6
 noe_lane_half_even,die_area_um2,22650.6
 noe_lane_half_even,excepted_endpoints,0
 noe_lane_half_even,exceptions,2
-noe_lane_half_even,hold_slack_ns,0.003208
+noe_lane_half_even,hold_slack_ns,0.011772
 noe_lane_half_even,period_ns,0.8888
-noe_lane_half_even,power_mw,55.8481
-noe_lane_half_even,setup_slack_ns,-0.003487
+noe_lane_half_even,power_mw,55.881
+noe_lane_half_even,setup_slack_ns,-0.009131
 noe_lane_half_even,synth_cells,39808
 noe_lane_half_even,timed_endpoints,11418
-noe_lane_half_even,wire_length_um,224994
+noe_lane_half_even,wire_length_um,225091
 noe_top,bench_frame_cycles,30101
 noe_top,bench_stall_cycles,0
 noe_top,cell_area_um2,3337.97

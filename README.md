@@ -10,61 +10,71 @@ reference, doc/design_review.rst the review table, doc/integration.rst the datas
 integration.
 
 The routed top of runs/018, drawn by flow/lib/placement_picture.py from its final database
-(partitions in blue, the top's own cells in grey, in the south strip and the channels):
+(partitions in blue, the top's own cells in grey, in the south strip and the channels); the top of
+runs/019 did not reach its final database:
 
 ![Routed top](runs/images/noe_top_route.png)
 
 ## Status
 
 Closed: the second review's cases on the register ring, the M7 track check of the second review,
-the trial netlist, and the first full pass. Open: closure to `SIGNOFF PASS` at every level and
-revision B with its release 1.0, which has not been made. The corner turn is signed off
-(`SIGNOFF PASS`, 27 items); the lane and the top are not, so the design is not signed off.
+the trial netlist, and the first full pass. Open: closure to `SIGNOFF PASS` at every level, and
+revision B with its release 1.0, which has not been made. The lane and the corner turn are signed
+off (`SIGNOFF PASS` in their release runs, 28 items each); revision B's lane and the top are not, so
+the design is not signed off.
 
-The figures come from run record 018: `make -f flow/flow.mk` of each level and `signoff run
---record` of each level, on the build folder of run record 016 (a clean build of commit c11aaa8),
-with the scripts of commit 7eb8d85 (the partitions' tree stage ran before commit 8dc63fc, whose change acts only on a level without banks). make redid the stages whose inputs changed: each partition from
-its clock tree on, the top from its clock tree on. The top's synthesis, floorplan and placement are
-those of run record 016, whose stamps hold the partitions' pins (unchanged), not their timing
-views. After a fix that acts only on a level without banks, the tree stage's stamps of the lane
-and the corner turn were written to the new script's checksum by hand (run record 018). No build
-from an empty folder was made of these scripts. runs/signoff.csv holds the runs' figures. Every
-miss is listed in signoff/pending with its figure and cause. The top's ir item is pending as a
-fault of the tool ('tool:'): sign-off lumps each partition into one node, and the project's own
-check checks/ir_top stands in for it. Figures on the typical-only bank view (bank paths, power,
-IR drop) are estimates.
+The partitions' figures come from run record 019, the first build of these scripts from an empty
+folder, at 8 threads: the partitions were made by `make flow-noe_lane-abstract
+flow-noe_corner_turn-abstract` with the partition inputs of commit 71b040e (no later commit changes
+them), their third repair round by make at commit ef1c098, and their whole `signoff run --record`,
+the lane's `signoff run --release`, the revision B ECO and its run at commit 8abaf5b, and the
+corner turn's fourth round (in sign-off's functional mode), its final stage and runs at commit
+968f3f5, by flow.mk's recipe commands outside make (run record 019 says why). make redid no
+partition stage between these steps but the third repair round that flow.mk added (its stamps
+compare content); a first make of the fourth round redid both partitions' early stages before it
+was stopped, so this build folder can't be continued by make. The top of that build stopped: its
+global route twice stopped on overflow over the corner turn (the second change to the top's
+placement script, commit 8abaf5b, cleared it), and then the detailed routing of its first repair
+round stayed at about 2,090 violations for three iterations and was stopped. The top's figures
+below are therefore still those of run record 018, on the partitions of that build. The single `make
+signoff` of the plan did not run through: signoff refuses `--record` with `--release` (the Makefile
+now keeps them apart, `make release`). runs/signoff.csv holds the runs' figures. Every miss is
+listed in signoff/pending with its figure and cause. The top's ir item is pending as a fault of the
+tool ('tool:'): sign-off lumps each partition into one node, and the project's own check
+checks/ir_top stands in for it. Figures on the typical-only bank view (bank paths, power, IR drop)
+are estimates.
 
-What changed since run record 016 (run record 018): each bank is clocked at the registers' mean
-from the tree net that gives it (they came 128 to 144 ps late and cost the corner turn about 2,800
-hold buffers), the free-running registers' delay chain is trimmed to the gated registers, a far
-register's leaf buffer takes its old driver's place instead of adding a stage, the swap after
-routing may give the clock gates their SLVT twins (all of a level together) when a gate's enable
-fails, the ECO sessions read the constraints again on the extracted tree, and the swap and repair
-rounds are a stage of their own on the routed database.
+What changed since run record 018: the lane and the corner turn take three repair rounds after
+routing, and the corner turn a fourth in the functional mode as sign-off reads it (scan ports
+timed), the corner turn repairs hold to the specification's 6 ps margin, the top's free-running
+registers lead its gated ones by at most 110 ps (three more delay buffers), the top's far-leaf
+buffers hang on their own leaf nets, the top places its channel repeaters in the channel beside the
+corner turn and the loads of a partition pin's cross-die nets in the strip, and the stall loop
+budget is stated as the partitions' port budgets at each pin (specification 5.3).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Verdict | `SIGNOFF PASS` | corner turn `SIGNOFF PASS` (27 items); lane `SIGNOFF OPEN` (26 pass, slack open); top `SIGNOFF FAIL`: its macros item fails (the top was placed on run record 016's corner-turn abstract) without a pending row; setup, clocks, slew and ir open | `signoff run`, runs/018 |
-| Setup at SS, sign-off | 0 | lane -3.8 ps (5 of 143 result outputs; every internal path met, was -21.8 ps on 65 stall paths), corner turn +7.8 ps (was -6.4 ps), top -16.1 ps (30 endpoints, s_axis_tuser to the sequencer's cycle count; was -7.4 ps on 3) | `signoff run`, runs/018 |
-| Hold at FF, sign-off | 0 | lane +3.2 ps, corner turn +10.8 ps, top +17.4 ps | `signoff run`, runs/018 |
-| Port skew at SS | 44.4 ps | lane 43.0 ps (was 66.8), corner turn 37.0 ps (was 69.7), top 58.6 ps (96 registers; was 51.4 ps at 1) | `signoff run`, runs/018 |
-| Clock slew at TT | 60 ps | lane 26.6 ps (was 72.5), corner turn 25.7 ps, top passes | `signoff run`, runs/018 |
-| Slew at SS | 320 ps | lane and corner turn pass (the corner turn's 386 ps of runs/016 cleared), top 572 ps at 3 pins (was 562 ps at 1) | `signoff run`, runs/018 |
-| Setup and hold, flat; stall loop | 0; budget table of specification 5.3 | setup -7.95 ps at SS, hold -11.48 ps at FF; stall loop +70.7 ps derated (was +122.5), with the flag-to-conflict segment 89 ps against 80, the channel from lane 0 84 ps against 20 and the flag clock 254 ps after the gates' against 40 | checks/flat_timing, runs/018 |
+| Verdict, revision A | `SIGNOFF PASS` | lane `SIGNOFF PASS` (release run, 28 items); corner turn `SIGNOFF PASS` (release run, 28 items, after its fourth repair round); top `SIGNOFF FAIL` in runs/018 (23 pass), not run in runs/019 | `signoff run`, runs/019 and runs/018 |
+| Verdict, revision B | `SIGNOFF PASS` | lane `SIGNOFF FAIL` (28 pass; slack: -9.1 ps at 1 endpoint of a new rounding cone, its pending row added after the run); top not run | `signoff run`, runs/019 |
+| Setup at SS, sign-off | 0 | lane +5.1 ps (was -3.8 ps at 5 result outputs), corner turn +9.3 ps (-2.7 ps at scan_out[7] before its fourth round), top -16.1 ps (runs/018) | `signoff run`, runs/019 |
+| Hold at FF, sign-off | 0 | lane +11.7 ps, corner turn +6.2 ps (hold margin 6 ps, was 12), top +17.4 ps (runs/018) | `signoff run`, runs/019 |
+| Port skew at SS | 44.4 ps | lane 42.3 ps, corner turn 29.8 ps, top 58.6 ps (runs/018) | `signoff run`, runs/019 |
+| Clock slew at TT | 60 ps | lane 26.6 ps, corner turn 27.8 ps, top passes (runs/018) | `signoff run`, runs/019 |
+| Slew at SS | 320 ps | lane 258.6 ps, corner turn passes (7 misses after two rounds, none after three), top 572 ps at 3 pins (runs/018) | `signoff run`, runs/019 |
+| Setup and hold, flat; stall loop | 0; port budgets at each partition pin (specification 5.3) | not run on runs/019 (no routed top); on runs/018's routed levels: setup -7.95 ps, hold -11.48 ps, loop +70.7 ps derated, every pin budget met but the corner turn's conflict pins (132 ps against 100, lane 2 clocked 68.7 ps after the corner turn); on runs/019's tree stage 167 ps against 100 | checks/flat_timing, runs/019 |
 | Frame cycles without stalls | 31,500 | 30,101 | bench run workload (`FIGURE frame_cycles`) |
 | Conflict stalls per frame | counted by the model | 0 (model and bench agree) | runs/006, bench run workload |
 | Lane read-to-write-back latency | 11 cycles | 10 | lane assertion in every bench run |
-| Synthesized cells, lane / corner turn / top own | at most 1.5 times 44,000 / 40,000 / 20,000 | 40,133 / 9,762 / 11,777 (placed, taps aside: 51,345 / 14,637 / top not counted) | `signoff run` size item, runs/018 |
-| Hold buffers, lane / corner turn | (utilization) | 2,820 / 1,942 (3,618 / 4,473 in runs/016) | flow/lib/cell_census.py, runs/018 |
-| Utilization, lane / corner turn | 52% / 46% (+-2 points) | 52.3% / 48.2% (open) | floorplan check on the routed levels, runs/018 |
-| SLVT share | 32% | lane 13.1%, corner turn 1.5% | floorplan check, runs/018 |
+| Synthesized cells, lane / corner turn / top own | at most 1.5 times 44,000 / 40,000 / 20,000 | 40,133 / 9,762 / 11,777 (routed, taps aside: 51,381 / 13,956; the top not counted) | `signoff run` size item, flow/lib/cell_census.py, runs/019 |
+| Hold buffers, lane / corner turn | (utilization) | 2,856 / 1,235 (1,942 in the corner turn of runs/018) | flow/lib/cell_census.py, runs/019 |
+| Utilization, lane / corner turn | 52% / 46% (+-2 points) | 52.3% / 48.1% (open) | floorplan check on the routed levels, runs/019 |
+| SLVT share | 32% | lane 13.1%, corner turn 1.6% | floorplan check, runs/019 |
 | Outline, die area | 2:1 within one 0.048 um step, at most 152,000 um2 | 541.104 x 270.576 um (height 0.024 um from 2:1), 146,410 um2 | floorplan check, specification 11.1 |
-| Static IR drop, partition share | 1.0% | lane 0.90%, corner turn 0.80% | `signoff run`, runs/018 |
-| Static IR drop, top share / top plus partition | 2.0% / 3.0% | own check: top at most 1.40% at the partitions' pins (1.28% at its own cells), sum with each partition's own drop at most 2.31%, pass; sign-off's ir reads 4.09% at one node per partition (pending, 'tool:') | checks/ir_top |
-| Router violations, DRC, LVS | none | lane and corner turn: 0 router violations, DRC and LVS pass (stock-rule markers aside); top: 0 router violations, DRC and LVS pass | `signoff run`, runs/018 |
-| Bench, coverage, mutants | pass, release bars on the own bench | pass at every level; lane and corner turn 96.7% of mutants (85% of control mutants), 100% of lines and branches | CI, `signoff run` |
-| Revision B ECO, cells added plus moved | 500 | 179 (176 added, 3 moved, 37 resized); new cones +61.1 ps at SS | eco/round_eco.tcl, runs/018 |
-| Revision B lane, sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` (28 pass): revision A's result outputs -3.5 ps, without a pending row in that run (added after); frozen items, equivalence with the resynthesized revision B RTL and the 500-cell goal pass | `signoff run`, runs/018 |
+| Static IR drop, partition share | 1.0% | lane 0.90%, corner turn 0.80% | `signoff run`, runs/019 |
+| Static IR drop, top share / top plus partition | 2.0% / 3.0% | own check on runs/018: top at most 1.40% at the partitions' pins, sum at most 2.31%, pass; sign-off's ir reads 4.09% at one node per partition (pending, 'tool:') | checks/ir_top, runs/018 |
+| Router violations, DRC, LVS | none | lane, corner turn and revision B's lane: 0 router violations, DRC and LVS pass (stock-rule markers aside); top: pass in runs/018 | `signoff run`, runs/019 |
+| Bench, coverage, mutants | pass, release bars on the own bench | pass at every level; the lane's release run passes its bars | CI, `signoff run --release`, runs/019 |
+| Revision B ECO, cells added plus moved | 500 | 177 (176 added, 1 moved, 38 resized); clock tree, ports, pins and outline unchanged; equivalence with the resynthesized revision B RTL proved | `signoff run` of noe_lane_half_even, runs/019 |
 
 ## Open
 
@@ -72,34 +82,39 @@ Open items stand in signoff/pending with their figures. The rows of the project'
 keys without a colon; the floorplan check reads its rows (a row may hold for one stage's database)
 and fails on a listed item that passes, and the flat timing row is kept by hand. By class:
 
-- Setup. The lane misses by 3.8 ps at 5 of its 143 result outputs, which sit at the lane's
-  177.8 ps share of the result crossing; the corner turn's second repair round closed its own
-  outputs, and the lane has one round. Its stall paths to the clock-gate enables, -21.8 ps in
-  runs/016, pass with the gates' SLVT twins. The top misses by 16.1 ps on 30 endpoints from
-  s_axis_tuser to the sequencer's cycle count: the top's free-running registers are clocked about
-  130 ps before its gated ones, and the input budget counts from the mean.
-- Clock trees: the partitions pass. The top's port skew is 58.6 ps at 96 of 888 port registers
-  (the stream input registers early against the mean). The top's first repair round fed its 43
-  far-leaf buffers from the nets ahead of their drivers and routed those nets again; its second
-  round then read -33.1 ps on the first round's extraction (runs/018).
-- Slew: three strip nets of the top (572 ps at wire2674/A), repeaters that the repair rounds place
-  on placement estimates and that routing takes around the partitions.
-- Macros: the top was placed on run record 016's abstract of the corner turn (its stamps held the
-  partitions' pins, not their abstracts), and sign-off's comparison of the LEF fails; flow.mk's
-  top stamp now holds the abstracts, so the next build places the top again.
-- Utilization: the routed corner turn uses 48.2% of its core against 46% +-2 (4,473 hold buffers
-  in runs/016, 1,942 now); hold is repaired at its tree stage to a 12 ps margin.
+- The top of runs/019. Its first repair round after routing changed 650 cells and 626 nets, and
+  detailed routing then stayed at 2,092 violations (1,019 shorts, 623 end-of-line keep-outs) for
+  three iterations, most of them in the strip from 160 to 320 um east and below 40 um, around the
+  west inner channel's mouth; the run was stopped there. Why it did not converge, where run
+  record 018's first round went from 7,305 to 96 in three iterations, was not traced: the new
+  placement rules put repeaters and cross-die loads in that area, and the round's hold buffers
+  land there too. Its global route passed with no overflow after the two placement fixes, and its
+  tree stage ended at -0.07 ps of setup and +3.2 ps of hold on estimates.
+- Setup. Revision B's lane misses by 9.1 ps at one endpoint through a new rounding cone, which
+  the ECO sized on placement estimates (+38.3 ps there). The corner turn's -2.7 ps at scan_out[7]
+  lay on a path that its SDC leaves to the shift mode when the flow reads it; its fourth round,
+  in the functional mode as sign-off reads it, closed it. The lane's SDC and the top's hold the
+  same false paths, and no such miss showed there. The top's -16.1 ps of
+  runs/018 (s_axis_tuser to the cycle count, its free-running registers early) awaits a routed top
+  with the 110 ps lead.
+- Clock trees: the partitions pass (the lane's port skew 42.3 ps against 44.4). The top's 58.6 ps
+  of runs/018 awaits a routed top.
+- Slew: the top's three strip nets of runs/018 (572 ps), repeaters that routing took around lane 2;
+  the placement rule for them is in the build that stopped.
+- Utilization: the routed corner turn uses 48.1% of its core against 46% +-2 with 1,235 hold
+  buffers at the 6 ps margin; a wider corner turn in a new 2:1 outline is what is left.
 - IR drop at the top: sign-off's ir reads 4.09% at one node per partition (tool, see above).
-- Flat timing and the stall loop: setup -7.95 ps and hold -11.48 ps flat; the loop as a whole has
-  70.7 ps of derated slack, but three segments exceed the budget that the partitions' SDC uses, and
-  the flag register's clock comes 254 ps after the gates', where the budget has it early: the
-  gates' SLVT twins clock them earlier still (run record 017 has the segments of run record 016).
-  The budget table has not been derived again.
-- Revision B: the ECO on this build's lane adds 176 cells and moves 3 (179 against 500), keeps
-  every frozen item, and its run fails only on revision A's result outputs (-3.5 ps; the pending
-  row was added after the run). The revision B top was not run. The hand-off views were written
-  for the lane, the corner turn and revision B's lane (make views); the top's were not.
-- Release 1.0: not made.
+- Flat timing and the stall loop: the budget table states each partition's port budget at its
+  pins, as the SDC does (specification 5.3), and checks/flat_timing judges those rows. On runs/018's
+  routed levels every row passes but the corner turn's conflict pins (132 ps against 100), because
+  the top clocks lane 2 68.7 ps after the corner turn (specification 9.4), while the loop keeps
+  +70.7 ps of derated slack; the top's choice of the partitions' clock offsets does not yet see the
+  per-pin budgets. Flat setup -7.95 ps and hold -11.48 ps there (inside lane 2, a scan path that
+  the lane alone holds at +3.2 ps).
+- Revision B: the ECO keeps every frozen item and 177 cells against 500; its lane fails on one
+  path (above). The revision B top, the hand-off views of the top and release 1.0 were not made.
+  The views of the lane and revision B's lane were made from runs/019 (make views-LEVEL); the
+  corner turn's were made before its fourth round and are out of date.
 
 Mutants that survive with the top-level bench alone, and why no test reaches them: those of the
 lane and the corner turn act only during a stall, which the full design never has (specification
@@ -110,8 +125,10 @@ partition benches with forced stalls reach the stall arms.
 
 ## Release
 
-Release 1.0 has not been made: no level but the corner turn passes sign-off, and revision B has
-not been signed off at any level. `make release`, after `make signoff`, is the release run.
+Release 1.0 has not been made: of the five levels the lane and the corner turn pass (`signoff run
+--release`, runs/019); revision B's lane does not, and the top of that build did not reach
+sign-off. `make release`, after `make signoff`,
+is the release run.
 
 ## Tools
 
@@ -130,7 +147,7 @@ Icarus Verilog, Python 3 with NumPy, and pytest (installed by `.ci/run` from PyP
 | `make checks` | the own checks on the routed levels: scan shift, four-state reset, floorplan targets, flat timing, placement IR estimate, the top's drop at the partitions' pins (after the sign-off runs, whose power it reads) |
 | `make pictures-route` | pictures of the routed levels in runs/images (`make pictures`: the placed lane and top) |
 | `make model` | model report, vector and twiddle table checks, model tests |
-| `make flow-noe_lane-final` | lane synthesis to GDS (also `noe_corner_turn`, `noe_top`; stages synth, floorplan, place, cts, route, final); after detailed routing, a stage of its own on the routed database: the swap to SLVT cells and an ECO round (leaf buffers for far clock sinks, the free-running registers' delay chain, slew, hold and sizing repair, routing of what changed) on extracted wires, and at the top and the corner turn a second round on the first round's extraction |
+| `make flow-noe_lane-final` | lane synthesis to GDS (also `noe_corner_turn`, `noe_top`; stages synth, floorplan, place, cts, route, final); after detailed routing, a stage of its own on the routed database: the swap to SLVT cells and an ECO round (leaf buffers for far clock sinks, the free-running registers' delay chain, slew, hold and sizing repair, routing of what changed) on extracted wires, a second round on the first round's extraction at every level, a third at the lane and the corner turn, and at the corner turn a fourth in the functional mode as sign-off reads it (scan ports timed) |
 | `make -f tb/bench.mk bench` | all top-level bench runs with Verilator |
 | `make round-bench` | one rounding instance of each revision against tests/cases/rounding.hex (part of `make model`) |
 | `make eco-noe_lane`, `make eco-noe_top` | revision B: the half-to-even ECO on the routed revision A lane, and the revision A top with the revision B lanes (eco/eco.mk) |
