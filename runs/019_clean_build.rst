@@ -13,7 +13,7 @@ level, revision B, the own checks and the hand-off views. The partitions'
 flow inputs did not change after they were made; flow.mk's third repair
 round (commit ef1c098) added a stage, which make ran on them, with their
 final stage and views after it, and make redid nothing else of theirs (its
-stamps compare content). Commits: the partitions with the inputs of commit
+stamps compare content) until the corner turn's fourth round (section 5b). Commits: the partitions with the inputs of commit
 71b040e (no later commit changes them), their third round at ef1c098, their
 sign-off runs, the lane's release run and revision B at 8abaf5b; the top at
 31ee806 (inside the first make signoff), 8936a38 and 8abaf5b (section 7).
@@ -195,8 +195,8 @@ and 968f3f5):
     after setup repair: setup WNS 10.1 ps, TNS 0.0 ps, hold WNS 6.1 ps
     3 cells new, resized or moved; 6 nets lose their wires
 
-The first ``make`` of that stage redid the floorplan, placement, tree and
-global route of both partitions before it was stopped: the new script in
+The first ``make`` of that stage redid the lane's floorplan and the corner
+turn's floorplan, placement, tree and global route before it was stopped: the new script in
 flow/lib entered the partitions' floorplan stamp, which holds the flow/lib
 scripts that the later stages do not list (the next commit lists it with
 eco_repair.tcl). Those stages' files now carry new dates, and the stamps
@@ -251,7 +251,8 @@ run. A sizing pass on the ECO's own extraction is what is left.
 7 The top
 ---------
 
-``make flow-noe_top-final``, three times:
+The top was made three times, first inside that ``make signoff``, then by
+``make flow-noe_top-final``:
 
 ::
 

@@ -60,7 +60,7 @@ budget is stated as the partitions' port budgets at each pin (specification 5.3)
 | Hold at FF, sign-off | 0 | lane +11.7 ps, corner turn +6.2 ps (hold margin 6 ps, was 12), top +17.4 ps (runs/018) | `signoff run`, runs/019 |
 | Port skew at SS | 44.4 ps | lane 42.3 ps, corner turn 29.8 ps, top 58.6 ps (runs/018) | `signoff run`, runs/019 |
 | Clock slew at TT | 60 ps | lane 26.6 ps, corner turn 27.8 ps, top passes (runs/018) | `signoff run`, runs/019 |
-| Slew at SS | 320 ps | lane 258.6 ps, corner turn passes (7 misses after two rounds, none after three), top 572 ps at 3 pins (runs/018) | `signoff run`, runs/019 |
+| Slew at SS | 320 ps | lane 258.6 ps, corner turn 288.2 ps (7 misses after two rounds, none after three), top 572 ps at 3 pins (runs/018) | `signoff run`, runs/019 |
 | Setup and hold, flat; stall loop | 0; port budgets at each partition pin (specification 5.3) | not run on runs/019 (no routed top); on runs/018's routed levels: setup -7.95 ps, hold -11.48 ps, loop +70.7 ps derated, every pin budget met but the corner turn's conflict pins (132 ps against 100, lane 2 clocked 68.7 ps after the corner turn); on runs/019's tree stage 167 ps against 100 | checks/flat_timing, runs/019 |
 | Frame cycles without stalls | 31,500 | 30,101 | bench run workload (`FIGURE frame_cycles`) |
 | Conflict stalls per frame | counted by the model | 0 (model and bench agree) | runs/006, bench run workload |
