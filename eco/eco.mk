@@ -96,14 +96,20 @@ $(ECO_RESULTS)/round_patch_edits.tcl: $(ECO_RESULTS)/round_patch.json $(ECO_STAR
 # No repair round follows: it would add, move or resize clock cells. Only
 # the new cells' combinational fan-in, this many cells deep, is resized,
 # to a setup margin in ps.
-ECO_SIZE_LEVELS ?= 8
-ECO_SIZE_MARGIN ?= 80
+# The second pass sizes the same fan-in on the first pass's extraction, to
+# a smaller margin, since only the nets that it changes are estimated there.
+ECO_SIZE_LEVELS  ?= 8
+ECO_SIZE_MARGIN  ?= 80
+ECO_SIZE_MARGIN2 ?= 20
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_START)/6_final.gds $(ECO_RESULTS)/round_patch_edits.tcl eco/round_eco.tcl
+$(ECO_RESULTS)/5_route.odb: $(ECO_START)/6_final.gds $(ECO_RESULTS)/round_patch_edits.tcl eco/round_eco.tcl flow/lib/eco_extract.tcl
 	cp -p $(ECO_START)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp -p $(ECO_START)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
 	cp -p $(ECO_START)/6_final.spef $(ECO_RESULTS)/5_eco_start.spef
 	ECO_SIZE_LEVELS=$(ECO_SIZE_LEVELS) ECO_SIZE_MARGIN=$(ECO_SIZE_MARGIN) $(call eco_orfs,noe_lane,$(ECO_BUILD),$(FLOW_DONT_USE),run RUN_SCRIPT=$(ECO_ROOT)/eco/round_eco.tcl RUN_LOG_NAME_STEM=5_eco)
+	cp -p $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_pass1.odb
+	ECO_INPUT=5_route_pass1 $(call eco_orfs,noe_lane,$(ECO_BUILD),$(FLOW_DONT_USE),run RUN_SCRIPT=$(ECO_ROOT)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract)
+	ECO_INPUT=5_route_pass1 ECO_SIZE_LEVELS=$(ECO_SIZE_LEVELS) ECO_SIZE_MARGIN=$(ECO_SIZE_MARGIN2) $(call eco_orfs,noe_lane,$(ECO_BUILD),$(FLOW_DONT_USE),run RUN_SCRIPT=$(ECO_ROOT)/eco/round_eco.tcl RUN_LOG_NAME_STEM=5_eco2)
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(call eco_orfs,noe_lane,$(ECO_BUILD),$(FLOW_DONT_USE),do-finish PRE_FINAL_REPORT_TCL=$(ECO_ROOT)/flow/lib/final_connect.tcl)

@@ -5,8 +5,22 @@
 # 5_eco_start.odb (revision A's routed lane) with its SPEF and the edit
 # list that round_patch.py wrote, and writes 5_route.odb for the finishing
 # stages. ECO_SIZE_LEVELS bounds the fan-in that may be resized.
+#
+# A second pass (ECO_INPUT set) reads the first pass's database
+# (ECO_INPUT.odb) and its own extraction (ECO_INPUT.spef, eco_extract.tcl)
+# and sizes the same fan-in again, with no edit: the first pass times the
+# new nets on placement estimates, and sign-off read the revision B lane
+# -9.1 ps at one endpoint of a new cone that this pass had sized to +38.3 ps
+# (run record 019).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco_start.odb 5_eco_start.sdc
+set pass [expr {[info exists ::env(ECO_INPUT)] ? 2 : 1}]
+if {$pass == 1} {
+    set stem 5_eco_start
+    load_design 5_eco_start.odb 5_eco_start.sdc
+} else {
+    set stem $::env(ECO_INPUT)
+    load_design $stem.odb 5_route.sdc
+}
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -55,7 +69,7 @@ proc join_net {iterm net} {
 # =============================================================================
 set added  {}
 set nets   {}
-foreach entry $eco_instances {
+foreach entry [expr {$pass == 1 ? $eco_instances : {}}] {
     lassign $entry instance bits
     set resolved {}
     set changed_net {}
@@ -120,8 +134,22 @@ foreach entry $eco_instances {
         }
     }
 }
-global_connect
-utl::info FLW 984 "[llength $added] cells added for [llength $eco_instances] rounding instances"
+if {$pass == 1} {
+    global_connect
+    utl::info FLW 984 "[llength $added] cells added for [llength $eco_instances] rounding instances"
+} else {
+    # The first pass's cells, by the names that it gave them
+    foreach entry $eco_instances {
+        foreach cell $eco_cells {
+            set inst [$block findInst "[lindex $entry 0]/[lindex $cell 0]"]
+            if {$inst eq "NULL"} {
+                utl::error FLW 998 "no cell [lindex $entry 0]/[lindex $cell 0] of the first pass"
+            }
+            lappend added $inst
+        }
+    }
+    utl::info FLW 984 "second pass on the first pass's extraction: [llength $added] cells of the patch"
+}
 
 # =============================================================================
 # Placement of the new cells
@@ -200,7 +228,7 @@ legalize
 # they read that cone at -7.8 ps, so sizing works to a margin,
 # ECO_SIZE_MARGIN ps.
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_eco_start.spef
+read_spef $::env(RESULTS_DIR)/$stem.spef
 
 set sizable {}
 set frontier {}
@@ -302,7 +330,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
-utl::info FLW 985 "[llength $added] cells added, $resized cells of revision A resized, $moved moved"
+if {$pass == 1} {
+    utl::info FLW 985 "[llength $added] cells added, $resized cells of revision A resized, $moved moved"
+} else {
+    utl::info FLW 985 "second pass: $resized cells resized, $moved moved"
+}
 
 # =============================================================================
 # Routing of the changed nets
@@ -320,7 +352,7 @@ global_route -end_incremental -allow_congestion
 # Detailed routing can stop on a pin that has lost its access point
 # (DRT-1231), also on a net that was not touched. That net loses its
 # wires too, and routing starts again, at most eight times.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/[expr {$pass == 1 ? "5_eco" : "5_eco2"}]_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1

@@ -106,9 +106,11 @@ $$($(1)_stamp): $$($(1)_results)/1_synth.odb $$($(1)_upstream_target) flow-force
 	$$(if $$($(1)_upstream),md5sum $$($(1)_upstream) | cut -d' ' -f1 >> $$@.new)
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-# The clock tree's own scripts restart the flow from the tree
+# The clock tree's own scripts restart the flow from the tree; the top's
+# tree also reads the partitions' mean clock arrivals from their views
 $$($(1)_stamp_cts): $$($(1)_results)/3_place.odb flow-force
 	cd $(FLOW_ROOT) && md5sum flow/$(1)/clock.mk $(patsubst $(FLOW_ROOT)/%,%,$(sort $(wildcard $(FLOW_ROOT)/flow/$(1)/cts_*.tcl))) flow/lib/cts_prepare.tcl flow/lib/cts_finish.tcl > $$@.new
+	$$(if $$(filter noe_top,$(1)),md5sum $$(patsubst %.lef,%_clock.txt,$$(noe_top_upstream)) | cut -d' ' -f1 >> $$@.new)
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $$($(1)_results)/2_floorplan.odb: $$($(1)_stamp)

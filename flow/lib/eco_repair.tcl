@@ -275,6 +275,9 @@ if {[info exists ::env(ECO_MOVES_TCL)]} {
 }
 
 # ---- Legalization of the changed cells alone ----
+# with the level's padding of legalization, as ORFS's own stages use it
+set padding [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0}]
+set_placement_padding -global -left $padding -right $padding
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -37,6 +37,28 @@ set views [expr {[info exists ::env(VIEWS_FOLDER)] ? $::env(VIEWS_FOLDER) : "$::
 file mkdir $views
 write_timing_model -scene $corner $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
+    # The mean clock arrival at the register clock pins, without the
+    # derates, as the flat check measures it (checks/flat_timing): the top's
+    # tree places the stall loop's pins against it (cts_partition_clocks.tcl)
+    foreach side {-early -late} {
+        foreach kind {-cell_delay -net_delay} {
+            set_timing_derate $side $kind 1.0
+        }
+    }
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[lsearch -exact [get_full_name [get_property $pin clocks]] clk_core] >= 0} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    if {![llength $arrivals]} {
+        utl::error FLW 979 "no register clock pin of clk_core"
+    }
+    set handle [open $views/$::env(DESIGN_NAME)_clock.txt w]
+    puts $handle "# written by flow/lib/write_abstract.tcl from $stem at the slow corner, without derates"
+    puts $handle [format "registers %d" [llength $arrivals]]
+    puts $handle [format "mean_clock_arrival_slow_ps %.2f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+    close $handle
     if {[info exists ::env(VIEWS_LEF_BLOAT)] && $::env(VIEWS_LEF_BLOAT) == 0} {
         write_abstract_lef $views/$::env(DESIGN_NAME).lef
     } else {

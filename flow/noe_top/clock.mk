@@ -36,3 +36,14 @@ export ECO_MOVES_TCL = $(NOE_ROOT)/flow/noe_top/place_channels.tcl
 # -84.2 ps of hold on the stream registers, and with three at +2.6 ps and
 # +24.8 ps (cts_finish.tcl)
 export FREE_RUNNING_MAX_LEAD = 110
+# The stall loop's budgets at the partition pins, from each partition's mean
+# register clock (specification 5.3; the partitions' SDC): the corner turn's
+# conflict pins 100 ps, its stall pins 330 ps, a lane's stall pin 483.8 ps.
+# The partition shifts keep each pin within its budget less a reserve for
+# routing (cts_partition_clocks.tcl); each partition's mean comes from its
+# view (write_abstract.tcl).
+export STALL_CONFLICT_PIN_BUDGET    = 100
+export STALL_CORNER_TURN_PIN_BUDGET = 330
+export STALL_LANE_PIN_BUDGET        = 483.8
+export STALL_BUDGET_RESERVE         = 10
+export PARTITION_CLOCK_MEANS        = $(addsuffix _clock.txt,$(NOE_BLOCKS))

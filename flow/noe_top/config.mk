@@ -64,6 +64,17 @@ export MACRO_PLACE_HALO   = 1 1
 # Placement
 # =============================================================================
 export PLACE_DENSITY         = 0.60
+# The top's own cells gather under the corner turn, between its south pins
+# and the stream ports: routed, the strip from 200 to 340 um east held 56% to
+# 76% of its area in cells, and the west and east ends under 10%. Detailed
+# routing of the first repair round there stayed at 1,834 to 2,092
+# violations (shorts and end-of-line keep-outs on M2 to M4 between cell
+# pins) for several iterations (run record 020). Each cell keeps two sites
+# free on either side in global placement and one in legalization, in the
+# repair rounds too (eco_repair.tcl), which spreads the strip's cells and
+# leaves their pins room.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # Slew repair aims 20% under the cells' limit. Repaired to the limit itself,
 # three strip drivers read 350 ps against 320 ps at sign-off (run record
 # 014). The round after routing repairs to the same margin.

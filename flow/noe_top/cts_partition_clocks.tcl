@@ -14,6 +14,18 @@
 # for routing. Delay chains can only make a pin later, so no shift is
 # negative. Called once the tree is built and the constraints are read.
 #
+# The stall loop crosses two partition pins in one cycle, and its budget
+# (specification 5.3) states each pin's arrival from that partition's mean
+# register clock: a lane's conflict at the corner turn's pin 100 ps after the
+# corner turn's mean, the corner turn's stall at a lane's pin 483.8 ps after
+# that lane's mean. The shifts move the partitions' means against each
+# other, so each of those pins is a row of its own in the search. Shifted from
+# the crossing slacks alone, lane 0 was clocked about 100 ps after the corner
+# turn and its conflict reached the corner turn's pin 167 ps after the corner
+# turn's mean at the tree stage (run record 019). Each partition's mean comes
+# from its view (LEVEL_clock.txt, write_abstract.tcl), the arrivals from the
+# top's timer.
+#
 # The tree builder also clustered lane 0's pin with sinks east of the corner
 # turn, whose full height leaves no way across but the strip: routed, that
 # branch reached the pin 493 ps late. A pin whose driver lies beyond another
@@ -68,9 +80,15 @@ proc noe_crossing_slacks {groups} {
     return $rows
 }
 
-# Least margin over all classes for a set of shifts (ps, later is positive)
-proc noe_shift_score {rows shifts reserve ratio} {
+# Least margin over all classes for a set of shifts (ps, later is positive).
+# A budget row {from to margin} gains what the partition 'to' is shifted
+# later than 'from', less its own reserve.
+proc noe_shift_score {rows shifts reserve ratio {budgets {}} {budget_reserve 0}} {
     set least 1e9
+    foreach row $budgets {
+        lassign $row a b margin
+        set least [expr {min($least, $margin + [dict get $shifts $b] - [dict get $shifts $a] - $budget_reserve)}]
+    }
     foreach row $rows {
         lassign $row a b setup hold_slow hold_fast
         set d [expr {[dict get $shifts $b] - [dict get $shifts $a]}]
@@ -249,6 +267,71 @@ proc noe_rehome_partition_clocks {} {
     estimate_parasitics -placement
 }
 
+# Mean register clock arrival inside a partition at the slow corner (ps),
+# from its view's clock file
+proc noe_partition_mean {master} {
+    foreach path $::env(PARTITION_CLOCK_MEANS) {
+        if {[file tail $path] ne "${master}_clock.txt"} {
+            continue
+        }
+        set handle [open $path]
+        set text [read $handle]
+        close $handle
+        if {![regexp {mean_clock_arrival_slow_ps (-?[0-9.]+)} $text -> mean]} {
+            utl::error FLW 979 "$path holds no mean_clock_arrival_slow_ps line"
+        }
+        return $mean
+    }
+    utl::error FLW 979 "no clock file of $master in PARTITION_CLOCK_MEANS"
+}
+
+# Latest data arrival at a pin at the slow corner (ps)
+proc noe_data_arrival {pin} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[sta::get_port_pin_error pin [get_pins $pin]] vertices] 0]
+    set latest ""
+    foreach edge {rise fall} {
+        set paths [$vertex path_iterator $edge max]
+        while {[$paths has_next]} {
+            set arrival [sta::time_sta_ui [[$paths next] arrival]]
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+        $paths finish
+    }
+    if {$latest eq ""} {
+        utl::error FLW 979 "$pin has no data arrival"
+    }
+    return $latest
+}
+
+# Budget rows of the stall loop at the partition pins, at no shift: a lane's
+# conflict at the corner turn's pin, from the corner turn's mean (a row from
+# the lane to the corner turn), and the corner turn's stall at a lane's pin,
+# from the lane's mean, the stall taken to leave the corner turn at its own
+# budget (a row from the corner turn to the lane)
+proc noe_stall_budget_rows {block} {
+    set conflict_budget $::env(STALL_CONFLICT_PIN_BUDGET)
+    set stall_out_budget $::env(STALL_CORNER_TURN_PIN_BUDGET)
+    set stall_budget $::env(STALL_LANE_PIN_BUDGET)
+    set turn u_corner_turn
+    set turn_mean [expr {[noe_pin_arrival $turn/clk_core slow] + [noe_partition_mean noe_corner_turn]}]
+    set rows {}
+    for {set lane 0} {$lane < 4} {incr lane} {
+        set name u_lane$lane
+        set lane_mean [expr {[noe_pin_arrival $name/clk_core slow] + [noe_partition_mean noe_lane]}]
+        set at_turn [expr {[noe_data_arrival "$turn/lane_conflict\[$lane\]"] - $turn_mean}]
+        lappend rows [list $name $turn [expr {$conflict_budget - $at_turn}]]
+        set wire [expr {[noe_data_arrival $name/stall] - [noe_data_arrival "$turn/lane_stall\[$lane\]"]}]
+        set at_lane [expr {$turn_mean + $stall_out_budget + $wire - $lane_mean}]
+        lappend rows [list $turn $name [expr {$stall_budget - $at_lane}]]
+        utl::info FLW 980 [format "%s conflict at the corner turn's pin %.1f ps from its mean (budget %.1f); stall at the lane's pin %.1f ps from the lane's mean (budget %.1f, wire %.1f)" \
+            $name $at_turn $conflict_budget $at_lane $stall_budget $wire]
+    }
+    return $rows
+}
+
 proc noe_partition_clocks {} {
     set block   [ord::get_db_block]
     set reserve $::env(PARTITION_CLOCK_SETUP_RESERVE)
@@ -258,6 +341,8 @@ proc noe_partition_clocks {} {
     estimate_parasitics -placement
     set groups [noe_crossing_groups $block]
     set rows   [noe_crossing_slacks $groups]
+    set budgets [noe_stall_budget_rows $block]
+    set budget_reserve $::env(STALL_BUDGET_RESERVE)
 
     # Fast-to-slow delay ratio of the tree, from the partitions' own pins
     set slow_sum 0.0
@@ -276,7 +361,7 @@ proc noe_partition_clocks {} {
     dict for {name pins} $groups {
         dict set shifts $name 0.0
     }
-    set best [noe_shift_score $rows $shifts $reserve $ratio]
+    set best [noe_shift_score $rows $shifts $reserve $ratio $budgets $budget_reserve]
     set improved 1
     while {$improved} {
         set improved 0
@@ -291,7 +376,7 @@ proc noe_partition_clocks {} {
                     if {$value < 0 || $value > $limit} {
                         break
                     }
-                    set score [noe_shift_score $rows $trial $reserve $ratio]
+                    set score [noe_shift_score $rows $trial $reserve $ratio $budgets $budget_reserve]
                     if {$score <= $best} {
                         break
                     }
@@ -339,6 +424,7 @@ proc noe_partition_clocks {} {
     detailed_placement
     estimate_parasitics -placement
     noe_crossing_slacks $groups
+    noe_stall_budget_rows $block
 }
 
 # Latest rising clock arrival at a pin, in ps: the slow scene gives the

@@ -22,7 +22,13 @@
 # a load there, is moved into the inner channel at the strip, so that each
 # of its nets has a route as long as its estimate. The ECO rounds after
 # routing make the same moves on the cells that they add or change
-# (ECO_MOVES_TCL), ahead of their legalization. The drivers across the
+# (ECO_MOVES_TCL), ahead of their legalization, on the cells that they add
+# alone: a cell that was there before the round has its wires. In the first
+# round of run record 019 four such scan repeaters moved up to 120 um and
+# took their nets along the strip's top row (net2325 against net2020, 50
+# shorts on one M4 track); with the rule on new cells alone, that round's
+# detailed routing still stayed at 1,834 violations, spread over the crowded
+# strip (run record 020, and the padding in config.mk). The drivers across the
 # corner turn are moved after these, so that a repeater moved into an inner
 # channel with a load on the other side still goes into the strip.
 set block [ord::get_db_block]
@@ -32,6 +38,15 @@ set ::west_edge  [$corner_turn xMin]
 set ::east_edge  [$corner_turn xMax]
 set ::strip_top  [$corner_turn yMin]
 set channel    [expr {round(12.0 * $unit)}]
+
+# In a repair round (eco_repair.tcl keeps each cell's state before the round
+# in ::before), only the round's new cells move
+proc may_move {inst} {
+    if {![info exists ::before]} {
+        return 1
+    }
+    return [expr {![dict exists $::before [$inst getName]]}]
+}
 
 proc channel_side {x y} {
     if {$y < $::strip_top} {
@@ -102,7 +117,7 @@ proc pin_point {iterm} {
 set inner_moved {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isFixed] || ![regexp {^(BUF|INV)} [$master getName]]} {
+    if {[$master isBlock] || [$inst isFixed] || ![regexp {^(BUF|INV)} [$master getName]] || ![may_move $inst]} {
         continue
     }
     lassign [$inst getLocation] x y
@@ -189,13 +204,16 @@ foreach net [$block getNets] {
     # turn on M2 (206 gcells over, run record 019).
     if {[[$driver getMaster] isBlock] || [$driver isFixed]} {
         foreach {load side} $loads {
-            if {$side ne $far || [[$load getMaster] isBlock] || [$load isFixed]} {
+            if {$side ne $far || [[$load getMaster] isBlock] || [$load isFixed] || ![may_move $load]} {
                 continue
             }
             $load setLocation [expr {($::west_edge + $::east_edge) / 2}] \
                 [expr {$::strip_top - round(2.0 * $unit) - [[$load getMaster] getHeight]}]
             lappend moved [$load getName]
         }
+        continue
+    }
+    if {![may_move $driver]} {
         continue
     }
     if {[dict exists $sides $driver_side] || [dict exists $sides strip]} {
