@@ -391,7 +391,8 @@ lane's stall input delay (888.8 - 25 - 330 - 50 = 483.8 ps). The table of the pl
 flag clock against the gates' clock as a row of 40 ps. That row measured 163 to 254 ps on routed
 builds (run records 017 and 018), because the top clocks the lanes up to 185 ps apart, while the
 loop kept +70.7 ps of derated slack; the table was derived again from the SDC's budgets in run
-record 019, with no change to any partition's SDC.
+record 019, with no change to any partition's SDC. The top sets its partitions' clock offsets
+with these pin budgets as rows of their own (section 9.4).
 
 6  Arithmetic
 =============
@@ -476,6 +477,15 @@ would remove the bits below. Half to even must know whether all of those bits ar
 noe_round therefore takes the full-width V from the final add of the write-back stage, and its eight
 instances per lane are kept as hierarchy so that the low bits stay in the netlist. Revision B then
 changes gates only (about 100) with no new flops, within the ECO's limit of 500 cells added or moved.
+
+The ECO (eco/round_eco.tcl) copies the patched cones into revision A's routed lane, places the new
+cells beside the pins that they join, sizes the combinational fan-in of the new cells (8 levels, up
+to the registers) to a setup margin of 80 ps while every other cell and the clock tree are held,
+legalizes the new and resized cells alone and routes the nets that changed. The new nets are timed
+on placement estimates there, and sign-off read one endpoint of a new cone at -9.1 ps that the
+sizing had left at +38.3 ps (run record 019). A second pass therefore reads the first pass's
+database with its own extraction and sizes the same fan-in again to 20 ps, with no edit: it read
+that cone at -9.1 ps, as sign-off did, and resized 12 cells and moved none (run record 020).
 
 7  Kernel Storage and Order
 ===========================
@@ -669,9 +679,20 @@ registers, which are clocked earlier. A tree balanced that way clocks the stream
 after the corner turn's unload registers. After the tree is built, each partition's pin therefore
 gets a delay chain of tree buffers. The delays are chosen from the worst slack of each class of
 crossing (top registers to a partition, a partition to the top registers, and partition to
-partition through the top) at SS for setup and at SS and FF for hold. They maximize the least of
-the hold slacks and the setup slacks less 50 ps kept back for routing. A chain can only delay a
-pin, so no partition is moved earlier. The top's tree has a repeater every 60 um of its wires,
+partition through the top) at SS for setup and at SS and FF for hold, and from the stall loop's
+pin budgets (section 5.3): a lane's conflict at the corner turn's pin, counted from the corner
+turn's mean register clock, and the corner turn's stall at each lane's pin, counted from that lane's
+mean, the stall taken to leave the corner turn at its own budget of 330 ps. Each partition's mean
+comes from its view (LEVEL_clock.txt, written with the timing view from the routed partition without
+derates, as the flat check counts it), and the arrivals from the top's timer. They maximize the
+least of the hold slacks, the setup slacks less 50 ps kept back for routing, and the pin budgets'
+margins less 10 ps, and then the next least margin, and so on, so that a class that no shift
+can mend does not hold the others: in run record 020, lane 3's setup to the top's registers read
+-16.9 ps before the tree stage's repair, and with the least margin alone it held lane 0 at 90 ps
+of the 250 ps that its own crossings asked for. A chain can only delay a pin, so no partition is moved earlier. Chosen from the
+crossings alone, the shifts clocked lane 2 after the corner turn by about 70 ps on routed builds,
+and its conflict reached the corner turn's pin 132 ps after the corner turn's mean, against 100
+(run records 018 and 019). The top's tree has a repeater every 60 um of its wires,
 because the stream registers follow the south pins over 300 um.
 
 Before the chains are set, a partition pin whose clock would have to cross another partition is
@@ -864,7 +885,12 @@ lane 3's status_busy to a gate in the west channel crossed the corner turn on M2
 the top's layers the same way: a repeater in the channel between stacked lanes, or in the die's
 margin, that drives into the strip or is driven from it is placed in the inner channel beside the
 corner turn at the strip, so that its nets route as long as their estimates (three scan nets so
-placed reached 572 ps of slew on 220 um of lower metal, run record 018). The first full pass's databases before run record
+placed reached 572 ps of slew on 220 um of lower metal, run record 018). The top's cells gather
+under the corner turn, between its south pins and the stream ports: in run record 019 they filled
+56% to 76% of the strip's area from 200 to 340 um east, and under 10% at its west and east ends, and
+the first repair round's detailed routing there did not converge (1,834 to 2,092 violations, shorts
+and end-of-line keep-outs between cell pins on M2 to M4). The top's cells therefore keep two free
+sites on either side in global placement and one in legalization, also in the repair rounds. The first full pass's databases before run record
 012 use the first floorplan (lane 175.392 x 114.480 um, die 496.176 x 259.440 um).
 
 11.2  Banks
@@ -954,7 +980,9 @@ does not route the level again.
 At the top, a far register's leaf buffer hangs on its own leaf net (FAR_LEAF_FEED = leaf): fed from
 the net ahead of its driver, as in the partitions, it made the router take the top's trunk nets
 again, and the second round read -33.1 ps (run record 018). The top's repair rounds also move the
-cells that they add or change as its placement does (section 11.1).
+cells that they add as its placement does (section 11.1); a cell that was there before the round
+keeps its place and its wires (run record 019: four scan repeaters moved up to 120 um in the first
+round and took their nets along one M4 track of the strip).
 
 12  Power
 =========

@@ -11,7 +11,7 @@
 # to a partition, a partition to the top, partition to partition through the
 # top) at the slow corner for setup and at both corners for hold: they
 # maximize the least of the hold slacks and the setup slacks less a reserve
-# for routing. Delay chains can only make a pin later, so no shift is
+# for routing, then the next least, and so on. Delay chains can only make a pin later, so no shift is
 # negative. Called once the tree is built and the constraints are read.
 #
 # The stall loop crosses two partition pins in one cycle, and its budget
@@ -80,29 +80,44 @@ proc noe_crossing_slacks {groups} {
     return $rows
 }
 
-# Least margin over all classes for a set of shifts (ps, later is positive).
-# A budget row {from to margin} gains what the partition 'to' is shifted
-# later than 'from', less its own reserve.
+# Margins of all classes for a set of shifts (ps, later is positive),
+# least first. A budget row {from to margin} gains what the partition 'to'
+# is shifted later than 'from', less its own reserve.
 proc noe_shift_score {rows shifts reserve ratio {budgets {}} {budget_reserve 0}} {
-    set least 1e9
+    set margins {}
     foreach row $budgets {
         lassign $row a b margin
-        set least [expr {min($least, $margin + [dict get $shifts $b] - [dict get $shifts $a] - $budget_reserve)}]
+        lappend margins [expr {$margin + [dict get $shifts $b] - [dict get $shifts $a] - $budget_reserve}]
     }
     foreach row $rows {
         lassign $row a b setup hold_slow hold_fast
         set d [expr {[dict get $shifts $b] - [dict get $shifts $a]}]
         if {$setup ne ""} {
-            set least [expr {min($least, $setup + $d - $reserve)}]
+            lappend margins [expr {$setup + $d - $reserve}]
         }
         if {$hold_slow ne ""} {
-            set least [expr {min($least, $hold_slow - $d)}]
+            lappend margins [expr {$hold_slow - $d}]
         }
         if {$hold_fast ne ""} {
-            set least [expr {min($least, $hold_fast - $ratio * $d)}]
+            lappend margins [expr {$hold_fast - $ratio * $d}]
         }
     }
-    return $least
+    return [lsort -real $margins]
+}
+
+# True when the margins of one set of shifts are better than another's: the
+# least margin that differs is larger. A class that no shift can mend (a
+# setup path inside one partition's timing to the top, before the repair)
+# then does not stop the others from being shifted: with the least margin
+# alone, lane 3's -16.9 ps to the top's registers held lane 0 at 90 ps of
+# its 250 (run record 020).
+proc noe_better_score {score best} {
+    foreach a $score b $best {
+        if {abs($a - $b) > 1e-6} {
+            return [expr {$a > $b}]
+        }
+    }
+    return 0
 }
 
 # True when the straight line between two points runs more than 2 um
@@ -377,7 +392,7 @@ proc noe_partition_clocks {} {
                         break
                     }
                     set score [noe_shift_score $rows $trial $reserve $ratio $budgets $budget_reserve]
-                    if {$score <= $best} {
+                    if {![noe_better_score $score $best]} {
                         break
                     }
                     set best $score
@@ -388,7 +403,7 @@ proc noe_partition_clocks {} {
         }
     }
     utl::info FLW 972 [format "least crossing margin %.1f ps with shifts %s (fast/slow ratio %.2f)" \
-        $best $shifts $ratio]
+        [lindex $best 0] $shifts $ratio]
 
     # Delay chains of clock buffers beside each pin, added one at a time
     # until the pin's slow arrival has moved by the shift
