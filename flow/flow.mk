@@ -86,7 +86,7 @@ $(1)_stamp   := $(FLOW_BUILD)/$(1)/inputs.md5
 $(1)_stamp_cts := $(FLOW_BUILD)/$(1)/inputs_cts.md5
 $(1)_stamp_route := $(FLOW_BUILD)/$(1)/inputs_route.md5
 $(1)_inputs  := flow/$(1)/config.mk $(patsubst $(FLOW_ROOT)/%,%,$(filter-out $(FLOW_ROOT)/flow/$(1)/cts_%.tcl,$(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl))) \
-                $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl %/cts_prepare.tcl %/cts_finish.tcl %/eco_repair.tcl %/eco_signoff_mode.tcl %/eco_extract.tcl %/vt_eco.tcl %/vt_apply.tcl %/final_connect.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
+                $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl %/cts_prepare.tcl %/cts_finish.tcl %/eco_repair.tcl %/far_leaf.tcl %/eco_signoff_mode.tcl %/eco_extract.tcl %/vt_eco.tcl %/vt_apply.tcl %/final_connect.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
                 constraints/$(1).func.sdc \
                 constraints/noe_common.sdc constraints/noe_banks.sdc
 
@@ -109,7 +109,7 @@ $$($(1)_stamp): $$($(1)_results)/1_synth.odb $$($(1)_upstream_target) flow-force
 # The clock tree's own scripts restart the flow from the tree; the top's
 # tree also reads the partitions' mean clock arrivals from their views
 $$($(1)_stamp_cts): $$($(1)_results)/3_place.odb flow-force
-	cd $(FLOW_ROOT) && md5sum flow/$(1)/clock.mk $(patsubst $(FLOW_ROOT)/%,%,$(sort $(wildcard $(FLOW_ROOT)/flow/$(1)/cts_*.tcl))) flow/lib/cts_prepare.tcl flow/lib/cts_finish.tcl > $$@.new
+	cd $(FLOW_ROOT) && md5sum flow/$(1)/clock.mk $(patsubst $(FLOW_ROOT)/%,%,$(sort $(wildcard $(FLOW_ROOT)/flow/$(1)/cts_*.tcl))) flow/lib/cts_prepare.tcl flow/lib/cts_finish.tcl flow/lib/far_leaf.tcl > $$@.new
 	$$(if $$(filter noe_top,$(1)),md5sum $$(patsubst %.lef,%_clock.txt,$$(noe_top_upstream)) | cut -d' ' -f1 >> $$@.new)
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -125,7 +125,7 @@ $$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb $$($(1)_stamp_cts)
 # The swap and the ECO rounds after routing restart from the routed
 # database (5_3_fillcell.odb, which ORFS copies to 5_route.odb)
 $$($(1)_stamp_route): $$($(1)_results)/5_3_fillcell.odb flow-force
-	cd $(FLOW_ROOT) && md5sum flow/lib/vt_eco.tcl flow/lib/vt_apply.tcl flow/lib/eco_repair.tcl flow/lib/eco_extract.tcl > $$@.new
+	cd $(FLOW_ROOT) && md5sum flow/lib/vt_eco.tcl flow/lib/vt_apply.tcl flow/lib/eco_repair.tcl flow/lib/far_leaf.tcl flow/lib/eco_extract.tcl > $$@.new
 	echo "ECO rounds $$(or $$($(1)_eco_rounds),1)" >> $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -152,7 +152,7 @@ $$($(1)_results)/5_route.odb: $$($(1)_results)/5_3_fillcell.odb $$($(1)_stamp_ro
 # its extraction, and writes 5_route.odb again
 $(1)_stamp_round3 := $(FLOW_BUILD)/$(1)/inputs_round3.md5
 $$($(1)_stamp_round3): $$($(1)_results)/5_route.odb flow-force
-	cd $(FLOW_ROOT) && md5sum flow/lib/eco_repair.tcl flow/lib/eco_extract.tcl > $$@.new
+	cd $(FLOW_ROOT) && md5sum flow/lib/eco_repair.tcl flow/lib/far_leaf.tcl flow/lib/eco_extract.tcl > $$@.new
 	echo "ECO round 3" >> $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -166,7 +166,7 @@ $$($(1)_results)/5_route_round3.done: $$($(1)_results)/5_route.odb $$($(1)_stamp
 # (5_route_eco3.odb) and writes 5_route.odb again
 $(1)_stamp_round4 := $(FLOW_BUILD)/$(1)/inputs_round4.md5
 $$($(1)_stamp_round4): $$($(1)_results)/5_route_round3.done flow-force
-	cd $(FLOW_ROOT) && md5sum flow/lib/eco_repair.tcl flow/lib/eco_extract.tcl flow/lib/eco_signoff_mode.tcl > $$@.new
+	cd $(FLOW_ROOT) && md5sum flow/lib/eco_repair.tcl flow/lib/far_leaf.tcl flow/lib/eco_extract.tcl flow/lib/eco_signoff_mode.tcl > $$@.new
 	echo "ECO round 4, sign-off's functional mode" >> $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 

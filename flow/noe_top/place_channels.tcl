@@ -169,6 +169,11 @@ utl::info FLW 943 "[llength $inner_moved] repeaters between the lanes' outer cha
 
 # ---- Drivers across the corner turn, after the moves above ----
 set moved {}
+set split {}
+if {![info exists ::channel_split_count]} {
+    set ::channel_split_count 0
+}
+set ::channel_split_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL}} {
         continue
@@ -176,6 +181,7 @@ foreach net [$block getNets] {
     set driver ""
     set sides {}
     set loads {}
+    set load_pins {}
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] found x y
         if {!$found} {
@@ -189,6 +195,7 @@ foreach net [$block getNets] {
         } else {
             dict set sides [channel_side $x $y] 1
             lappend loads [$iterm getInst] [channel_side $x $y]
+            lappend load_pins $iterm [channel_side $x $y]
         }
     }
     if {$driver eq "" || $driver_side ni {west east}} {
@@ -218,6 +225,37 @@ foreach net [$block getNets] {
     }
     if {[dict exists $sides $driver_side] || [dict exists $sides strip]} {
         set x [expr {($::west_edge + $::east_edge) / 2}]
+        # The loads in each side channel take a buffer of their own at the
+        # strip, below that channel's mouth, so that each channel's branch
+        # starts there. As one net from the driver midway, u_sequencer's
+        # pass_start to the four lanes' pins took 434 um of M3 and 200 um
+        # of M2, over the die's north margin from one inner channel to the
+        # other, and arrived 528 ps after its driver with 1,585 ps of slew:
+        # slew repair sees no limit at a partition's pin (run record 020).
+        foreach side {west east} {
+            set pins {}
+            foreach {pin pin_side} $load_pins {
+                if {$pin_side eq $side} {
+                    lappend pins $pin
+                }
+            }
+            if {![llength $pins]} {
+                continue
+            }
+            incr ::channel_split_count
+            set buffer [odb::dbInst_create $block $::channel_split_master "channel_split$::channel_split_count"]
+            set branch [odb::dbNet_create $block "channel_split_net$::channel_split_count"]
+            foreach pin $pins {
+                $pin disconnect
+                $pin connect $branch
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $branch
+            set mouth [expr {$side eq "west" ? ($::inner_west + $::west_edge) / 2 : ($::east_edge + $::inner_east) / 2}]
+            $buffer setLocation $mouth [expr {$::strip_top - round(2.0 * $unit) - [$::channel_split_master getHeight]}]
+            $buffer setPlacementStatus PLACED
+            lappend split [$buffer getName]
+        }
     } elseif {$far eq "east"} {
         set x [expr {$::east_edge - $channel}]
     } else {
@@ -228,3 +266,4 @@ foreach net [$block getNets] {
     lappend moved [$driver getName]
 }
 utl::info FLW 940 "[llength $moved] drivers of nets across the corner turn, or loads of a partition's pin there, moved into the strip: [join [lrange $moved 0 9] {, }]"
+utl::info FLW 944 "[llength $split] buffers for the side channels' loads of those nets at the strip: [join [lrange $split 0 9] {, }]"
