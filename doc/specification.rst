@@ -706,7 +706,10 @@ gcells over capacity, and detailed routing ended with 183 shorts there.
 The tree builder leaves a few registers on a net that also feeds tree buffers, up to 80 um from its
 driver, where their clock slew reaches 120 to 160 ps against 60 ps (the lane's reset_q, the corner
 turn's lane_write_valid). After routing, the registers of one such net that lie within 15 um of
-each other get a BUFx6f leaf buffer of their own at their centre (section 11.5). The leaf buffer is
+each other get a BUFx6f leaf buffer of their own at their centre (section 11.5); the top builds
+them at its tree stage instead, since the first repair round's 42 to 59 leaf buffers rerouted their
+leaf nets along the strip's top row, where detailed routing then stayed at 2,092 and 2,271
+violations, a third of them on those clock nets (run records 019 and 020). The leaf buffer is
 fed from the net ahead of that net's driver, so that it takes the driver's place in the registers'
 clock path: fed from the net itself, it clocked the lane's load_word registers 67 ps after the
 registers' mean at SS, over the port skew limit (run record 016). The conflict flag register,
@@ -880,7 +883,11 @@ meets the corner turn's pin span, and four sequencing nets from the west channel
 were routed over the corner turn, which has no horizontal track free (run record 011). The
 27.456 um strip has 68% more horizontal tracks. A net from one side channel to the other can only
 run through the strip, so the drivers of such nets are placed in the strip under the corner turn,
-and where a partition's pin drives such a net, its loads in the far channel are (run record 019:
+and a driver placed midway there drives each side channel's loads through a buffer of its own in
+the strip below that channel's mouth: as one net from midway, u_sequencer's pass_start to the four
+lanes' pins took 434 um of M3 and 200 um of M2, over the die's north margin from one inner channel to
+the other, and reached lane 0 528 ps after its driver with 1,585 ps of slew, since slew repair sees
+no limit at a partition's pin (run record 020). Where a partition's pin drives such a net, its loads in the far channel are (run record 019:
 lane 3's status_busy to a gate in the west channel crossed the corner turn on M2). The lanes block
 the top's layers the same way: a repeater in the channel between stacked lanes, or in the die's
 margin, that drives into the strip or is driven from it is placed in the inner channel beside the
@@ -982,7 +989,10 @@ the net ahead of its driver, as in the partitions, it made the router take the t
 again, and the second round read -33.1 ps (run record 018). The top's repair rounds also move the
 cells that they add as its placement does (section 11.1); a cell that was there before the round
 keeps its place and its wires (run record 019: four scan repeaters moved up to 120 um in the first
-round and took their nets along one M4 track of the strip).
+round and took their nets along one M4 track of the strip). The top's detailed routing stops after
+six iterations; after its last round, the signal nets named in the routing report's markers lose
+their wires and are routed again with up to 20 iterations (route_cleanup.tcl), since the first round
+of run record 020 stopped at 166 markers between cell pins on M2 in the strip.
 
 12  Power
 =========

@@ -54,6 +54,11 @@ noe_top_eco_rounds             := 2
 noe_corner_turn_eco_rounds     := 2
 noe_lane_eco_rounds            := 2
 
+# The top routes the nets that its last round left with markers again, with
+# more iterations than its detailed routing takes (route_cleanup.tcl): the
+# first round of run record 020 stopped at 166 markers between cell pins.
+noe_top_route_cleanup          := 1
+
 # A third round, on the second round's extraction, as a stage of its own on
 # 5_route.odb. In the build of run record 019, sign-off read the lane's
 # second round at -0.6 ps on 1 result output, and the corner turn's at
@@ -86,7 +91,7 @@ $(1)_stamp   := $(FLOW_BUILD)/$(1)/inputs.md5
 $(1)_stamp_cts := $(FLOW_BUILD)/$(1)/inputs_cts.md5
 $(1)_stamp_route := $(FLOW_BUILD)/$(1)/inputs_route.md5
 $(1)_inputs  := flow/$(1)/config.mk $(patsubst $(FLOW_ROOT)/%,%,$(filter-out $(FLOW_ROOT)/flow/$(1)/cts_%.tcl,$(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl))) \
-                $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl %/cts_prepare.tcl %/cts_finish.tcl %/eco_repair.tcl %/far_leaf.tcl %/eco_signoff_mode.tcl %/eco_extract.tcl %/vt_eco.tcl %/vt_apply.tcl %/final_connect.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
+                $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl %/cts_prepare.tcl %/cts_finish.tcl %/eco_repair.tcl %/far_leaf.tcl %/route_cleanup.tcl %/eco_signoff_mode.tcl %/eco_extract.tcl %/vt_eco.tcl %/vt_apply.tcl %/final_connect.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
                 constraints/$(1).func.sdc \
                 constraints/noe_common.sdc constraints/noe_banks.sdc
 
@@ -125,8 +130,9 @@ $$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb $$($(1)_stamp_cts)
 # The swap and the ECO rounds after routing restart from the routed
 # database (5_3_fillcell.odb, which ORFS copies to 5_route.odb)
 $$($(1)_stamp_route): $$($(1)_results)/5_3_fillcell.odb flow-force
-	cd $(FLOW_ROOT) && md5sum flow/lib/vt_eco.tcl flow/lib/vt_apply.tcl flow/lib/eco_repair.tcl flow/lib/far_leaf.tcl flow/lib/eco_extract.tcl > $$@.new
+	cd $(FLOW_ROOT) && md5sum flow/lib/vt_eco.tcl flow/lib/vt_apply.tcl flow/lib/eco_repair.tcl flow/lib/far_leaf.tcl flow/lib/eco_extract.tcl flow/lib/route_cleanup.tcl > $$@.new
 	echo "ECO rounds $$(or $$($(1)_eco_rounds),1)" >> $$@.new
+	echo "Route cleanup $$(or $$($(1)_route_cleanup),0)" >> $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # Detailed routing, then the threshold-voltage swap chosen on the extracted
@@ -146,6 +152,10 @@ $$($(1)_results)/5_route.odb: $$($(1)_results)/5_3_fillcell.odb $$($(1)_stamp_ro
 	    cp -p $$($(1)_results)/5_route.odb $$($(1)_results)/5_route_eco1.odb && \
 	    ECO_INPUT=5_route_eco1 $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_extract) && \
 	    ECO_INPUT=5_route_eco1 SLEW_MARGIN=10 $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_8_eco); \
+	fi
+	if [ "$$(or $$($(1)_route_cleanup),0)" = 1 ]; then \
+	    ROUTE_DRC_REPORT=$(FLOW_BUILD)/$(1)/reports/5_6_eco_drc.rpt ROUTE_CLEANUP_ITERATIONS=20 \
+	    $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_cleanup.tcl RUN_LOG_NAME_STEM=5_9_route_cleanup); \
 	fi
 
 # The third round reads the second round's database (5_route_eco2.odb) and

@@ -13,6 +13,9 @@
 #   NAME.v                     the final netlist
 #   NAME_SS.spef, NAME_TT.spef, NAME_FF.spef
 #                              sign-off's extraction at each corner
+#   NAME_clock.txt             the mean register clock arrival at SS without
+#                              derates, which the top's tree sets the stall
+#                              loop's pin budgets against
 #   NAME.func.sdc, NAME.shift.sdc
 #                              the constraints of each mode as sign-off read
 #                              them at SS (with the built tree's reference pins)
@@ -47,7 +50,7 @@ $(VIEWS_BUILD)/$(1)/$(1).lef: $(3)/results/6_final.gds
 	$(call eco_orfs,$(2),$(3),$(FLOW_DONT_USE),run CORNERS=fast ABSTRACT_SOURCE=6_final VIEWS_FOLDER=$$(dir $$@) $(views_args_$(1)) RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/write_abstract.tcl RUN_LOG_NAME_STEM=views_fast)
 	$(call eco_orfs,$(2),$(3),$(FLOW_DONT_USE),run CORNERS=typical 'TYPICAL_LIB_FILES=$$$$(TC_NLDM_LIB_FILES) $(views_typical_$(1))' ABSTRACT_SOURCE=6_final VIEWS_FOLDER=$$(dir $$@) $(views_args_$(1)) RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/write_abstract.tcl RUN_LOG_NAME_STEM=views_typical)
 	cd $$(dir $$@) && for corner in slow fast typical; do mv $(2)_$$$$corner.lib $(1)_$$$$corner.lib 2>/dev/null || test $(1) = $(2); done
-	if [ $(1) != $(2) ]; then mv $$(dir $$@)$(2).lef $$@; fi
+	if [ $(1) != $(2) ]; then mv $$(dir $$@)$(2).lef $$@ && mv $$(dir $$@)$(2)_clock.txt $$(dir $$@)$(1)_clock.txt; fi
 	cp $(3)/results/6_final.gds $$(dir $$@)$(1).gds
 	cp $(3)/results/6_final.v $$(dir $$@)$(1).v
 	for corner in SS TT FF; do cp $(FLOW_ROOT)/build/signoff/$(1)/parasitics/$$$$corner.spef $$(dir $$@)$(1)_$$$$corner.spef || exit 1; done

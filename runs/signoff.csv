@@ -29,7 +29,7 @@ noe_lane,timed_endpoints,11418
 noe_lane,wire_length_um,223239
 noe_lane_half_even,bench_frame_cycles,30101
 noe_lane_half_even,bench_stall_cycles,0
-noe_lane_half_even,cell_area_um2,5791.56
+noe_lane_half_even,cell_area_um2,5791.58
 noe_lane_half_even,cells_added_or_moved,177
 noe_lane_half_even,core_area_um2,21980.6
 noe_lane_half_even,die_area_um2,22650.6
@@ -37,11 +37,11 @@ noe_lane_half_even,excepted_endpoints,0
 noe_lane_half_even,exceptions,2
 noe_lane_half_even,hold_slack_ns,0.011772
 noe_lane_half_even,period_ns,0.8888
-noe_lane_half_even,power_mw,55.881
-noe_lane_half_even,setup_slack_ns,-0.009131
+noe_lane_half_even,power_mw,55.8814
+noe_lane_half_even,setup_slack_ns,0.004258
 noe_lane_half_even,synth_cells,39808
 noe_lane_half_even,timed_endpoints,11418
-noe_lane_half_even,wire_length_um,225091
+noe_lane_half_even,wire_length_um,225090
 noe_top,bench_frame_cycles,30101
 noe_top,bench_stall_cycles,0
 noe_top,cell_area_um2,3337.97
