@@ -113,11 +113,11 @@ checks-floorplan: $(addprefix checks-floorplan-,$(LEVELS))
 	openroad -python -exit flow/check_floorplan.py noe_top $(noe_top_results)/6_final.odb --plant outline; test $$? -eq 1
 
 # Flat timing of the whole hierarchy from the routed netlists and SPEF; its
-# report is made again with the corner turn's mean clock arrival taken 40 ps
+# report is made again with the corner turn's mean clock arrival taken 100 ps
 # earlier, where the corner turn's conflict-pin budget row must fail
 checks-flat:
 	python3 checks/flat_timing/run_flat_timing.py --name final; status=$$?; \
-	python3 checks/flat_timing/flat_timing_report.py build/checks/flat_timing/final --plant u_corner_turn=40 > /dev/null; \
+	python3 checks/flat_timing/flat_timing_report.py build/checks/flat_timing/final --plant u_corner_turn=100 > /dev/null; \
 	grep -q "stall loop: Corner turn conflict pins" build/checks/flat_timing/final/report_planted.txt || exit 1; \
 	exit $$status
 

@@ -392,7 +392,10 @@ flag clock against the gates' clock as a row of 40 ps. That row measured 163 to 
 builds (run records 017 and 018), because the top clocks the lanes up to 185 ps apart, while the
 loop kept +70.7 ps of derated slack; the table was derived again from the SDC's budgets in run
 record 019, with no change to any partition's SDC. The top sets its partitions' clock offsets
-with these pin budgets as rows of their own (section 9.4).
+with these pin budgets as rows of their own (section 9.4). On the routed levels of run record 020
+every row passes: the lane's conflict pin 58 ps, the corner turn's conflict pins 55 ps, its stall
+pins 231 ps, the lane's stall pin 325 ps, the stall pin to the enables 280 ps, and the loop keeps
++161.0 ps of derated slack.
 
 6  Arithmetic
 =============
