@@ -67,3 +67,7 @@ signoff,noe_corner_turn,-2.7,,6.2,,0,1733,8abaf5b
 signoff,noe_lane_half_even,-9.1,,11.8,,0,5792,8abaf5b
 route,noe_top,,,,0,2092,,8abaf5b
 signoff,noe_corner_turn,9.3,,6.2,,0,1734,968f3f5
+route,noe_top,-195.3,-383.1,-27.2,0,2271,,8357270
+signoff,noe_lane_half_even,4.3,,11.8,,0,5792,76fbee0
+route,noe_top,9.2,,7.6,0,0,,aab5911
+signoff,noe_top,7.2,,9.2,,0,3342,aab5911
