@@ -31,9 +31,10 @@ record 019. Revision B's lane, the top and revision B's top come from run record
 that build folder: revision B's ECO with the scripts of commit 76fbee0 (`make eco-noe_lane`, with
 its new second pass), the top by `make -f flow/flow.mk flow-noe_top-final` with the partitions' views held
 (placement at 8357270 with the placement script of aab5911, the tree stage onward at aab5911),
-revision B's top by `make eco-noe_top`, and their sign-off runs and the flat timing check at commit
-b300351, with the pending rows that commit 519cc43 holds (the commits after b300351 change
-route_cleanup.tcl, the pending rows, the flat check's planted fault, records and documents). The single `make signoff` from an empty folder has not been run with these
+revision B's top by `make eco-noe_top`; revision B's lane's sign-off runs at 76fbee0 and
+8357270, the top's and revision B's top's and the flat timing check at b300351 (0b5412e, which
+changes route_cleanup.tcl alone, for the flat check), the top's with the pending rows that commit
+519cc43 holds; the flat check's planted report was made again with the 100 ps plant of 519cc43. The single `make signoff` from an empty folder has not been run with these
 scripts: the partitions have not been made again since run record 019 (three shared scripts changed
 without changing what they do for the partitions, run record 020 section 1), and the top's
 route-cleanup stage (route_cleanup.tcl, commit b300351) did not run in this build, whose second
