@@ -43,7 +43,7 @@ proc find_net {name} {
         set net [$::block findNet $name]
     }
     if {$net eq "NULL"} {
-        utl::error FLW 981 "no net $name in the routed lane"
+        utl::error FLW 930 "no net $name in the routed lane"
     }
     return $net
 }
@@ -81,7 +81,7 @@ foreach entry [expr {$pass == 1 ? $eco_instances : {}}] {
             lassign [lindex $drivers 0] driver_name driver_pin
             set driver [find_iterm $driver_name $driver_pin]
             if {$driver eq "NULL"} {
-                utl::error FLW 982 "no driver $driver_name/$driver_pin of $instance $bit"
+                utl::error FLW 934 "no driver $driver_name/$driver_pin of $instance $bit"
             }
             set old_net [$driver getNet]
             regexp {\[(\d+)\]} $bit -> index
@@ -127,7 +127,7 @@ foreach entry [expr {$pass == 1 ? $eco_instances : {}}] {
             } elseif {[dict exists $resolved "$kind $net_name"]} {
                 set net [dict get $resolved "$kind $net_name"]
             } else {
-                utl::error FLW 983 "$instance/$name: no net for $kind $net_name"
+                utl::error FLW 935 "$instance/$name: no net for $kind $net_name"
             }
             join_net [$inst findITerm $pin] $net
             dict set nets [$net getName] $net
@@ -136,7 +136,7 @@ foreach entry [expr {$pass == 1 ? $eco_instances : {}}] {
 }
 if {$pass == 1} {
     global_connect
-    utl::info FLW 984 "[llength $added] cells added for [llength $eco_instances] rounding instances"
+    utl::info FLW 936 "[llength $added] cells added for [llength $eco_instances] rounding instances"
 } else {
     # The first pass's cells, by the names that it gave them
     foreach entry $eco_instances {
@@ -148,7 +148,7 @@ if {$pass == 1} {
             lappend added $inst
         }
     }
-    utl::info FLW 984 "second pass on the first pass's extraction: [llength $added] cells of the patch"
+    utl::info FLW 936 "second pass on the first pass's extraction: [llength $added] cells of the patch"
 }
 
 # =============================================================================
@@ -270,7 +270,7 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
-utl::info FLW 994 "[dict size $sizable] cells may be resized on the new cones' fan-in"
+utl::info FLW 945 "[dict size $sizable] cells may be resized on the new cones' fan-in"
 
 # Worst setup slack at SS through the changed outputs
 proc cone_slack {} {
@@ -294,12 +294,12 @@ proc cone_slack {} {
     return [format %.1f $worst]
 }
 
-utl::info FLW 996 "before sizing: worst slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, through the new cones [cone_slack] ps at SS"
+utl::info FLW 947 "before sizing: worst slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, through the new cones [cone_slack] ps at SS"
 set margin [expr {[info exists ::env(ECO_SIZE_MARGIN)] ? $::env(ECO_SIZE_MARGIN) : 0}]
 if {[catch {repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap} message]} {
-    utl::warn FLW 995 "sizing stopped: $message"
+    utl::warn FLW 946 "sizing stopped: $message"
 }
-utl::info FLW 997 "after sizing: worst slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, through the new cones [cone_slack] ps at SS"
+utl::info FLW 948 "after sizing: worst slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, through the new cones [cone_slack] ps at SS"
 foreach inst [$block getInsts] {
     if {![dict exists $touch_before [$inst getName]]} {
         $inst setDoNotTouch 0
@@ -331,9 +331,9 @@ foreach inst [$block getInsts] {
     }
 }
 if {$pass == 1} {
-    utl::info FLW 985 "[llength $added] cells added, $resized cells of revision A resized, $moved moved"
+    utl::info FLW 937 "[llength $added] cells added, $resized cells of revision A resized, $moved moved"
 } else {
-    utl::info FLW 985 "second pass: $resized cells resized, $moved moved"
+    utl::info FLW 937 "second pass: $resized cells resized, $moved moved"
 }
 
 # =============================================================================
@@ -346,7 +346,7 @@ dict for {name net} $nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-utl::info FLW 986 "[dict size $nets] nets to route"
+utl::info FLW 938 "[dict size $nets] nets to route"
 global_route -end_incremental -allow_congestion
 
 # Detailed routing can stop on a pin that has lost its access point
@@ -369,7 +369,7 @@ for {set round 1} {1} {incr round} {
         utl::error FLW 988 "no cell for pin $pin_name"
     }
     set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    utl::warn FLW 989 "pin $pin_name has no access point; net [$net getName] is routed again"
+    utl::warn FLW 939 "pin $pin_name has no access point; net [$net getName] is routed again"
     global_route -start_incremental
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

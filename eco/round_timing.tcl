@@ -42,7 +42,7 @@ foreach entry $eco_instances {
         }
         set nets [get_nets [string map {[ \\[ ] \\]} $parent_net]]
         if {[llength $nets] != 1} {
-            utl::warn FLW 992 "$instance $bit: net $parent_net not found for timing"
+            utl::warn FLW 949 "$instance $bit: net $parent_net not found for timing"
             continue
         }
         foreach corner $corners {
@@ -59,4 +59,4 @@ foreach corner $corners {
     puts $out [format "%-12s %-14s %-8s %10s %10s" lane all $corner [worst max $corner] [worst min $corner]]
 }
 close $out
-utl::info FLW 993 "slack written to $::env(REPORTS_DIR)/round_timing_$stem.txt"
+utl::info FLW 950 "slack written to $::env(REPORTS_DIR)/round_timing_$stem.txt"

@@ -62,7 +62,7 @@ set partitions {}
 foreach {name watts} $::env(IR_BLOCKS) {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-        utl::error FLW 902 "no partition instance $name"
+        utl::error FLW 956 "no partition instance $name"
     }
     dict set partitions $name [list $inst $watts]
 }
@@ -96,7 +96,7 @@ foreach net_name {VDD VSS} {
             }
         }
         if {[llength $places] == 0} {
-            utl::error FLW 903 "no M6 via of $net_name over $name"
+            utl::error FLW 957 "no M6 via of $net_name over $name"
         }
         set share [expr {$watts / [llength $places]}]
         set index 0
@@ -197,7 +197,7 @@ set columns [split $header "\t"]
 set name_column  [lsearch $columns instance]
 set total_column [lsearch $columns total_w]
 if {$name_column < 0 || $total_column < 0} {
-    utl::error FLW 904 "instance power file has no instance or total_w column"
+    utl::error FLW 958 "instance power file has no instance or total_w column"
 }
 set powered 0
 set top_watts 0.0

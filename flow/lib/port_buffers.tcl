@@ -34,4 +34,4 @@ foreach bterm [$block getBTerms] {
     $buffer setPlacementStatus PLACED
     incr moved
 }
-utl::info FLW 961 "$moved port buffers moved beside their pins"
+utl::info FLW 900 "$moved port buffers moved beside their pins"

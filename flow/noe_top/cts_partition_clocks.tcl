@@ -73,7 +73,7 @@ proc noe_crossing_slacks {groups} {
                 continue
             }
             lappend rows $row
-            utl::info FLW 971 [format "crossing %-14s to %-14s setup %s, hold %s (slow) %s (fast)" \
+            utl::info FLW 905 [format "crossing %-14s to %-14s setup %s, hold %s (slow) %s (fast)" \
                 $a $b {*}[lmap v [lrange $row 2 4] {expr {$v eq "" ? "none" : [format %.1f $v]}}]]
         }
     }
@@ -230,7 +230,7 @@ proc noe_remove_idle_repeaters {block} {
             if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
                 continue
             }
-            utl::info FLW 978 "repeater [$inst getName] drives nothing and is removed"
+            utl::info FLW 917 "repeater [$inst getName] drives nothing and is removed"
             odb::dbInst_destroy $inst
             if {$net ne "NULL"} {
                 odb::dbNet_destroy $net
@@ -270,12 +270,12 @@ proc noe_rehome_partition_clocks {} {
             }
         }
         if {$best eq ""} {
-            utl::error FLW 976 "no clock net on the side of $name/clk_core"
+            utl::error FLW 910 "no clock net on the side of $name/clk_core"
         }
         $iterm disconnect
         $iterm connect $best
         estimate_parasitics -placement
-        utl::info FLW 977 [format "%s clock pin taken from %s across a partition to %s (%.1f ps, was %.1f ps)" \
+        utl::info FLW 916 [format "%s clock pin taken from %s across a partition to %s (%.1f ps, was %.1f ps)" \
             $name [[$driver getInst] getName] [$best getName] $best_arrival $old]
     }
     noe_remove_idle_repeaters $block
@@ -293,11 +293,11 @@ proc noe_partition_mean {master} {
         set text [read $handle]
         close $handle
         if {![regexp {mean_clock_arrival_slow_ps (-?[0-9.]+)} $text -> mean]} {
-            utl::error FLW 979 "$path holds no mean_clock_arrival_slow_ps line"
+            utl::error FLW 918 "$path holds no mean_clock_arrival_slow_ps line"
         }
         return $mean
     }
-    utl::error FLW 979 "no clock file of $master in PARTITION_CLOCK_MEANS"
+    utl::error FLW 918 "no clock file of $master in PARTITION_CLOCK_MEANS"
 }
 
 # Latest data arrival at a pin at the slow corner (ps)
@@ -316,7 +316,7 @@ proc noe_data_arrival {pin} {
         $paths finish
     }
     if {$latest eq ""} {
-        utl::error FLW 979 "$pin has no data arrival"
+        utl::error FLW 918 "$pin has no data arrival"
     }
     return $latest
 }
@@ -402,7 +402,7 @@ proc noe_partition_clocks {} {
             }
         }
     }
-    utl::info FLW 972 [format "least crossing margin %.1f ps with shifts %s (fast/slow ratio %.2f)" \
+    utl::info FLW 906 [format "least crossing margin %.1f ps with shifts %s (fast/slow ratio %.2f)" \
         [lindex $best 0] $shifts $ratio]
 
     # Delay chains of clock buffers beside each pin, added one at a time
@@ -430,10 +430,10 @@ proc noe_partition_clocks {} {
             $iterm connect $output
             estimate_parasitics -placement
             if {$count > 40} {
-                utl::error FLW 973 "delay chain of $name exceeds 40 buffers"
+                utl::error FLW 907 "delay chain of $name exceeds 40 buffers"
             }
         }
-        utl::info FLW 974 [format "%s clock pin %.1f ps later through %d buffers (shift %.1f)" $name \
+        utl::info FLW 908 [format "%s clock pin %.1f ps later through %d buffers (shift %.1f)" $name \
             [expr {[noe_pin_arrival $name/clk_core slow] - $start}] $count $shift]
     }
     detailed_placement
@@ -454,7 +454,7 @@ proc noe_pin_arrival {pin scene} {
     }
     $paths finish
     if {[llength $arrivals] != 2} {
-        utl::error FLW 975 "$pin has [llength $arrivals] clock arrivals, not one a scene"
+        utl::error FLW 909 "$pin has [llength $arrivals] clock arrivals, not one a scene"
     }
     set arrivals [lsort -real $arrivals]
     return [expr {$scene eq "slow" ? [lindex $arrivals 1] : [lindex $arrivals 0]}]

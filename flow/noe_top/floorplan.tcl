@@ -31,11 +31,11 @@ set corner_turn_width  [microns [$corner_turn_master getWidth]]
 set corner_turn_height [microns [$corner_turn_master getHeight]]
 
 if {abs($corner_turn_height - 2 * $lane_height - $::partition_channel) > 0.001} {
-    utl::error FLW 971 "corner turn is $corner_turn_height um high, two lanes and a channel need [expr {2 * $lane_height + $::partition_channel}] um"
+    utl::error FLW 919 "corner turn is $corner_turn_height um high, two lanes and a channel need [expr {2 * $lane_height + $::partition_channel}] um"
 }
 set needed [expr {2 * $margin + 2 * $lane_width + 2 * $::partition_channel + $corner_turn_width}]
 if {abs($width - $needed) > 0.001} {
-    utl::error FLW 972 "die is $width um wide, the partitions need $needed um"
+    utl::error FLW 920 "die is $width um wide, the partitions need $needed um"
 }
 
 set corner_turn_x [expr {$margin + $lane_width + $::partition_channel}]
@@ -78,7 +78,7 @@ set west [list clk_core clk_ring rst_core_n rst_ring_n test_mode scan_en \
 place_edge_pins west $west 1.5 [expr {1.5 + 0.144 * ([llength $west] - 1)}]
 
 if {[llength $stream] + [llength $west] != [llength [all_port_names]]} {
-    utl::error FLW 973 "top pin plan holds [expr {[llength $stream] + [llength $west]}] of [llength [all_port_names]] ports"
+    utl::error FLW 922 "top pin plan holds [expr {[llength $stream] + [llength $west]}] of [llength [all_port_names]] ports"
 }
 
 # =============================================================================

@@ -33,7 +33,7 @@ proc global_route {args} {
 # Gcells of a congestion report that lie over a partition
 proc noe_partition_overflow {path} {
     if {![file exists $path]} {
-        utl::info FLW 976 "global route: no overflow ([file tail $path] not written)"
+        utl::info FLW 927 "global route: no overflow ([file tail $path] not written)"
         return
     }
     set block [ord::get_db_block]
@@ -46,7 +46,7 @@ proc noe_partition_overflow {path} {
         }
     }
     if {[llength $boxes] == 0} {
-        utl::error FLW 975 "global route: no partition instance to check overflow against"
+        utl::error FLW 926 "global route: no partition instance to check overflow against"
     }
     set handle [open $path]
     set gcells 0
@@ -57,7 +57,7 @@ proc noe_partition_overflow {path} {
         }
         if {[scan $line " bbox = (%f, %f) - (%f, %f)" x1 y1 x2 y2] != 4} {
             close $handle
-            utl::error FLW 974 "global route: unread line in [file tail $path]: $line"
+            utl::error FLW 925 "global route: unread line in [file tail $path]: $line"
         }
         incr gcells
         foreach box $boxes {
@@ -70,9 +70,9 @@ proc noe_partition_overflow {path} {
     }
     close $handle
     if {[dict size $over] > 0} {
-        utl::error FLW 973 "global route: overflow over partitions, gcells by instance: $over ([file tail $path])"
+        utl::error FLW 924 "global route: overflow over partitions, gcells by instance: $over ([file tail $path])"
     }
-    utl::info FLW 972 "global route: $gcells overflow markers in [file tail $path], none over a partition"
+    utl::info FLW 923 "global route: $gcells overflow markers in [file tail $path], none over a partition"
 }
 
 # An incremental route that ends over capacity can leave no routes behind
@@ -85,7 +85,7 @@ proc estimate_parasitics {args} {
     if {![catch {noe_estimate_parasitics {*}$args} message]} {
         return
     }
-    utl::warn FLW 978 "estimate after global routing failed ($message); routing again in full"
+    utl::warn FLW 928 "estimate after global routing failed ($message); routing again in full"
     noe_global_route -allow_congestion -congestion_iterations 30 \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_full_reroute.rpt
     noe_estimate_parasitics {*}$args
@@ -96,5 +96,5 @@ proc estimate_parasitics {args} {
 # the tree stage has already repaired hold. Here only repair_design runs,
 # for the slew and load of long nets.
 proc repair_timing_helper {args} {
-    utl::info FLW 979 "timing repair after global routing left to the tree stage"
+    utl::info FLW 929 "timing repair after global routing left to the tree stage"
 }
