@@ -22,6 +22,7 @@ if {![info exists ::env(NOE_FLOW)]} {
 }
 
 source constraints/noe_common.sdc
+source constraints/noe_partition_views.sdc
 
 # =============================================================================
 # Port budgets

@@ -20,6 +20,7 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/noe_common.sdc
+source constraints/noe_partition_views.sdc
 
 # =============================================================================
 # Port budgets

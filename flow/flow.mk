@@ -93,7 +93,8 @@ $(1)_stamp_route := $(FLOW_BUILD)/$(1)/inputs_route.md5
 $(1)_inputs  := flow/$(1)/config.mk $(patsubst $(FLOW_ROOT)/%,%,$(filter-out $(FLOW_ROOT)/flow/$(1)/cts_%.tcl,$(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl))) \
                 $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl %/cts_prepare.tcl %/cts_finish.tcl %/eco_repair.tcl %/far_leaf.tcl %/route_cleanup.tcl %/eco_signoff_mode.tcl %/eco_extract.tcl %/vt_eco.tcl %/vt_apply.tcl %/final_connect.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
                 constraints/$(1).func.sdc \
-                constraints/noe_common.sdc constraints/noe_banks.sdc
+                constraints/noe_common.sdc constraints/noe_banks.sdc \
+                $(if $(filter noe_top,$(1)),constraints/noe_partition_views.sdc)
 
 .PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-cts flow-$(1)-route flow-$(1)-final
 .PHONY: flow-$(1)-abstract flow-$(1)-report flow-$(1)-run flow-$(1)-check flow-$(1)-clean

@@ -134,6 +134,10 @@ if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
 }
 cd [setting ROOT]
+# The top's SDC raises the hold uncertainty at the partitions' clock pins
+# for their views' checks, which lack the derates (noe_partition_views.sdc);
+# here the partitions are their own cells, so NOE_FLAT leaves that out.
+set ::env(NOE_FLAT) 1
 source [setting SDC]
 source constraints/noe_banks.sdc
 
