@@ -370,6 +370,15 @@ run. The top's TT session reads the partitions' typical views (views_typical_noe
 flow/views.mk). eco-noe_top writes the revision B top's GDS only; its netlist, SPEF and SDC are
 revision A's, as the ECO leaves the top unchanged.
 
+The model writer holds the setup and hold checks of a view's inputs at nominal delay: the 5%
+derates of the level's own capture clock and of its data path from the pin are not in them. At
+the corner turn's unload registers the fast view's hold check is 80.7 ps where the corner turn's
+own derated timer reads 92.6 ps (run record 021). The top's SDC raises the hold uncertainty at
+each partition's clock pin from 10 to 22 ps for this (noe_partition_views.sdc). A chip-level
+timer that reads the top's or a partition's Liberty view should likewise add about 5% of the
+level's clock insertion at FF (the top's clk_core insertion is in its NAME_clock.txt at SS) to the
+hold uncertainty of the level's inputs, and the same to their setup uncertainty at SS.
+
 9  Open Items
 =============
 

@@ -809,6 +809,16 @@ partition's inputs get hold buffers and block-level hold is closed with 6 ps of 
 timing. The bank inputs also get hold buffers at FF, because the typical-only bank view asks for
 50 ps of hold.
 
+The top times the partitions by their timing views, which hold the setup and hold checks of their
+inputs at nominal delay: the 5% derates on a partition's own capture clock and on its data path
+from the pin are not in them. At the corner turn's unload registers the view's hold check is
+80.7 ps where the corner turn's own derated timer reads 92.6 ps at FF, and the flat check read
+-1.66 ps at three crossings from the lanes' results that the top's timer passed at +20.3 ps (run
+record 021). The top's SDC therefore raises the hold uncertainty at each partition's clock pin
+from the clocks' 10 ps to 22 ps, so that the top's hold repair and its sign-off see those
+crossings as the flat layout has them. Setup at the partitions' inputs is left to the flat check,
+which times the partitions' own cells.
+
 10.3  Cells and Threshold Voltages
 ----------------------------------
 
