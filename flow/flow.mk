@@ -59,6 +59,13 @@ noe_lane_eco_rounds            := 2
 # first round of run record 020 stopped at 166 markers between cell pins.
 noe_top_route_cleanup          := 1
 
+# The top's rounds hang a port register that lies more than 35 ps from its
+# clock's mean on a leaf of the same gate nearer the mean
+# (port_clock_balance.tcl). In run record 021 the first round read two port
+# registers outside sign-off's 44.4 ps, 57.4 ps early and 57.3 ps late, each
+# on a tree net of its own.
+noe_top_port_clock_balance     := 35
+
 # A third round, on the second round's extraction, as a stage of its own on
 # 5_route.odb. In the build of run record 019, sign-off read the lane's
 # second round at -0.6 ps on 1 result output, and the corner turn's at
@@ -87,11 +94,12 @@ noe_top_upstream_target := $(noe_top_upstream)
 
 define flow_level
 $(1)_results := $(FLOW_BUILD)/$(1)/results
+port_clock_balance_$(1) := $$(if $$($(1)_port_clock_balance),PORT_CLOCK_BALANCE=$$($(1)_port_clock_balance))
 $(1)_stamp   := $(FLOW_BUILD)/$(1)/inputs.md5
 $(1)_stamp_cts := $(FLOW_BUILD)/$(1)/inputs_cts.md5
 $(1)_stamp_route := $(FLOW_BUILD)/$(1)/inputs_route.md5
 $(1)_inputs  := flow/$(1)/config.mk $(patsubst $(FLOW_ROOT)/%,%,$(filter-out $(FLOW_ROOT)/flow/$(1)/cts_%.tcl,$(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl))) \
-                $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl %/cts_prepare.tcl %/cts_finish.tcl %/eco_repair.tcl %/far_leaf.tcl %/route_cleanup.tcl %/eco_signoff_mode.tcl %/eco_extract.tcl %/vt_eco.tcl %/vt_apply.tcl %/final_connect.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
+                $(patsubst $(FLOW_ROOT)/%,%,$(filter-out %/report_place.tcl %/write_abstract.tcl %/cts_prepare.tcl %/cts_finish.tcl %/eco_repair.tcl %/far_leaf.tcl %/port_clock_balance.tcl %/route_cleanup.tcl %/eco_signoff_mode.tcl %/eco_extract.tcl %/vt_eco.tcl %/vt_apply.tcl %/final_connect.tcl,$(wildcard $(FLOW_ROOT)/flow/lib/*.tcl))) \
                 constraints/$(1).func.sdc \
                 constraints/noe_common.sdc constraints/noe_banks.sdc \
                 $(if $(filter noe_top,$(1)),constraints/noe_partition_views.sdc)
@@ -131,8 +139,9 @@ $$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb $$($(1)_stamp_cts)
 # The swap and the ECO rounds after routing restart from the routed
 # database (5_3_fillcell.odb, which ORFS copies to 5_route.odb)
 $$($(1)_stamp_route): $$($(1)_results)/5_3_fillcell.odb flow-force
-	cd $(FLOW_ROOT) && md5sum flow/lib/vt_eco.tcl flow/lib/vt_apply.tcl flow/lib/eco_repair.tcl flow/lib/far_leaf.tcl flow/lib/eco_extract.tcl flow/lib/route_cleanup.tcl > $$@.new
+	cd $(FLOW_ROOT) && md5sum flow/lib/vt_eco.tcl flow/lib/vt_apply.tcl flow/lib/eco_repair.tcl flow/lib/far_leaf.tcl flow/lib/port_clock_balance.tcl flow/lib/eco_extract.tcl flow/lib/route_cleanup.tcl > $$@.new
 	echo "ECO rounds $$(or $$($(1)_eco_rounds),1)" >> $$@.new
+	echo "Port clock balance $$(or $$($(1)_port_clock_balance),none)" >> $$@.new
 	echo "Route cleanup $$(or $$($(1)_route_cleanup),0)" >> $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -148,11 +157,11 @@ $$($(1)_results)/5_route.odb: $$($(1)_results)/5_3_fillcell.odb $$($(1)_stamp_ro
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply)
 	cp -p $$($(1)_results)/5_route.odb $$($(1)_results)/5_route_vt.odb
-	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco)
+	$$(port_clock_balance_$(1)) $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco)
 	if [ "$$(or $$($(1)_eco_rounds),1)" = 2 ]; then \
 	    cp -p $$($(1)_results)/5_route.odb $$($(1)_results)/5_route_eco1.odb && \
 	    ECO_INPUT=5_route_eco1 $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_extract) && \
-	    ECO_INPUT=5_route_eco1 SLEW_MARGIN=10 $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_8_eco); \
+	    ECO_INPUT=5_route_eco1 SLEW_MARGIN=10 $$(port_clock_balance_$(1)) $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_8_eco); \
 	fi
 	if [ "$$(or $$($(1)_route_cleanup),0)" = 1 ]; then \
 	    ROUTE_DRC_REPORT=$(FLOW_BUILD)/$(1)/reports/5_6_eco_drc.rpt ROUTE_CLEANUP_ITERATIONS=20 \
@@ -163,21 +172,21 @@ $$($(1)_results)/5_route.odb: $$($(1)_results)/5_3_fillcell.odb $$($(1)_stamp_ro
 # its extraction, and writes 5_route.odb again
 $(1)_stamp_round3 := $(FLOW_BUILD)/$(1)/inputs_round3.md5
 $$($(1)_stamp_round3): $$($(1)_results)/5_route.odb flow-force
-	cd $(FLOW_ROOT) && md5sum flow/lib/eco_repair.tcl flow/lib/far_leaf.tcl flow/lib/eco_extract.tcl > $$@.new
+	cd $(FLOW_ROOT) && md5sum flow/lib/eco_repair.tcl flow/lib/far_leaf.tcl flow/lib/port_clock_balance.tcl flow/lib/eco_extract.tcl > $$@.new
 	echo "ECO round 3" >> $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $$($(1)_results)/5_route_round3.done: $$($(1)_results)/5_route.odb $$($(1)_stamp_round3)
 	cp -p $$($(1)_results)/5_route.odb $$($(1)_results)/5_route_eco2.odb
 	ECO_INPUT=5_route_eco2 $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_extract)
-	ECO_INPUT=5_route_eco2 SLEW_MARGIN=10 $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_10_eco)
+	ECO_INPUT=5_route_eco2 SLEW_MARGIN=10 $$(port_clock_balance_$(1)) $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_10_eco)
 	touch $$@
 
 # The round in sign-off's functional mode reads the third round's database
 # (5_route_eco3.odb) and writes 5_route.odb again
 $(1)_stamp_round4 := $(FLOW_BUILD)/$(1)/inputs_round4.md5
 $$($(1)_stamp_round4): $$($(1)_results)/5_route_round3.done flow-force
-	cd $(FLOW_ROOT) && md5sum flow/lib/eco_repair.tcl flow/lib/far_leaf.tcl flow/lib/eco_extract.tcl flow/lib/eco_signoff_mode.tcl > $$@.new
+	cd $(FLOW_ROOT) && md5sum flow/lib/eco_repair.tcl flow/lib/far_leaf.tcl flow/lib/port_clock_balance.tcl flow/lib/eco_extract.tcl flow/lib/eco_signoff_mode.tcl > $$@.new
 	echo "ECO round 4, sign-off's functional mode" >> $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 

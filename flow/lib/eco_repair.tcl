@@ -134,6 +134,19 @@ if {![info exists ::env(ECO_INPUT)]} {
     }
 }
 
+# ---- Port registers away from the port registers' mean ----
+# A level that sets PORT_CLOCK_BALANCE (ps) hangs its port registers that
+# lie further than that from their clock's mean on a leaf of the same gate
+# nearer the mean (port_clock_balance.tcl), on the extracted wires, before
+# the placement estimates (EST-0104); the nets are routed again, and the
+# repair below takes up the moved registers' paths.
+if {[info exists ::env(PORT_CLOCK_BALANCE)]} {
+    source [file join [file dirname [info script]] port_clock_balance.tcl]
+    foreach net [port_clock_balance $::env(PORT_CLOCK_BALANCE) $::env(RESULTS_DIR)/$eco_spef.spef] {
+        dict set rehung [$net getName] $net
+    }
+}
+
 # Placement estimates first, then the extracted wires over them: every net
 # is timed on its extracted wires until repair changes it, and a net that
 # repair adds or changes gets a placement estimate, not no wire at all. The

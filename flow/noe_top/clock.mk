@@ -35,7 +35,7 @@ export ECO_MOVES_TCL = $(NOE_ROOT)/flow/noe_top/place_channels.tcl
 # instead (12 buffers), the stage's repair ended at -107.7 ps of setup and
 # -84.2 ps of hold on the stream registers, and with three at +2.6 ps and
 # +24.8 ps (cts_finish.tcl)
-export FREE_RUNNING_MAX_LEAD = 110
+export FREE_RUNNING_MAX_LEAD = 60
 # The stall loop's budgets at the partition pins, from each partition's mean
 # register clock (specification 5.3; the partitions' SDC): the corner turn's
 # conflict pins 100 ps, its stall pins 330 ps, a lane's stall pin 483.8 ps.
