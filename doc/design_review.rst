@@ -248,3 +248,36 @@ outline sums.
 |        | skew leaves revision B no legal fix, |            | lane whose tree passes sign-     | sign-off.                                |
 |        | since its tree is frozen.            |            | off's clocks item (open).        |                                          |
 +--------+--------------------------------------+------------+----------------------------------+------------------------------------------+
+
+
+4  Status of the Review's Findings
+==================================
+
+The findings of section 3 whose fix reads "open" stand as follows, from the run records named.
+Nothing here was reviewed again; each line says what a run measured.
+
+======  ==============================================================================  ==============
+ID      Status                                                                          Run
+======  ==============================================================================  ==============
+R3-1    The table was derived again from the partitions' SDC budgets, with the flag     run records
+        register's early clock inside the lane's row, and the top sets its partition    019, 020 and
+        clocks against the pin budgets. On the routed levels every row passes (the      021
+        corner turn's conflict pins 55 ps against 100, the loop +161.0 ps derated in
+        run record 020); run record 021 gives the figures of its top.
+R3-2    The lane's row holds the flag register's early clock; its conflict pin          run record 020
+        read 58 ps against 80 on the routed levels.
+R3-3    The channel rows hold the offset between the partitions' mean clocks, which     run record 020
+        the top sets on purpose, and the flat check judges each pin against its
+        budget; no limit on the lanes' spread of insertion stands apart from that.
+R3-5    Open. The own drop check's sum is at most 2.31% against 3.0%, so the strap's    run record 020
+        0.06% fits; neither analysis counts it.
+R3-6    Open. No top drop run with each partition's current map has been made.          none
+R3-7    Open. The routed corner turn uses 48.1% against 46% +- 2 with 1,235 hold        run record 019
+        buffers at the 6 ps margin; it is a pending row.
+R3-11   Closed. The revision B lane's sign-off checks its [frozen] table and the        run record 020
+        500-cell goal: 177 cells added or moved, SIGNOFF PASS in its release run; the
+        ECO runs no repair round that touches a clock cell.
+R3-12   Closed. The revision A lane that the ECO starts from passes port skew (42.3 ps  run records
+        against 44.4) and its revision B passes sign-off.                               019 and 020
+======  ==============================================================================  ==============
+

@@ -670,9 +670,13 @@ taken out, one at a time, while the free-running registers come more than half a
 the gated ones on the placement estimate. At the top the tree builder leaves them early instead
 (145 ps before the gated registers on the estimate, and sign-off read the free-running port
 registers 58.6 ps before the port registers' mean, run record 018), so the top lets them lead by at
-most 110 ps, and copies of the chain's buffer nearest the root are added until they do. Brought to
+most 60 ps, and copies of the chain's buffer nearest the root are added until they do. Brought to
 the gated registers' mean, the stage's repair ended at -107.7 ps of setup and -84.2 ps of hold on
-the stream registers, whose paths had been repaired to the early clock (run record 019). In the lane, the conflict flag register taps the tree
+the stream registers, whose paths had been repaired to the early clock (run record 019). A bound
+of 110 ps took no copy in run record 020 (97 ps on the estimate), and sign-off read the free-running
+port registers 25 to 74 ps before the port registers' mean; at 60 ps three copies (40.5 ps) kept
+the stage's repair at +0.9 ps of setup and +24.0 ps of hold, and at 50 ps four copies ended it at
+-7.7 ps and -17.5 ps (run record 021). In the lane, the conflict flag register taps the tree
 60 ps early, which gives its data path room inside the conflict pin's budget (section 5.3).
 
 The top's tree drives the partitions' clock pins and the top's own registers. The tree builder
@@ -712,7 +716,10 @@ turn's lane_write_valid). After routing, the registers of one such net that lie 
 each other get a BUFx6f leaf buffer of their own at their centre (section 11.5); the top builds
 them at its tree stage instead, since the first repair round's 42 to 59 leaf buffers rerouted their
 leaf nets along the strip's top row, where detailed routing then stayed at 2,092 and 2,271
-violations, a third of them on those clock nets (run records 019 and 020). The leaf buffer is
+violations, a third of them on those clock nets (run records 019 and 020). It builds them before the
+free-running registers' chain is set, which then counts them: fed from the leaf net and built
+after it, they put a stage more on 22 of the stream output registers, which sign-off read up to
+67.2 ps after the port registers' mean (run record 020). The leaf buffer is
 fed from the net ahead of that net's driver, so that it takes the driver's place in the registers'
 clock path: fed from the net itself, it clocked the lane's load_word registers 67 ps after the
 registers' mean at SS, over the port skew limit (run record 016). The conflict flag register,
@@ -997,9 +1004,18 @@ budget, and read -2.7 ps at scan_out[7], a path that no other round sees (eco_si
 The swap and the rounds are a stage of their own on the routed database, so that a change to them
 does not route the level again.
 
-At the top, a far register's leaf buffer hangs on its own leaf net (FAR_LEAF_FEED = leaf): fed from
-the net ahead of its driver, as in the partitions, it made the router take the top's trunk nets
-again, and the second round read -33.1 ps (run record 018). The top's repair rounds also move the
+At the top, a far register's leaf buffer that a repair round adds hangs on its own leaf net
+(FAR_LEAF_FEED = leaf): fed from the net ahead of its driver, as in the partitions, it made the
+router take the top's trunk nets again, and the second round read -33.1 ps (run record 018). The
+top's tree stage builds its far-leaf buffers fed from the net ahead (section 9.4), so that its
+rounds add none. The top's rounds also hang a port register that lies more than 35 ps from its
+clock's mean arrival, on the extracted wires, on a register leaf of the same clock gate (or of
+none, for a free-running register) within 60 um whose registers arrive nearest that mean, and
+repair the moved registers' paths with the rest (port_clock_balance.tcl). In run record 021 the
+first round's extraction read two port registers outside sign-off's 44.4 ps, each on a tree net of
+its own: u_core_reset_sync.reset_sampled on an upper buffer of the free-running tree, 57.4 ps
+early, and a stream output register behind a far-leaf buffer fed from a long leaf net, 57.3 ps
+late; the rounds moved seven. The top's repair rounds also move the
 cells that they add as its placement does (section 11.1); a cell that was there before the round
 keeps its place and its wires (run record 019: four scan repeaters moved up to 120 um in the first
 round and took their nets along one M4 track of the strip). The top's detailed routing stops after

@@ -30,11 +30,16 @@ export ECO_MOVES_TCL = $(NOE_ROOT)/flow/noe_top/place_channels.tcl
 # The free-running registers led the gated ones by 145 ps on the tree
 # stage's estimate, and sign-off read u_stream_in's free-running port
 # registers 58.6 ps before the port registers' mean, over the 44.4 ps
-# bound (run record 018). A lead of at most 110 ps takes three buffers onto
-# their delay chain, about 40 ps; brought to the gated registers' mean
-# instead (12 buffers), the stage's repair ended at -107.7 ps of setup and
-# -84.2 ps of hold on the stream registers, and with three at +2.6 ps and
-# +24.8 ps (cts_finish.tcl)
+# bound (run record 018). Brought to the gated registers' mean (12
+# buffers), the stage's repair ended at -107.7 ps of setup and -84.2 ps of
+# hold on the stream registers (run record 019). A lead of at most 110 ps
+# took no buffer in run record 020 (97 ps on the estimate), and sign-off
+# read the free-running port registers 25 to 74 ps before the port
+# registers' mean at SS. At most 60 ps takes three copies onto their
+# chain, 40.5 ps on the estimate, which brings them to 0 to 34 ps before
+# it; at most 50 ps (four copies) ended the stage's repair at -7.7 ps of
+# setup and -17.5 ps of hold, at most 60 ps at +0.9 ps and +24.0 ps (run
+# record 021; cts_finish.tcl)
 export FREE_RUNNING_MAX_LEAD = 60
 # The stall loop's budgets at the partition pins, from each partition's mean
 # register clock (specification 5.3; the partitions' SDC): the corner turn's
