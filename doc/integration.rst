@@ -384,26 +384,26 @@ hold uncertainty of the level's inputs, and the same to their setup uncertainty 
 
 The design is not signed off. The lane, the corner turn (build of run record 019) and revision B's
 lane (run record 020) end SIGNOFF PASS in their release runs; the top and revision B's top of run
-record 020 pass every item but port skew and the tool's lumped IR drop, which stays open as a fault
+record 021 pass every item but port skew and the tool's lumped IR drop, which stays open as a fault
 of the tool. Only SIGNOFF PASS at every level signs the block off. The open items are listed below,
 from the sign-off pending list and the README's Open section.
 
 ==============  ================  ===================================================================
 Item            Level             Figure
 ==============  ================  ===================================================================
-Clock trees     top, both         port skew 67.2 ps against 44.4 ps at 79 of 888 port registers
-                revisions         (run record 020): the far registers' leaf buffers of the tree stage
-                                  add a stage to stream registers
+Clock trees     top, both         port skew 45.9 ps at SS (1 of 888 port registers) and 46.0 ps at FF
+                revisions         (42, the free-running control registers) against 44.4 ps (run
+                                  record 021; 67.2 ps in run record 020)
 IR drop         top               sign-off reads each partition as one node, pending as a fault of
                                   the tool; the own check stands in (section 4.2)
-Flat timing     all               hold -1.66 ps at FF at 3 endpoints of the lanes' results into the
-                                  corner turn (run record 020); setup +2.55 ps; every stall loop pin
-                                  budget passes, +161.0 ps of derated loop slack
+Flat timing     all               setup -7.99 ps at SS into lane 0 through hold buffers, hold -2.18 ps
+                                  at FF inside lane 2, the corner turn's conflict pins 104 ps against
+                                  100 (run record 021); every crossing's hold passes
 Utilization     corner turn       48.1% against 46% +- 2
 ==============  ================  ===================================================================
 
 The hand-off views of section 8 were made from the databases of run record 020 (the partitions of
-run record 019) for every level but revision B's top, whose sign-off run did not finish.
+run record 019) for every level but revision B's top; the top of run record 021 has none yet.
 
 Integration must obtain or confirm the items listed below before the block is placed.
 

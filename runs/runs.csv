@@ -71,3 +71,6 @@ route,noe_top,-195.3,-383.1,-27.2,0,2271,,8357270
 signoff,noe_lane_half_even,4.3,,11.8,,0,5792,76fbee0
 route,noe_top,9.2,,7.6,0,0,,aab5911
 signoff,noe_top,7.2,,9.2,,0,3342,aab5911
+route,noe_top,12.3,,14.9,0,0,,14c7580
+signoff,noe_top,12.6,,15.8,,0,3375,14c7580
+signoff,noe_top_half_even,12.6,,15.8,,0,3375,14c7580
