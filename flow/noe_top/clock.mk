@@ -36,10 +36,11 @@ export ECO_MOVES_TCL = $(NOE_ROOT)/flow/noe_top/place_channels.tcl
 # took no buffer in run record 020 (97 ps on the estimate), and sign-off
 # read the free-running port registers 25 to 74 ps before the port
 # registers' mean at SS. At most 60 ps takes three copies onto their
-# chain, 40.5 ps on the estimate, which brings them to 0 to 34 ps before
-# it; at most 50 ps (four copies) ended the stage's repair at -7.7 ps of
-# setup and -17.5 ps of hold, at most 60 ps at +0.9 ps and +24.0 ps (run
-# record 021; cts_finish.tcl)
+# chain, 40.5 ps on the estimate; sign-off then read them from 19 ps
+# before to 21 ps after the mean of the clock's registers at SS, but up to
+# 46 ps before it at FF. At most 50 ps (four copies) ended the stage's
+# repair at -7.7 ps of setup and -17.5 ps of hold, at most 60 ps at +0.9
+# ps and +24.0 ps (run record 021; cts_finish.tcl)
 export FREE_RUNNING_MAX_LEAD = 60
 # The stall loop's budgets at the partition pins, from each partition's mean
 # register clock (specification 5.3; the partitions' SDC): the corner turn's

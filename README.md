@@ -36,8 +36,8 @@ folder keeps run record 019's databases with their runs. Revision B's lane is th
 flow/flow.mk flow-noe_top-final` with the partitions' views held: floorplan to routing at commit
 571d783, its repair rounds again at 14c7580 (commit ea776b3 rewrote a comment of its clock.mk and
 changed no setting); revision B's top by `make eco-noe_top` at 14c7580. Their `signoff run
---record`, the flat check and the top's own checks ran at 14c7580 with the pending rows that
-commit ea776b3 holds. The single `make signoff` from an empty folder has not been run with these
+--record`, the flat check and the top's own checks ran at 14c7580 with the pending rows of
+commit ea776b3 (whose ir rows gained their last sentence after the runs). The single `make signoff` from an empty folder has not been run with these
 scripts (the partitions were, in run record 021; the top and revision B were made in steps).
 runs/signoff.csv holds the runs' figures. Every miss is listed in signoff/pending with its figure
 and cause. The top's ir item is pending as a fault of the tool ('tool:'): sign-off lumps each
