@@ -59,12 +59,17 @@ noe_lane_eco_rounds            := 2
 # first round of run record 020 stopped at 166 markers between cell pins.
 noe_top_route_cleanup          := 1
 
-# The top's rounds hang a port register that lies more than 35 ps from its
-# clock's mean on a leaf of the same gate nearer the mean
-# (port_clock_balance.tcl). In run record 021 the first round read two port
-# registers outside sign-off's 44.4 ps, 57.4 ps early and 57.3 ps late, each
-# on a tree net of its own.
-noe_top_port_clock_balance     := 35
+# The top's rounds move a port register that lies more than 40 ps from its
+# clock's mean at any corner onto a leaf of the same gate nearer the mean,
+# or behind a delay buffer where it is early at every corner
+# (port_clock_balance.tcl). In run record 021 the rounds read SS alone
+# against the port registers' own mean at 35 ps, and sign-off read 45.9 ps
+# at SS at one register and 46.0 ps at FF at 42 free-running ones. Those
+# rounds' own readings of the same registers lay within 3 ps of sign-off's
+# (-45.7 ps against -46.0 ps at FF); 40 ps leaves that and 1.4 ps, and on
+# that top's final wires leaves alone the 51 port registers between 35 and
+# 40 ps, whose paths would lose a buffer's delay (59 lie further).
+noe_top_port_clock_balance     := 40
 
 # A third round, on the second round's extraction, as a stage of its own on
 # 5_route.odb. In the build of run record 019, sign-off read the lane's
