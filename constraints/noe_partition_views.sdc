@@ -9,13 +9,17 @@
 # on its data path from the pin. At the corner turn's unload registers the
 # view's hold check reads 80.7 ps where the corner turn's own timer, derated,
 # reads 92.6 ps at FF, and the flat check read -1.66 ps on three crossings
-# from the lanes' results to those registers where the top's timer read
-# +9.2 ps (run record 020); those were the only holds that the flat check
-# failed, and every crossing into a lane held by 16 ps or more there. The
+# from the lanes' results to those registers where the top's sign-off read
+# hold +9.2 ps at worst (run record 020); those were the only holds that
+# the flat check failed, and every crossing into a lane held by 87 ps or
+# more there. The
 # hold uncertainty at the corner turn's clock pin is the clocks' 10 ps plus
 # those 12 ps, so that the top's hold repair and its sign-off read the
 # crossings into the corner turn as the flat layout has them. A pin's
-# uncertainty takes the place of its clock's.
+# uncertainty takes the place of its clock's for setup as well: set for hold
+# alone, it left the setup checks at every partition input without the
+# clocks' 25 ps in run record 021 (lane 0's pass_start at +87.4 ps, +62.4 ps
+# with them), so the pin takes both.
 #
 # The lanes' pins keep the clocks' 10 ps. With 22 ps there as well (run
 # record 021) the top's hold repair put two buffers on u_sequencer's
@@ -26,5 +30,6 @@
 # setup on the partitions' own cells. The flat check (NOE_FLAT) has no
 # partition clock pins of a view and leaves this out.
 if {![info exists ::env(NOE_FLAT)]} {
-    set_clock_uncertainty -hold 22 [get_pins u_corner_turn/clk_core]
+    set_clock_uncertainty -setup 25 [get_pins u_corner_turn/clk_core]
+    set_clock_uncertainty -hold  22 [get_pins u_corner_turn/clk_core]
 }
