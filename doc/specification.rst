@@ -700,7 +700,14 @@ of the 250 ps that its own crossings asked for. A chain can only delay a pin, so
 crossings alone, the shifts clocked lane 2 after the corner turn by about 70 ps on routed builds,
 and its conflict reached the corner turn's pin 132 ps after the corner turn's mean, against 100
 (run records 018 and 019). The top's tree has a repeater every 60 um of its wires,
-because the stream registers follow the south pins over 300 um.
+because the stream registers follow the south pins over 300 um. Before the shifts are chosen, a
+partition pin whose tree driver lies more than 30 um away gets a buffer of its own at the pin, so
+that the partition's clock net, which runs on inside the partition to its root buffers, is driven
+from beside the pin, as the partition's own sign-off drives it. In run record 021 lane 2's pin
+hung on the last buffer of a balancing chain in the strip, 164 um of wire away; its root buffers
+took 124.5 ps and 137.2 ps at FF behind that net, on two branches that part only inside the lane,
+and the flat check read hold -2.18 ps between them, inside lane 2, where the lane's own sign-off
+passes.
 
 Before the chains are set, a partition pin whose clock would have to cross another partition is
 moved to the latest tree net on its own side that is not later than its old driver. The way back
@@ -821,10 +828,18 @@ inputs at nominal delay: the 5% derates on a partition's own capture clock and o
 from the pin are not in them. At the corner turn's unload registers the view's hold check is
 80.7 ps where the corner turn's own derated timer reads 92.6 ps at FF, and the flat check read
 -1.66 ps at three crossings from the lanes' results that the top's timer passed at +20.3 ps (run
-record 021). The top's SDC therefore raises the hold uncertainty at each partition's clock pin
-from the clocks' 10 ps to 22 ps, so that the top's hold repair and its sign-off see those
-crossings as the flat layout has them. Setup at the partitions' inputs is left to the flat check,
-which times the partitions' own cells.
+record 021). These were the only holds that the flat check failed in run record 020, where every
+crossing into a lane held by 87 ps or more. The top's SDC therefore raises the hold uncertainty at
+the corner turn's clock pin from the clocks' 10 ps to 22 ps, so that the top's hold repair and its
+sign-off see those crossings as the flat layout has them. With 22 ps at the lanes' pins as well,
+run record 021's hold repair put two buffers on u_sequencer's pass_start before it crosses to lane
+0 and five on lane 0's conflict, and the flat check read setup -7.99 ps on the first and the
+conflict at the corner turn's pin 104 ps after its mean against 100 ps (55 ps in run record 020).
+A pin's uncertainty replaces its clock's for setup too, so the pin also takes the clocks' 25 ps of
+setup uncertainty: set for hold alone at every partition pin in run record 021, it left the setup
+checks at the partitions' inputs without uncertainty (lane 0's pass_start read +87.4 ps, and
++62.4 ps with it; the worst path of that top was elsewhere). Setup at the partitions' inputs is
+also left to the flat check, which times the partitions' own cells.
 
 10.3  Cells and Threshold Voltages
 ----------------------------------
@@ -1008,14 +1023,25 @@ At the top, a far register's leaf buffer that a repair round adds hangs on its o
 (FAR_LEAF_FEED = leaf): fed from the net ahead of its driver, as in the partitions, it made the
 router take the top's trunk nets again, and the second round read -33.1 ps (run record 018). The
 top's tree stage builds its far-leaf buffers fed from the net ahead (section 9.4), so that its
-rounds add none. The top's rounds also hang a port register that lies more than 35 ps from its
-clock's mean arrival, on the extracted wires, on a register leaf of the same clock gate (or of
-none, for a free-running register) within 60 um whose registers arrive nearest that mean, and
-repair the moved registers' paths with the rest (port_clock_balance.tcl). In run record 021 the
-first round's extraction read two port registers outside sign-off's 44.4 ps, each on a tree net of
-its own: u_core_reset_sync.reset_sampled on an upper buffer of the free-running tree, 57.4 ps
-early, and a stream output register behind a far-leaf buffer fed from a long leaf net, 57.3 ps
-late; the rounds moved seven. The top's repair rounds also move the
+rounds add none. The top's rounds also balance its port registers, on the extracted wires
+(port_clock_balance.tcl). Sign-off holds every port register within 44.4 ps of its clock's mean
+arrival at each corner, and that mean is the mean of every register of the clock, as the port
+budgets count from it, not of the port registers alone (719.7 ps against 731.5 ps at SS in run
+record 021). A port register that lies more than 40 ps from the mean at any corner that the
+session loads (SS and FF) moves to a register leaf of the same clock gate (or of none, for a
+free-running register) within 60 um whose registers lie nearest the means, at most four to a leaf
+in one round; a register that no such leaf brings nearer, and that is early at every corner, moves
+with the other early port registers of its leaf net behind a BUFx6f delay buffer fed from that
+net and placed at their centre. The moved registers' paths are repaired with the rest. In run
+record 021 the rounds read SS alone against the port registers' own mean, at 35 ps, and sign-off
+read 45.9 ps at SS at one stream output register and 46.0 ps at FF at 42 free-running port
+registers of u_stream_out and u_sequencer, which lead the gated registers by about 22 ps at SS
+and 46 ps at FF, with no free-running leaf within reach that is later at FF. Run on that top's
+final wires, the balance moves 21 port registers and puts 39 behind six delay buffers. Below
+sign-off's 44.4 ps, the bound of 40 ps covers the rounds' own reading, which lay within 3 ps of
+sign-off's there, and leaves alone the 51 port registers between 35 and 40 ps, whose paths would
+each lose a buffer's delay. The
+top's repair rounds also move the
 cells that they add as its placement does (section 11.1); a cell that was there before the round
 keeps its place and its wires (run record 019: four scan repeaters moved up to 120 um in the first
 round and took their nets along one M4 track of the strip). The top's detailed routing stops after
