@@ -700,14 +700,7 @@ of the 250 ps that its own crossings asked for. A chain can only delay a pin, so
 crossings alone, the shifts clocked lane 2 after the corner turn by about 70 ps on routed builds,
 and its conflict reached the corner turn's pin 132 ps after the corner turn's mean, against 100
 (run records 018 and 019). The top's tree has a repeater every 60 um of its wires,
-because the stream registers follow the south pins over 300 um. Before the shifts are chosen, a
-partition pin whose tree driver lies more than 30 um away gets a buffer of its own at the pin, so
-that the partition's clock net, which runs on inside the partition to its root buffers, is driven
-from beside the pin, as the partition's own sign-off drives it. In run record 021 lane 2's pin
-hung on the last buffer of a balancing chain in the strip, 164 um of wire away; its root buffers
-took 124.5 ps and 137.2 ps at FF behind that net, on two branches that part only inside the lane,
-and the flat check read hold -2.18 ps between them, inside lane 2, where the lane's own sign-off
-passes.
+because the stream registers follow the south pins over 300 um.
 
 Before the chains are set, a partition pin whose clock would have to cross another partition is
 moved to the latest tree net on its own side that is not later than its old driver. The way back
@@ -828,18 +821,21 @@ inputs at nominal delay: the 5% derates on a partition's own capture clock and o
 from the pin are not in them. At the corner turn's unload registers the view's hold check is
 80.7 ps where the corner turn's own derated timer reads 92.6 ps at FF, and the flat check read
 -1.66 ps at three crossings from the lanes' results that the top's timer passed at +20.3 ps (run
-record 021). These were the only holds that the flat check failed in run record 020, where every
-crossing into a lane held by 87 ps or more. The top's SDC therefore raises the hold uncertainty at
-the corner turn's clock pin from the clocks' 10 ps to 22 ps, so that the top's hold repair and its
-sign-off see those crossings as the flat layout has them. With 22 ps at the lanes' pins as well,
-run record 021's hold repair put two buffers on u_sequencer's pass_start before it crosses to lane
-0 and five on lane 0's conflict, and the flat check read setup -7.99 ps on the first and the
-conflict at the corner turn's pin 104 ps after its mean against 100 ps (55 ps in run record 020).
-A pin's uncertainty replaces its clock's for setup too, so the pin also takes the clocks' 25 ps of
-setup uncertainty: set for hold alone at every partition pin in run record 021, it left the setup
-checks at the partitions' inputs without uncertainty (lane 0's pass_start read +87.4 ps, and
-+62.4 ps with it; the worst path of that top was elsewhere). Setup at the partitions' inputs is
-also left to the flat check, which times the partitions' own cells.
+record 021). The top's SDC therefore raises the hold uncertainty at each partition's clock pin
+from the clocks' 10 ps to 22 ps, so that the top's hold repair and its sign-off see those
+crossings as the flat layout has them. Setup at the partitions' inputs is left to the flat check,
+which times the partitions' own cells.
+
+A pin's uncertainty replaces its clock's for setup as well as for hold: set for hold alone, it
+leaves the setup checks at every partition input without the clocks' 25 ps. On the top of run
+record 021 the least setup slack at a partition input was +87.4 ps (lane 0's pass_start) and is
++62.4 ps with the 25 ps, while the top's worst path (+12.3 ps) ends at its own registers. With
+the clocks' own uncertainty at the lanes' pins and 22 ps of hold at the corner turn's alone, the
+top's placement changed (its timing-driven step reads the setup checks at the lanes' inputs; the
+corner turn's 25 ps of setup made no difference to it), and its tree put the free-running
+registers' root in the channel beside the corner turn, with -23.7 ps of hold left at the tree
+stage and 260 ps of estimated slew at a leaf buffer at FF; those builds were stopped (run record
+022). The record top keeps the SDC of run record 021.
 
 10.3  Cells and Threshold Voltages
 ----------------------------------

@@ -79,6 +79,14 @@ noe_top_port_clock_balance     := 40
 noe_lane_eco_round3            := 1
 noe_corner_turn_eco_round3     := 1
 
+# The top takes a third round too, with its route cleanup after it: its
+# second round's port clock balance read the sequencer's free-running port
+# registers within 40 ps of the mean, and the final extraction of the first
+# build of run record 022 read three of their leaves 48.6 ps early at FF,
+# lightened by the registers that the round had moved off them, and a
+# stream output register 46.2 ps late at SS
+noe_top_eco_round3             := 1
+
 # The corner turn takes one more round in the functional mode as sign-off
 # reads it (eco_signoff_mode.tcl): its third round could not see setup to
 # scan_out, which its SDC leaves to the shift mode when the flow reads it,
@@ -185,6 +193,10 @@ $$($(1)_results)/5_route_round3.done: $$($(1)_results)/5_route.odb $$($(1)_stamp
 	cp -p $$($(1)_results)/5_route.odb $$($(1)_results)/5_route_eco2.odb
 	ECO_INPUT=5_route_eco2 $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_extract)
 	ECO_INPUT=5_route_eco2 SLEW_MARGIN=10 $$(port_clock_balance_$(1)) $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_10_eco)
+	if [ "$$(or $$($(1)_route_cleanup),0)" = 1 ]; then \
+	    ROUTE_DRC_REPORT=$(FLOW_BUILD)/$(1)/reports/5_6_eco_drc.rpt ROUTE_CLEANUP_ITERATIONS=20 \
+	    $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_cleanup.tcl RUN_LOG_NAME_STEM=5_10_route_cleanup); \
+	fi
 	touch $$@
 
 # The round in sign-off's functional mode reads the third round's database

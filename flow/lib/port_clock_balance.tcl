@@ -9,18 +9,19 @@
 # against 731.5 ps at SS in run record 021). port_clock_balance reads the
 # extracted wires at each corner that the session has loaded, finds the
 # port registers that lie further than PORT_CLOCK_BALANCE from their clock's
-# mean at any corner, and moves each:
-#  - onto the register leaf net of the same clock gate (the same gate, or
-#    none for free-running registers), within PORT_CLOCK_BALANCE_REACH um
-#    (default 60) of its driver, whose registers lie nearest the means over
-#    the corners, where that brings it nearer by at least 5 ps and the leaf
-#    has taken fewer than PORT_CLOCK_BALANCE_LEAF_ADD (default 4) registers
-#    in this round, so that no leaf gains a load that moves its own
-#    registers;
-#  - else, where it is early at every corner, behind a delay buffer
-#    (BUFx6f) fed from its own leaf net and placed at the centre of the
-#    early port registers of that net, which all move behind it. A buffer
-#    adds about 10 ps at FF and 16 ps at SS.
+# mean at any corner, and moves them:
+#  - a port register that is early at every corner, with every port
+#    register of its leaf net that is early at every corner, behind a delay
+#    buffer (BUFx6f) fed from that net and placed at their centre; a buffer
+#    adds about 10 ps at FF and 16 ps at SS. Moved one by one, they left
+#    their leaf lighter and its other port registers earlier;
+#  - any other onto the register leaf net of the same clock gate (the same
+#    gate, or none for free-running registers), within
+#    PORT_CLOCK_BALANCE_REACH um (default 60) of its driver, whose
+#    registers lie nearest the means over the corners, where that brings it
+#    nearer by at least 5 ps and the leaf has taken fewer than
+#    PORT_CLOCK_BALANCE_LEAF_ADD (default 4) registers in this round, so
+#    that no leaf gains a load that moves its own registers.
 # A leaf net of one gate carries the same clock as any other, and a buffer
 # on it passes the same edge, so the function stays as it is. The routine
 # returns the nets that gained or lost a pin, or are new, whose wires the
@@ -234,7 +235,7 @@ proc port_clock_balance {limit spef} {
     set moved 0
     set delayed 0
     set left 0
-    set early_groups {}
+    set early_leaves {}
     foreach inst $registers {
         set clock [port_clock_name $inst]
         set clock_means [dict get $means $clock]
@@ -245,6 +246,12 @@ proc port_clock_balance {limit spef} {
         }
         set iterm [$inst findITerm CLK]
         set old [$iterm getNet]
+        if {[port_clock_early $arrival $clock_means]} {
+            dict set early_leaves [$old getName] 1
+            utl::info FLW 889 [format "port register %s of %s on %s early at every corner (%s; means %s): its leaf's early port registers behind a delay buffer" \
+                [$inst getName] $clock [$old getName] [port_clock_format $arrival] [port_clock_format $clock_means]]
+            continue
+        }
         set gate [port_clock_gate_of $old]
         lassign [$iterm getAvgXY] found x y
         set best ""
@@ -277,18 +284,26 @@ proc port_clock_balance {limit spef} {
                 [port_clock_format $clock_means]]
             continue
         }
-        if {[port_clock_early $arrival $clock_means]} {
-            dict lappend early_groups [$old getName] $iterm
-            utl::info FLW 889 [format "port register %s of %s on %s early at every corner (%s; means %s): behind a delay buffer" \
-                [$inst getName] $clock [$old getName] [port_clock_format $arrival] [port_clock_format $clock_means]]
-            continue
-        }
         incr left
         utl::warn FLW 882 [format "port register %s of %s %.1f ps from the mean at %s (%s; means %s): no leaf of its gate within reach" \
             [$inst getName] $clock $error $corner [port_clock_format $arrival] [port_clock_format $clock_means]]
     }
 
-    # One delay buffer for the early port registers of each leaf net
+    # One delay buffer for each leaf net that holds an early port register
+    # over the bound, with every port register of that net that is early at
+    # every corner: moved alone, they left the net lighter and its other
+    # port registers earlier: the final extraction of the first build of
+    # run record 022 read three of the sequencer's leaves up to 48.6 ps
+    # early at FF where its second round had read them within the bound
+    set early_groups {}
+    foreach inst $registers {
+        set iterm [$inst findITerm CLK]
+        set net [$iterm getNet]
+        if {[dict exists $early_leaves [$net getName]]
+            && [port_clock_early [port_clock_arrival $inst] [dict get $means [port_clock_name $inst]]]} {
+            dict lappend early_groups [$net getName] $iterm
+        }
+    }
     set name_count 0
     dict for {name group} $early_groups {
         set old [dict get $leaves $name net]

@@ -22,10 +22,6 @@ export CTS_BUF_DISTANCE       = 60
 # slacks with 50 ps of setup kept back for routing (cts_partition_clocks.tcl)
 export PARTITION_CLOCK_BUFFER        = BUFx12f_ASAP7_75t_L
 export PARTITION_CLOCK_SETUP_RESERVE = 50
-# A pin whose tree driver lies further away gets a buffer of its own at the
-# pin: lane 2's pin hung on a driver 164 um away in run record 021, and flat
-# timing read hold -2.18 ps inside lane 2 behind that net
-export PARTITION_CLOCK_PIN_REACH     = 30
 # Far registers' leaf buffers hang on their own leaf net: fed from the net
 # ahead, they rerouted the trunk nets and cost 33 ps (eco_repair.tcl)
 export FAR_LEAF_FEED = leaf
