@@ -260,10 +260,11 @@ Nothing here was reviewed again; each line says what a run measured.
 ID      Status                                                                          Run
 ======  ==============================================================================  ==============
 R3-1    The table was derived again from the partitions' SDC budgets, with the flag     run records
-        register's early clock inside the lane's row, and the top sets its partition    019, 020 and
-        clocks against the pin budgets. On the routed levels every row passes (the      021
+        register's early clock inside the lane's row, and the top sets its partition    019, 020,
+        clocks against the pin budgets. On the routed levels every row passes (the      021 and 022
         corner turn's conflict pins 55 ps against 100, the loop +161.0 ps derated in
-        run record 020); run record 021 gives the figures of its top.
+        run record 020; 81 ps and +140.8 ps on the top of run record 022, after
+        104 ps in run record 021).
 R3-2    The lane's row holds the flag register's early clock; its conflict pin          run record 020
         read 58 ps against 80 on the routed levels.
 R3-3    The channel rows hold the offset between the partitions' mean clocks, which     run record 020

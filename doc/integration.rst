@@ -234,15 +234,18 @@ Both clocks carry 25 ps of setup and 10 ps of hold uncertainty, and cells and ne
 toggle handshake between the ring node and the core registers, with two-flop synchronizers each way,
 and every path between the clocks is bounded to 888.8 ps without the clock trees.
 
-The insertion of clk_core at the register clock pins is listed below in ps, from the flat timing of
-run record 014. The partitions' pins are delayed on purpose (specification, section 9.4).
+The insertion of clk_core at the register clock pins is listed below in ps (latest arrival, with
+the derates), from the flat timing of run record 022. The partitions' pins are delayed on purpose
+(specification, section 9.4).
 
-===========  =====================  =====================
-Registers    SS, min / mean / max   FF, min / mean / max
-===========  =====================  =====================
-Top          809.3 / 832.0 / 884.7  492.4 / 510.3 / 546.8
-All levels   744.3 to 960.1         471.1 to 608.2
-===========  =====================  =====================
+=============  =====================  =====================
+Registers      SS, min / mean / max   FF, min / mean / max
+=============  =====================  =====================
+Top            737.4 / 769.0 / 808.5  455.8 / 501.4 / 538.8
+Corner turn    706.9 / 774.6 / 806.4  476.2 / 518.4 / 545.2
+Lanes 0 to 3   649.5 to 793.3         409.6 to 533.7
+All levels     649.5 to 808.5         409.6 to 545.2
+=============  =====================  =====================
 
 No insertion of clk_ring is recorded, and integration must read it from the top's timing.
 
@@ -374,7 +377,11 @@ The model writer holds the setup and hold checks of a view's inputs at nominal d
 derates of the level's own capture clock and of its data path from the pin are not in them. At
 the corner turn's unload registers the fast view's hold check is 80.7 ps where the corner turn's
 own derated timer reads 92.6 ps (run record 021). The top's SDC raises the hold uncertainty at
-each partition's clock pin from 10 to 22 ps for this (noe_partition_views.sdc). A chip-level
+each partition's clock pin from 10 to 22 ps for this (noe_partition_views.sdc). That pin
+uncertainty replaces the clock's for setup as well, so the top's own timing reads the setup checks
+at the partitions' inputs without the clocks' 25 ps; with it, the least of them on the top of run
+record 021 is +62.4 ps (lane 0's pass_start), and the top's worst path ends at its own registers
+(run record 022). A chip-level
 timer that reads the top's or a partition's Liberty view should likewise add about 5% of the
 level's clock insertion at FF (the top's clk_core insertion is in its NAME_clock.txt at SS) to the
 hold uncertainty of the level's inputs, and the same to their setup uncertainty at SS.
@@ -384,31 +391,37 @@ hold uncertainty of the level's inputs, and the same to their setup uncertainty 
 
 The design is not signed off. The lane, the corner turn (build of run record 019) and revision B's
 lane (run record 020) end SIGNOFF PASS in their release runs; the top and revision B's top of run
-record 021 pass every item but port skew and the tool's lumped IR drop, which stays open as a fault
-of the tool. Only SIGNOFF PASS at every level signs the block off. The open items are listed below,
-from the sign-off pending list and the README's Open section.
+record 022 pass every item but the tool's lumped IR drop, which stays open as a fault of the tool.
+Only SIGNOFF PASS at every level signs the block off. The open items are listed below, from the
+sign-off pending list and the README's Open section.
 
 ==============  ================  ===================================================================
 Item            Level             Figure
 ==============  ================  ===================================================================
-Clock trees     top, both         port skew 45.9 ps at SS (1 of 888 port registers) and 46.0 ps at FF
-                revisions         (42, the free-running control registers) against 44.4 ps (run
-                                  record 021; 67.2 ps in run record 020)
 IR drop         top               sign-off reads each partition as one node, pending as a fault of
                                   the tool; the own check stands in (section 4.2)
-Flat timing     all               setup -7.99 ps at SS into lane 0 through hold buffers, hold -2.18 ps
-                                  at FF inside lane 2, the corner turn's conflict pins 104 ps against
-                                  100 (run record 021); every crossing's hold passes
+Flat timing     all               setup -18.96 ps at SS at the output m_axis_tdata[73], whose budget
+                                  the flat check counts from the mean of every register of the flat
+                                  layout (the top's sign-off, counting from its own registers,
+                                  reads +10.3 ps); hold -2.20 ps at FF inside lane 2, behind the
+                                  top's 164 um net to lane 2's clock pin (run record 022); every
+                                  stall-loop row and every crossing's hold passes
+Setup at the    top               the top's timing and sign-off read the setup checks at the
+partitions'                       partitions' inputs without the clocks' 25 ps of uncertainty
+inputs                            (section 8); least +62.4 ps with it
 Utilization     corner turn       48.1% against 46% +- 2
 ==============  ================  ===================================================================
 
 The hand-off views of section 8 were made from the databases of run record 020 (the partitions of
-run record 019) for every level but revision B's top; the top of run record 021 has none yet.
+run record 019) for the lane, the corner turn and revision B's lane, and from those of run record
+022 for the top and revision B's top (make views-noe_top and views-noe_top_half_even): GDS, LEF,
+Liberty at SS, TT and FF, each written in a session of its own, the netlist, sign-off's SPEF at each
+corner and the SDC of each mode.
 
 Integration must obtain or confirm the items listed below before the block is placed.
 
 - The bump grid and the supply voltage (section 4.1).
 - The bank views at every corner and the bank layout (section 4.4).
 - The alignment of the reserved M7 bands with the chip's bus (section 3).
-- The insertion of clk_ring, and that of clk_core after a closing build (section 5.1).
+- The insertion of clk_ring, and that of clk_core after the closing build (section 5.1).
 - The top's LEF and Liberty, and the hand-off set of section 8.

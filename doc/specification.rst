@@ -1024,20 +1024,23 @@ rounds add none. The top's rounds also balance its port registers, on the extrac
 arrival at each corner, and that mean is the mean of every register of the clock, as the port
 budgets count from it, not of the port registers alone (719.7 ps against 731.5 ps at SS in run
 record 021). A port register that lies more than 40 ps from the mean at any corner that the
-session loads (SS and FF) moves to a register leaf of the same clock gate (or of none, for a
+session loads (SS and FF) moves. One that is early at every corner goes, with every port register
+of its leaf net that is early at every corner, behind a BUFx6f delay buffer fed from that net and
+placed at their centre (about 10 ps at FF and 16 ps at SS); moved one by one, they left their leaf
+lighter and its other port registers earlier, and the final wires of the first build of run record
+022 read three of the sequencer's leaves 48.6 ps early at FF where its second round had read them
+within the bound. Any other moves to a register leaf of the same clock gate (or of none, for a
 free-running register) within 60 um whose registers lie nearest the means, at most four to a leaf
-in one round; a register that no such leaf brings nearer, and that is early at every corner, moves
-with the other early port registers of its leaf net behind a BUFx6f delay buffer fed from that
-net and placed at their centre. The moved registers' paths are repaired with the rest. In run
-record 021 the rounds read SS alone against the port registers' own mean, at 35 ps, and sign-off
-read 45.9 ps at SS at one stream output register and 46.0 ps at FF at 42 free-running port
-registers of u_stream_out and u_sequencer, which lead the gated registers by about 22 ps at SS
-and 46 ps at FF, with no free-running leaf within reach that is later at FF. Run on that top's
-final wires, the balance moves 21 port registers and puts 39 behind six delay buffers. Below
-sign-off's 44.4 ps, the bound of 40 ps covers the rounds' own reading, which lay within 3 ps of
-sign-off's there, and leaves alone the 51 port registers between 35 and 40 ps, whose paths would
-each lose a buffer's delay. The
-top's repair rounds also move the
+in one round. The moved registers' paths are repaired with the rest, and the top takes a third
+round, with its route cleanup after it, on the second round's extraction. In run record 021 the
+rounds read SS alone against the port registers' own mean, at 35 ps, and sign-off read 45.9 ps at
+SS at one stream output register and 46.0 ps at FF at 42 free-running port registers of
+u_stream_out and u_sequencer, which lead the gated registers by about 22 ps at SS and 46 ps at FF,
+with no free-running leaf within reach that is later at FF. In run record 022 the rounds moved 7
+port registers onto leaves and put 49 behind 7 delay buffers (one of them behind two), and sign-off
+read 41.4 ps at the worst corner. Below sign-off's 44.4 ps, the bound of 40 ps covers the rounds'
+own reading, which lay within 3 ps of sign-off's, and leaves alone the port registers between 35
+and 40 ps, whose paths would each lose a buffer's delay. The top's repair rounds also move the
 cells that they add as its placement does (section 11.1); a cell that was there before the round
 keeps its place and its wires (run record 019: four scan repeaters moved up to 120 um in the first
 round and took their nets along one M4 track of the strip). The top's detailed routing stops after

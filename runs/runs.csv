@@ -74,3 +74,9 @@ signoff,noe_top,7.2,,9.2,,0,3342,aab5911
 route,noe_top,12.3,,14.9,0,0,,14c7580
 signoff,noe_top,12.6,,15.8,,0,3375,14c7580
 signoff,noe_top_half_even,12.6,,15.8,,0,3375,14c7580
+cts,noe_top,-0.6,-0.6,-23.7,,,,d01ae97
+cts,noe_top,-0.6,-0.6,-23.7,,,,623a48e
+route,noe_top,-0.7,-1.1,,0,0,,7ae4cd4
+route,noe_top,5.0,,21.1,0,0,,6f005b5
+signoff,noe_top,3.4,,21.8,,0,3365,2720726
+signoff,noe_top_half_even,3.4,,21.8,,0,3365,2720726

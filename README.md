@@ -9,7 +9,7 @@ and noe_top. doc/specification.rst is the datasheet, doc/interface.rst the port 
 reference, doc/design_review.rst the review table, doc/integration.rst the datasheet for chip
 integration.
 
-The routed top of runs/021, drawn by flow/lib/placement_picture.py from its final database
+The routed top of runs/022, drawn by flow/lib/placement_picture.py from its final database
 (partitions in blue, the top's own cells in grey, in the south strip and the channels):
 
 ![Routed top](runs/images/noe_top_route.png)
@@ -17,55 +17,57 @@ The routed top of runs/021, drawn by flow/lib/placement_picture.py from its fina
 ## Status
 
 Closed: the second review's cases on the register ring, the M7 track check of the second review,
-the trial netlist, and the first full pass. Open: closure to `SIGNOFF PASS` at every level, and
-revision B with its release 1.0, which has not been made. The lane, the corner turn and revision
-B's lane are signed off (`SIGNOFF PASS` in their release runs); the top and revision B's top are
-not (each ends `SIGNOFF OPEN` with port skew, 45.9 ps at SS and 46.0 ps at FF against 44.4 ps,
-and the tool's lumped IR drop open), so the design is not signed off.
+the trial netlist, the first full pass, and the top's port skew. Open: closure to `SIGNOFF PASS` at
+every level, and revision B with its release 1.0, which has not been made. The lane, the corner
+turn and revision B's lane are signed off (`SIGNOFF PASS` in their release runs); the top and
+revision B's top are not: each ends `SIGNOFF OPEN` with every item passing but the tool's lumped IR
+drop (28 and 29 items pass), which stays open as a fault of the tool, so the design is not signed
+off. The project's own flat timing check fails two rows (below).
 
 Where the figures come from. The partitions are those of run record 019, the first build of
 these scripts from an empty folder, at 8 threads (partition inputs of commit 71b040e, their third
 repair round at ef1c098, the corner turn's fourth round at 968f3f5); their `signoff run --record`
 was made at commit aab5911 (run record 020) and their release runs are those of run record 019.
-Run record 021 built the partitions again from an empty folder at commit d1b744c (`make -j2
-flow-noe_lane-abstract flow-noe_corner_turn-abstract`, 8 threads): their views, netlists and DEF
-are byte for byte those of run record 019, their SPEF and GDS differ in the date in their headers
-alone; sign-off takes a partition's run only for the layout that it was made on, so the record
-folder keeps run record 019's databases with their runs. Revision B's lane is that of run record
-020 (`make eco-noe_lane` at 76fbee0). The top comes from run record 021, made by `make -f
-flow/flow.mk flow-noe_top-final` with the partitions' views held: floorplan to routing at commit
-571d783, its repair rounds again at 14c7580 (commit ea776b3 rewrote a comment of its clock.mk and
-changed no setting); revision B's top by `make eco-noe_top` at 14c7580. Their `signoff run
---record`, the flat check and the top's own checks ran at 14c7580 with the pending rows of
-commit ea776b3 (whose ir rows gained their last sentence after the runs). The single `make signoff` from an empty folder has not been run with these
+Run record 021 built the partitions again from an empty folder at commit d1b744c: their views,
+netlists and DEF are byte for byte those of run record 019; sign-off takes a partition's run only
+for the layout that it was made on, so the record folder keeps run record 019's databases with
+their runs. Revision B's lane is that of run record 020 (`make eco-noe_lane` at 76fbee0). The top
+comes from run record 022, made by `make -f flow/flow.mk flow-noe_top-final` with the partitions'
+views held: floorplan and placement of run record 021 (commit 571d783), the tree stage again at
+7ae4cd4 (same figures as run record 021), routing at 7ae4cd4, the threshold swap, its three repair
+rounds and the finish at 6f005b5; revision B's top by `make eco-noe_top` at 2720726. Their `signoff
+run --record` and `--release` runs and the top's drop check ran at 2720726 with its pending rows;
+the flat check and the top's floorplan and scan checks at 6f005b5, which differs from 2720726 in
+the pending list alone. The single `make signoff` from an empty folder has not been run with these
 scripts (the partitions were, in run record 021; the top and revision B were made in steps).
 runs/signoff.csv holds the runs' figures. Every miss is listed in signoff/pending with its figure
 and cause. The top's ir item is pending as a fault of the tool ('tool:'): sign-off lumps each
 partition into one node, and the project's own check checks/ir_top stands in for it. Figures on
 the typical-only bank view (bank paths, power, IR drop) are estimates.
 
-What changed since run record 020: the top's tree stage builds its far registers' leaf buffers
-fed from the net ahead of their leaf's driver and before the free-running registers' chain is set
-(fed from the leaf net and built after it, they put 22 stream output registers up to 67.2 ps after
-the mean); the free-running registers may lead the gated ones by 60 ps at the tree stage (three
-copies on their chain), where 110 ps took none; the top's repair rounds move a port register more
-than 35 ps from its clock's mean onto a leaf of the same gate nearer the mean
-(port_clock_balance.tcl); the top's SDC raises the hold uncertainty at the partitions' clock pins
-to 22 ps, since the partitions' views hold their input checks at nominal delay (80.7 ps against
-92.6 ps derated at the corner turn's unload registers, specification 10.2); message IDs are unique
-to each script. Port skew at the top went from 67.2 ps (79 port registers over) to 45.9 ps (1 over)
-at SS.
+What changed since run record 021: the top's repair rounds balance its port registers at SS and FF
+against the mean of every register of the clock, as sign-off reads port skew (port_clock_balance.tcl):
+a port register more than 40 ps from it moves onto a leaf of its gate nearer the mean, or, early at
+every corner, goes with its leaf's other early port registers behind a delay buffer fed from that
+leaf; the top takes a third round with its route cleanup. Port skew at the top went from 45.9 ps
+at SS and 46.0 ps at FF to 41.4 ps at the worst corner. The top's SDC sets hold uncertainty alone at
+the partitions' clock pins, and a pin's uncertainty replaces its clock's, so the top's own timing
+and its sign-off read the setup checks at the partitions' inputs without the clocks' 25 ps: the least
+of them is +62.4 ps with it (specification 10.2). Setting the clocks' uncertainty back at the lanes'
+pins, with a buffer at each partition pin far from its driver, changed the top's placement and gave
+a tree whose free-running registers' root sat in the channel beside the corner turn; those builds
+were stopped and the changes taken back (run record 022, section 6).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Verdict, revision A | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run, 27 items; release run of runs/019, 28 items); corner turn `SIGNOFF PASS` (record run, 27 items; release run of runs/019, 28 items); top `SIGNOFF OPEN` (27 pass; open: clocks, port skew 45.9 ps at SS and 46.0 ps at FF; ir, pending as a fault of the tool) | `signoff run`, runs/021, runs/020 and runs/019 |
-| Verdict, revision B | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run, 29 items; release run, 30 items); top `SIGNOFF OPEN` (28 pass, frozen, equivalence, DRC, LVS, levels and goals among them; open: clocks and ir, as at the top) | `signoff run`, runs/020 and runs/021 |
-| Setup at SS, sign-off | 0 | lane +5.1 ps, corner turn +9.3 ps, revision B's lane +4.3 ps, top +12.6 ps | `signoff run`, runs/019, runs/020 and runs/021 |
-| Hold at FF, sign-off | 0 | lane +11.7 ps, corner turn +6.2 ps (hold margin 6 ps), revision B's lane +11.8 ps, top +15.8 ps (with 22 ps of hold uncertainty at the partitions' clock pins) | `signoff run`, runs/019, runs/020 and runs/021 |
-| Port skew, every corner | 44.4 ps | lane 42.3 ps, corner turn 29.8 ps, revision B's lane 42.2 ps (SS); top 45.9 ps at SS (1 of 888 port registers), 38.3 ps at TT, 46.0 ps at FF (42 of 888), open (67.2 ps at SS in runs/020) | `signoff run`, runs/019, runs/020 and runs/021 |
-| Clock slew at TT | 60 ps | lane 26.6 ps, corner turn 27.8 ps, top 33.2 ps | `signoff run`, runs/019 and runs/021 |
-| Slew at SS | 320 ps | lane 258.6 ps, corner turn 288.2 ps, top 292.7 ps (clkbuf_0_clk_core/A) | `signoff run`, runs/019 and runs/021 |
-| Setup and hold, flat; stall loop | 0; port budgets at each partition pin (specification 5.3) | open: setup -7.99 ps (SS, u_sequencer.pass_start into lane 0 through hold buffers), hold -2.18 ps (FF, inside lane 2), corner turn conflict pins 104 ps (100); every hold at a partition crossing passes (lanes to the corner turn +16.35 ps); lane conflict pin 60 ps (80), corner turn stall pins 279 ps (330), lane stall pin 352 ps (483.8), stall pin to enables 282 ps (330), loop +113.2 ps derated (runs/020: setup +2.55 ps, hold -1.66 ps, every stall row passing) | checks/flat_timing, runs/021 |
+| Verdict, revision A | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run, 27 items; release run of runs/019, 28 items); corner turn `SIGNOFF PASS` (record run, 27 items; release run of runs/019, 28 items); top `SIGNOFF OPEN` (28 pass; open: ir, pending as a fault of the tool) | `signoff run`, runs/022, runs/020 and runs/019 |
+| Verdict, revision B | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run, 29 items; release run, 30 items); top `SIGNOFF OPEN` (29 pass, frozen, equivalence, clocks, DRC, LVS, levels and goals among them; open: ir, as at the top) | `signoff run`, runs/020 and runs/022 |
+| Setup at SS, sign-off | 0 | lane +5.1 ps, corner turn +9.3 ps, revision B's lane +4.3 ps, top +3.4 ps (s_axis_tvalid to u_sequencer.cycle_count[25]; the partitions' inputs read without the clocks' setup uncertainty, least +62.4 ps with it on the top of runs/021) | `signoff run`, runs/019, runs/020 and runs/022 |
+| Hold at FF, sign-off | 0 | lane +11.7 ps, corner turn +6.2 ps (hold margin 6 ps), revision B's lane +11.8 ps, top +21.8 ps (with 22 ps of hold uncertainty at the partitions' clock pins) | `signoff run`, runs/019, runs/020 and runs/022 |
+| Port skew, every corner | 44.4 ps | lane 42.3 ps, corner turn 29.8 ps, revision B's lane 42.2 ps (SS); top 41.4 ps at the worst corner, every corner and mode passing (45.9 ps at SS and 46.0 ps at FF in runs/021) | `signoff run`, runs/019, runs/020 and runs/022 |
+| Clock slew at TT | 60 ps | lane 26.6 ps, corner turn 27.8 ps, top 35.0 ps | `signoff run`, runs/019 and runs/022 |
+| Slew at SS | 320 ps | lane 258.6 ps, corner turn 288.2 ps, top 292.5 ps (clkbuf_0_clk_core/A) | `signoff run`, runs/019 and runs/022 |
+| Setup and hold, flat; stall loop | 0; port budgets at each partition pin (specification 5.3) | open: setup -18.96 ps (SS, u_stream_out.present_select to m_axis_tdata[73], whose budget the flat check counts from the mean of every register of the flat layout; the top's sign-off reads +10.3 ps), hold -2.20 ps (FF, inside lane 2); every stall row passes: lane conflict pin 60 ps (80), corner turn conflict pins 81 ps (100), corner turn stall pins 257 ps (330), lane stall pin 326 ps (483.8), stall pin to enables 282 ps (330), loop +140.8 ps derated; every hold at a partition crossing passes (lanes to the corner turn +17.84 ps) | checks/flat_timing, runs/022 |
 | Frame cycles without stalls | 31,500 | 30,101 | bench run workload (`FIGURE frame_cycles`) |
 | Conflict stalls per frame | counted by the model | 0 (model and bench agree) | runs/006, bench run workload |
 | Lane read-to-write-back latency | 11 cycles | 10 | lane assertion in every bench run |
@@ -75,8 +77,8 @@ at SS.
 | SLVT share | 32% | lane 13.1%, corner turn 1.6% | floorplan check, runs/019 |
 | Outline, die area | 2:1 within one 0.048 um step, at most 152,000 um2 | 541.104 x 270.576 um (height 0.024 um from 2:1), 146,410 um2 | floorplan check, specification 11.1 |
 | Static IR drop, partition share | 1.0% | lane 0.90%, corner turn 0.80%, revision B's lane 0.90% | `signoff run`, runs/019 and runs/020 |
-| Static IR drop, top share / top plus partition | 2.0% / 3.0% | own check: top at most 1.41% at the partitions' pins (VDD at u_lane0), sum at most 2.31%, pass (planted tenfold partition power caught); sign-off's ir reads 4.09% at one node per partition (pending, 'tool:') | checks/ir_top, runs/021 |
-| Router violations, DRC, LVS | none | lane, corner turn, revision B's lane: 0 router violations, DRC and LVS pass (stock-rule markers aside); top 0 router violations, DRC and LVS pass | `signoff run`, runs/019, runs/020 and runs/021 |
+| Static IR drop, top share / top plus partition | 2.0% / 3.0% | own check: top at most 1.41% at the partitions' pins (VDD at u_lane0), sum at most 2.31%, pass (planted tenfold partition power caught); sign-off's ir reads 4.09% at one node per partition (pending, 'tool:') | checks/ir_top, runs/022 |
+| Router violations, DRC, LVS | none | lane, corner turn, revision B's lane: 0 router violations, DRC and LVS pass (stock-rule markers aside); top and revision B's top 0 router violations, DRC and LVS pass | `signoff run`, runs/019, runs/020 and runs/022 |
 | Bench, coverage, mutants | pass, release bars on the own bench | pass at every level; the partitions' and revision B's lane's release runs pass their bars | CI, `signoff run --release`, runs/019 and runs/020 |
 | Revision B ECO, cells added plus moved | 500 | 177 (176 added, 1 moved, 44 resized in two passes); clock tree, ports, pins and outline unchanged; equivalence with the resynthesized revision B RTL proved | `signoff run` of noe_lane_half_even, runs/020 |
 
@@ -86,27 +88,28 @@ Open items stand in signoff/pending with their figures. The rows of the project'
 keys without a colon; the floorplan check reads its rows (a row may hold for one stage's database)
 and fails on a listed item that passes, and the flat timing row is kept by hand. By class:
 
-- Port skew at the top: 45.9 ps at SS (1 of 888 port registers, u_stream_out.stage_data[252] 45.9 ps
-  after the mean) and 46.0 ps at FF (42, the free-running control registers of u_stream_out and
-  u_sequencer before it), against 44.4 ps; TT passes at 38.3 ps (67.2 ps at SS in runs/020).
-  Sign-off holds the port registers to the mean of every register of the clock (719.7 ps at SS),
-  while the repair rounds' balance took the port registers' own mean (731.5 ps) and the slow
-  corner alone; a round on every register's mean at each corner, with a leaf buffer of their own
-  for the early free-running registers at FF, is what is left (run record 021, section 6).
-  Revision B's top shares it.
-- Flat timing: setup -7.99 ps at SS (u_sequencer.pass_start into lane 0 through hold buffers that
-  the 22 ps hold uncertainty at the partitions' clock pins brought), hold -2.18 ps at FF inside lane
-  2 (its root clock buffer 124.5 ps behind the top's net), the corner turn's conflict pins 104 ps
-  against 100. Every crossing's hold now passes (-1.66 ps in runs/020). An uncertainty sized for
-  each partition, or set at the corner turn's result inputs alone, and a slew bound at the
-  partitions' clock pins are what is left.
+- Flat timing: setup -18.96 ps at SS from u_stream_out.present_select to the output
+  m_axis_tdata[73] (TNS -431 ps on the stream ports' registers that the top's port balance
+  moved). The flat check counts the output's 400 ps budget from the register nearest the mean
+  clock arrival of every register of the flat layout (u_lane2/line_valid[7]), where the top and
+  its sign-off count it from the top's own registers and read +10.3 ps. Hold -2.20 ps at FF
+  inside lane 2, whose root clock buffer takes 124.6 ps behind the top's net to its clock pin,
+  164 um from its driver in the strip; a buffer at the pin was tried with the other SDC of run
+  record 022 and taken back with it. Every stall-loop row and every crossing's hold passes.
+- Setup uncertainty at the partitions' pins: the top's SDC sets hold uncertainty alone there,
+  which leaves the setup checks at the partitions' inputs without the clocks' 25 ps in the top's
+  timing and sign-off (least +62.4 ps with it, on the top of runs/021). Setting it changes the
+  top's placement, and the tree of the one placement tried put the free-running registers' root
+  in the channel beside the corner turn (run record 022, section 6).
 - Utilization: the routed corner turn uses 48.1% of its core against 46% +-2 with 1,235 hold
   buffers at the 6 ps margin; a wider corner turn in a new 2:1 outline is what is left.
 - IR drop at the top: sign-off's ir lumps each partition into one node (tool, see above; tried
-  again with signoff 1.6d in runs/021: 4.09%).
+  again with signoff 1.6d in runs/022: 4.09% on VDD at u_lane2, 3.74% on VSS at u_lane1).
 - The build: one `make signoff` from an empty folder with these scripts, then `make release`.
-- Hand-off views: built for the lane, the corner turn, revision B's lane and the top of run record
-  020 (make views-LEVEL); not made again for the top of run record 021, nor for either revision B top.
+- Hand-off views: built for the lane, the corner turn and revision B's lane from the databases of
+  run record 020 (the partitions of run record 019), and for the top and revision B's top of run
+  record 022 (make views-LEVEL, each with its GDS held by -o in the record folder); the single
+  build from an empty folder has not made them.
 
 Mutants that survive with the top-level bench alone, and why no test reaches them: those of the
 lane and the corner turn act only during a stall, which the full design never has (specification
@@ -119,7 +122,8 @@ partition benches with forced stalls reach the stall arms.
 
 Release 1.0 has not been made: of the five levels the lane, the corner turn and revision B's lane
 pass `signoff run --release` (runs/019 and runs/020); the top and revision B's top do not reach
-`SIGNOFF PASS` (port skew, above). `make release`, after `make signoff`, is the release run.
+`SIGNOFF PASS`, since the tool's lumped IR drop stays open (above). `make release`, after `make
+signoff`, is the release run.
 
 ## Tools
 
