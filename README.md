@@ -116,14 +116,18 @@ lane and the corner turn act only during a stall, which the full design never ha
 4.2), or change a value that is already settled (start flags with a reset value of 1, a beat index
 without the start shortcut, a clock gate stuck open on an empty pipeline); the top's are a
 core-clear synchronizer output, idle clock gates and a kernel write during reads. The extra
-partition benches with forced stalls reach the stall arms.
+partition benches with forced stalls reach the stall arms. Revision B's top's release run of
+runs/022 also lists bit 12 of the constant in lane 2's 'component_value < -CLASS_ONE_LIMIT'
+inverted, which moves the negative class bound by 4,096; the top-level bench does not tell it
+apart, no better test has been written, and it stands as a miss.
 
 ## Release
 
 Release 1.0 has not been made: of the five levels the lane, the corner turn and revision B's lane
-pass `signoff run --release` (runs/019 and runs/020); the top and revision B's top do not reach
-`SIGNOFF PASS`, since the tool's lumped IR drop stays open (above). `make release`, after `make
-signoff`, is the release run.
+pass `signoff run --release` (runs/019 and runs/020). The top's and revision B's top's release runs
+(runs/022, commit 2720726) end `SIGNOFF FAIL` on the tool's lumped IR drop alone (29 and 30 items
+pass), since a release run takes no pending row. `make release`, after `make signoff`, is the
+release run.
 
 ## Tools
 
