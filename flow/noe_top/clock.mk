@@ -3,7 +3,10 @@
 # -----------------------------------------------------------------------------
 # The tree builder balances the partitions' clock pins against the top's
 # registers by the clock tree latency of their views.
-export PRE_CTS_TCL            = $(NOE_ROOT)/flow/lib/cts_prepare.tcl
+export PRE_CTS_TCL            = $(NOE_ROOT)/flow/noe_top/cts_prepare.tcl
+# Free-running registers further above the strip than this (um) join the
+# tree after it is built (flow/noe_top/cts_prepare.tcl)
+export STRIP_REGISTER_REACH   = 20
 export POST_CTS_TCL           = $(NOE_ROOT)/flow/noe_top/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
@@ -22,6 +25,10 @@ export CTS_BUF_DISTANCE       = 60
 # slacks with 50 ps of setup kept back for routing (cts_partition_clocks.tcl)
 export PARTITION_CLOCK_BUFFER        = BUFx12f_ASAP7_75t_L
 export PARTITION_CLOCK_SETUP_RESERVE = 50
+# A pin whose tree driver lies further away gets a buffer of its own at the
+# pin: lane 2's pin hung on a driver 164 um away in run record 021, and flat
+# timing read hold -2.18 ps inside lane 2 behind that net
+export PARTITION_CLOCK_PIN_REACH     = 30
 # Far registers' leaf buffers hang on their own leaf net: fed from the net
 # ahead, they rerouted the trunk nets and cost 33 ps (eco_repair.tcl)
 export FAR_LEAF_FEED = leaf

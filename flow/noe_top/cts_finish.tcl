@@ -25,6 +25,41 @@ source $::env(NOE_ROOT)/flow/lib/far_leaf.tcl
 source $::env(NOE_ROOT)/flow/noe_top/cts_partition_clocks.tcl
 source $::env(NOE_ROOT)/flow/noe_top/cts_scan_order.tcl
 
+# ---- Registers held off the tree ----
+# Each joins the leaf of the nearest free-running register in the strip
+# (cts_prepare.tcl); the far-leaf buffers below then give it a leaf of its
+# own beside it.
+proc rejoin_held_registers {} {
+    set block [ord::get_db_block]
+    set strip {}
+    foreach name $::strip_registers {
+        set inst [$block findInst $name]
+        lassign [[$inst findITerm CLK] getAvgXY] found x y
+        lappend strip [list $x $y [[$inst findITerm CLK] getNet]]
+    }
+    foreach entry $::held_registers {
+        lassign $entry name
+        set iterm [[$block findInst $name] findITerm CLK]
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        set best_distance 1e30
+        foreach register $strip {
+            lassign $register strip_x strip_y strip_net
+            set distance [expr {abs($strip_x - $x) + abs($strip_y - $y)}]
+            if {$distance < $best_distance} {
+                lassign [list $strip_net $distance] best best_distance
+            }
+        }
+        if {$best eq "" || $best eq "NULL"} {
+            utl::error FLW 947 "no free-running leaf for $name"
+        }
+        $iterm connect $best
+        utl::info FLW 948 [format "%s joins %s, %.1f um away" $name [$best getName] \
+            [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
+    }
+}
+rejoin_held_registers
+
 proc tree_stage_far_leaf_buffers {} {
     set kept [expr {[info exists ::env(FAR_LEAF_FEED)] ? $::env(FAR_LEAF_FEED) : ""}]
     set ::env(FAR_LEAF_FEED) ahead

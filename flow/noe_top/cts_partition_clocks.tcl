@@ -282,6 +282,50 @@ proc noe_rehome_partition_clocks {} {
     estimate_parasitics -placement
 }
 
+# A partition's clock pin whose tree driver lies further than
+# PARTITION_CLOCK_PIN_REACH um from it gets a buffer of its own at the pin,
+# so that the partition's clock net, which runs on inside it to its root
+# buffers, is driven from beside the pin, as its own sign-off drives it. In
+# run record 021 lane 2's pin hung on the last buffer of a balancing chain
+# in the strip, 164 um of wire away; its root buffers then took 124.5 and
+# 137.2 ps at FF behind that net, on two branches that part only inside the
+# lane, and flat timing read hold -2.18 ps inside lane 2, where the lane's
+# own sign-off passes.
+proc noe_partition_pin_buffers {block} {
+    set reach  [expr {$::env(PARTITION_CLOCK_PIN_REACH) * [$block getDbUnitsPerMicron]}]
+    set master [[ord::get_db] findMaster $::env(PARTITION_CLOCK_BUFFER)]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name  [$inst getName]
+        set iterm [$inst findITerm clk_core]
+        set net   [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            utl::error FLW 930 "$name/clk_core has no driver"
+        }
+        lassign [$iterm getAvgXY] found x y
+        lassign [$driver getAvgXY] found dx dy
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance <= $reach} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $master "${name}_clock_pin_buffer"]
+        set output [odb::dbNet_create $block "${name}_clock_pin_net"]
+        $output setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $iterm connect $output
+        utl::info FLW 934 [format "%s clock pin %.1f um from its driver %s: a buffer of its own at the pin" \
+            $name [expr {double($distance) / [$block getDbUnitsPerMicron]}] [[$driver getInst] getName]]
+    }
+    estimate_parasitics -placement
+}
+
 # Mean register clock arrival inside a partition at the slow corner (ps),
 # from its view's clock file
 proc noe_partition_mean {master} {
@@ -353,6 +397,7 @@ proc noe_partition_clocks {} {
     set step    5.0
     set limit   400.0
     noe_rehome_partition_clocks
+    noe_partition_pin_buffers $block
     estimate_parasitics -placement
     set groups [noe_crossing_groups $block]
     set rows   [noe_crossing_slacks $groups]
