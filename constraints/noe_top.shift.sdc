@@ -26,8 +26,17 @@ source constraints/noe_partition_views.sdc
 # Port budgets
 # =============================================================================
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk_core]
-set ring [at_mean_arrival clk_ring]
+# The budgets count from the mean clock arrival at the top's own
+# registers, as sign-off reads the top with its partitions as views. The
+# flat check (NOE_FLAT) also holds every partition register, so it picks
+# the reference register among the top's own (noe_flat_reference).
+if {[info exists ::env(NOE_FLAT)]} {
+    set core [noe_flat_reference clk_core]
+    set ring [noe_flat_reference clk_ring]
+} else {
+    set core [at_mean_arrival clk_core]
+    set ring [at_mean_arrival clk_ring]
+}
 set outside [expr {0.6 * $core_period}]
 
 # ---- Scan ----

@@ -126,6 +126,79 @@ if {[llength $parasitics]} {
 }
 
 # =============================================================================
+# Port budget reference
+# =============================================================================
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, which is what its sign-off reads with the partitions as views
+# and what the integration notes give the chip. Flat, the partitions'
+# registers would count too, and the reference moves by tens of ps. The
+# top's SDC calls this in place of at_mean_arrival when NOE_FLAT is set: the
+# register of the top itself whose arrival, midway between early and late,
+# lies nearest the mean of those registers.
+proc noe_flat_reference {clock} {
+    global partitions
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return [list -clock $clock]
+    }
+    set_propagated_clock [all_clocks]
+
+    # Held at 1 while the shift SDC is read, scan_en makes sta block the
+    # clock gates, whose registers then have no arrival. Sign-off clocks
+    # them in shift mode (its reference there is a gated register), so
+    # scan_en is freed while the arrivals are read.
+    set scan_enable [get_ports scan_en]
+    if {$::mode eq "shift"} {
+        unset_case_analysis $scan_enable
+    }
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set name [get_full_name $pin]
+        set inside 0
+        foreach {instance module} $partitions {
+            if {[string match "$instance/*" $name]} {
+                set inside 1
+            }
+        }
+        if {$inside} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            error "noe_flat_reference: $name gives the arrivals '$early' and '$late'"
+        }
+
+        if {abs($early) > 1e9 || abs($late) > 1e9} {
+            error "noe_flat_reference: $name has no $clock arrival"
+        }
+        lappend arrivals [list $name [expr {($early + $late) / 2.0}]]
+    }
+    if {$::mode eq "shift"} {
+        set_case_analysis 1 $scan_enable
+    }
+    if {![llength $arrivals]} {
+        error "noe_flat_reference: no register of the top's own cells on $clock"
+    }
+    set total 0.0
+    foreach entry $arrivals {
+        set total [expr {$total + [lindex $entry 1]}]
+    }
+    set mean [expr {$total / [llength $arrivals]}]
+    set nearest ""
+    foreach entry [lsort -index 0 $arrivals] {
+        lassign $entry name arrival
+        if {$nearest eq "" || abs($arrival - $mean) < $distance} {
+            set nearest  $name
+            set distance [expr {abs($arrival - $mean)}]
+        }
+    }
+    set handle [open [setting OUTPUT]/reference_$clock.txt w]
+    puts $handle [format "reference %s %s %d %.2f %.2f" $clock $nearest [llength $arrivals] $mean $distance]
+    close $handle
+    return [list -clock $clock -reference_pin [get_pins $nearest]]
+}
+
+# =============================================================================
 # Constraints
 # =============================================================================
 # The port budgets measure the built tree only when the clock tree is marked

@@ -145,6 +145,18 @@ def read_insertion(path, warnings):
     return levels
 
 
+def read_references(folder, warnings):
+    references = {}
+    for clock in ("clk_core", "clk_ring"):
+        path = os.path.join(folder, f"reference_{clock}.txt")
+        lines = [line for line in read_text(path, warnings).splitlines() if line.strip()]
+        match = re.fullmatch(r"reference (\S+) (\S+) (\d+) (-?[\d.]+) (-?[\d.]+)", lines[0]) if len(lines) == 1 else None
+        if not match or match.group(1) != clock:
+            raise Failure(f"{path}: expected one reference line for {clock}, read {lines[:2]}")
+        references[clock] = (match.group(2), int(match.group(3)), float(match.group(4)), float(match.group(5)))
+    return references
+
+
 def read_unconstrained(path, warnings):
     count = 0
     names = []
@@ -344,6 +356,7 @@ def build(folder):
                 state["annotation"] = read_annotation(os.path.join(run_folder, "annotation.txt"), warnings)
             if inputs["clocks"] == "propagated":
                 state["insertion"] = read_insertion(os.path.join(run_folder, "clock_insertion.txt"), warnings)
+                state["references"] = read_references(run_folder, warnings)
             if run["stall_loop"]:
                 state["stall"] = stall_loop(os.path.join(run_folder, "stall_loop"), inputs["clocks"], warnings)
             if run["crossings"]:
@@ -514,6 +527,21 @@ def build(folder):
             highs = [levels[level][3] for level in levels]
             report.add(f"   {run['mode']:<6} {run['corner']:<6} {'across levels':<14} {'':>9} {min(lows):>8.1f} "
                        f"{'':>8} {max(highs):>8.1f}   means differ by {max(means) - min(means):.1f}")
+        report.add()
+
+    # ---- Port budget reference ----
+    referenced = [state for state in runs.values() if "references" in state]
+    if referenced:
+        report.add("5  Reference of the top's port budgets (the top's own registers nearest their mean)")
+        report.add()
+        report.add("   In shift mode the arrivals are read with scan_en free, so the gated registers count, as")
+        report.add("   they do in sign-off's reference there.")
+        report.add()
+        report.add(f"   {'mode':<6} {'corner':<6} {'clock':<9} {'registers':>9} {'mean':>8} {'off':>6}  reference pin")
+        for state in referenced:
+            run = state["run"]
+            for clock, (pin, count, mean, distance) in state["references"].items():
+                report.add(f"   {run['mode']:<6} {run['corner']:<6} {clock:<9} {count:>9} {mean:>8.1f} {distance:>6.2f}  {pin}")
         report.add()
 
     # ---- Verdict ----
