@@ -180,7 +180,12 @@ the ring domain is in reset, ring_in_ready and ring_out_valid are 0.
 Core registers are reached through a toggle handshake. The ring end holds the address and data and
 toggles a request, which reaches clk_core through a two-flop synchronizer. The core end performs the
 access in one clk_core cycle, holds the read data and toggles an acknowledge, which returns through a
-two-flop synchronizer. Both ends are cleared while either reset is asserted.
+two-flop synchronizer. Both ends are cleared while either reset is asserted. After a core reset the
+core end stays cleared until the ring end has cleared in answer and released its clear again, and
+the ring end starts no core access until it sees, through its own two-flop synchronizer, that the
+core end has left its clear. A done reply to a core access that meets the end of a core reset
+therefore leaves at least two clk_ring cycles later than the reply to an access taken, with nothing
+pending, in the cycle in which the ring domain stops seeing the core in reset.
 
 3.3  Register Map
 -----------------

@@ -1117,7 +1117,9 @@ result at commit 2add9c9.
 +---------------+----------------------------------------------------------------+----------+
 | core_reset    | rst_core_n alone at 40 ns in load, passes and unload, at 186   | pass     |
 |               | points around ring accesses, an access in the first cycle      |          |
-|               | after it ends.                                                 |          |
+|               | after it ends, and reads at each clk_ring edge as the ring     |          |
+|               | stops seeing it, whose done replies must wait for the core's   |          |
+|               | handshake clear to end.                                        |          |
 +---------------+----------------------------------------------------------------+----------+
 | ring_reset    | rst_ring_n alone at 40 ns in mid-transfer, an access in the    | pass     |
 |               | first cycle after it ends, the frame unaffected.               |          |
@@ -1130,7 +1132,8 @@ result at commit 2add9c9.
 | halfround     | Data with many exact halves, revision A.                       | pass     |
 +---------------+----------------------------------------------------------------+----------+
 | thresholds    | Single components that cross each growth-class limit on either | pass     |
-|               | side in passes 1 to 3.                                         |          |
+|               | side in passes 1 to 3, with a small sample that makes a        |          |
+|               | misjudged class change the output in both revisions.           |          |
 +---------------+----------------------------------------------------------------+----------+
 | ring_traffic  | Every address, back-to-back requests, forwarding by hop count, | pass     |
 |               | replies meeting forwarded words, refusals, ring_out_ready held |          |

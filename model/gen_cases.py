@@ -80,6 +80,11 @@ def thresholds():
     image[40, 3] = FULL_NEGATIVE + 1j * FULL_NEGATIVE
     image[[4, 36], 10] = FULL_POSITIVE + 1j * FULL_NEGATIVE
     image[[20, 52], 10] = FULL_NEGATIVE + 1j * FULL_POSITIVE
+
+    # Without this small sample in lane 1, a class misjudged in pass 3 moves a
+    # shift from pass 4 to pass 5 and leaves the words after pass 5 unchanged
+    # at revision B, so that revision would not show the fault.
+    image[1, 5] = 1001 + 777j
     return [image], random_kernel(rng), 0
 
 

@@ -771,6 +771,7 @@ module noe_top_tb;
     int          ring_release_edges = -1;
     logic [15:0] ring_received[$];
     longint      ring_word_cycle    = 0;
+    longint      ring_request_cycle = 0;
     real         ring_word_ns       = 0.0;
     real         ring_header_ns     = 0.0;
 
@@ -1006,7 +1007,8 @@ module noe_top_tb;
         if (accepted && kind == KIND_WRITE) begin
             ring_put(data, accepted);
         end
-        last_word_cycle = ring_cycle;
+        last_word_cycle    = ring_cycle;
+        ring_request_cycle = last_word_cycle;
         ring_drive_point();
         ring_in_valid = 1'b0;
         if (!accepted) begin
@@ -1549,6 +1551,71 @@ module noe_top_tb;
         end
     endtask
 
+    // A done reply to a read that meets the end of a core reset leaves at least
+    // two clk_ring cycles later than the reply to a read with nothing pending,
+    // taken as the ring stops seeing the reset. The ring starts the access only
+    // once it sees the core end leave its handshake clear, which ends after the
+    // ring's own clear and comes back through two flops.
+    task automatic read_at_clear_end(input int offset, input longint reply_cycles);
+        logic [15:0] data;
+        int          outcome;
+        longint      seen_end_cycle;
+
+        // a value that a stale read would return
+        write_register(ADDRESS_SCRATCH, 16'h6000 + 16'(offset + 8));
+        assert_resets(RESET_CORE);
+        #(MINIMUM_RESET_NS);
+
+        // The pin rises 3 ns after a clk_ring edge, so the core's synchronizer
+        // releases well before the next one and the edge count below holds
+        ring_edge();
+        #(3.0);
+        release_resets(RESET_CORE);
+        fork
+            begin
+                repeat (2) core_edge();
+                repeat (2) ring_edge();
+                seen_end_cycle = ring_cycle;
+            end
+            begin
+                repeat (offset + 1) ring_edge();
+                ring_transaction(KIND_READ, ADDRESS_SCRATCH, 16'h0000, outcome, data);
+            end
+        join
+
+        // outcome, value and reply time
+        if (ring_request_cycle != seen_end_cycle + offset) begin
+            fail($sformatf("read taken %0d clk_ring edges after the core reset was seen to end, expected %0d",
+                           ring_request_cycle - seen_end_cycle, offset));
+        end
+        if (outcome == OUTCOME_LOST || (outcome == OUTCOME_REFUSED && offset > 0)) begin
+            fail($sformatf("read of SCRATCH %0d clk_ring edges after the core reset was seen to end %s",
+                           offset, outcome_name(outcome)));
+        end
+        else if (outcome == OUTCOME_DONE && data != 16'h0000) begin
+            fail($sformatf("SCRATCH read as %h %0d clk_ring edges after the core reset was seen to end",
+                           data, offset));
+        end
+        else if (outcome == OUTCOME_DONE && ring_word_cycle - seen_end_cycle < reply_cycles + 2) begin
+            fail($sformatf("read taken %0d clk_ring edges after the core reset was seen to end replied after %0d cycles, expected at least %0d",
+                           offset, ring_word_cycle - seen_end_cycle, reply_cycles + 2));
+        end
+        wait_core_visible();
+    endtask
+
+    task automatic reads_at_clear_end();
+        logic [15:0] data;
+        longint      reply_cycles;
+
+        // reply time with nothing pending
+        read_register(ADDRESS_SCRATCH, data);
+        reply_cycles = ring_word_cycle - ring_request_cycle;
+
+        for (int offset = -1; offset <= 3; offset++) begin
+            read_at_clear_end(offset, reply_cycles);
+        end
+    endtask
+
     // Reads and writes that stop at the first reply lost to a reset
     task automatic ring_background();
         int          outcome;
@@ -1909,6 +1976,9 @@ module noe_top_tb;
         set_kernel_exponent();
         run_frames(0, 1'b0);
         expect_register(ADDRESS_FRAME_COUNT, 16'(frame_total));
+
+        // reads as the handshake clear ends
+        reads_at_clear_end();
     endtask
 
     task automatic test_ring_reset();

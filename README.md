@@ -111,15 +111,25 @@ and fails on a listed item that passes, and the flat timing row is kept by hand.
   record 022 (make views-LEVEL, each with its GDS held by -o in the record folder); the single
   build from an empty folder has not made them.
 
-Mutants that survive with the top-level bench alone, and why no test reaches them: those of the
-lane and the corner turn act only during a stall, which the full design never has (specification
-4.2), or change a value that is already settled (start flags with a reset value of 1, a beat index
-without the start shortcut, a clock gate stuck open on an empty pipeline); the top's are a
-core-clear synchronizer output, idle clock gates and a kernel write during reads. The extra
-partition benches with forced stalls reach the stall arms. Revision B's top's release run of
-runs/022 also lists bit 12 of the constant in lane 2's 'component_value < -CLASS_ONE_LIMIT'
-inverted, which moves the negative class bound by 4,096; the top-level bench does not tell it
-apart, no better test has been written, and it stands as a miss.
+Mutants of the lane and the corner turn that survive with the top-level bench alone act only during
+a stall, which the full design never has (specification 4.2), or change a value that is already
+settled (start flags with a reset value of 1, a beat index without the start shortcut, a clock gate
+stuck open on an empty pipeline). The extra partition benches with forced stalls reach the stall
+arms. At the top three mutants survive in both revisions. The table below gives the reasoning by
+which no input sequence shows them at the ports; it is an argument from the RTL and the
+specification, not a proof, and the mutants stay listed as survivors.
+
+| Survivor | Why the ports cannot show it |
+|---|---|
+| The clock gate enable of a butterfly register in lane 2 or 3 (the twiddle index, a slice of stage 2) stuck at 1 | The gate's enable is the lane's advance, which is low only between passes and in idle, because no stall reaches the lanes. No valid word is in the pipeline then. The next stage takes the register's value only in the first cycle after such a gap, for an empty slot, whose result leaves with result_valid low. |
+| The kernel store's port_read taken as 0 in the logic of port_write | The two differ only when a kernel beat is written during the pass 14 read. Kernel frames are taken only while no image frame is in progress, and a core reset clears the read, so a kernel write never meets it. |
+
+Two survivors of the release runs of runs/022 are now caught in both revisions. The core_reset run
+times reads against the end of the core's handshake clear (interface specification, section 3.2),
+which catches the core-clear synchronizer output stuck at 0. The thresholds case holds a small
+sample that makes a class misjudged in pass 3 change the output in revision B as well (testbench
+vectors, section 2), which catches bit 12 of the constant in lane 2's
+'component_value < -CLASS_ONE_LIMIT' inverted.
 
 ## Release
 
