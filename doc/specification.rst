@@ -676,8 +676,26 @@ the stream registers, whose paths had been repaired to the early clock (run reco
 of 110 ps took no copy in run record 020 (97 ps on the estimate), and sign-off read the free-running
 port registers 25 to 74 ps before the port registers' mean; at 60 ps three copies (40.5 ps) kept
 the stage's repair at +0.9 ps of setup and +24.0 ps of hold, and at 50 ps four copies ended it at
--7.7 ps and -17.5 ps (run record 021). In the lane, the conflict flag register taps the tree
+-7.7 ps and -17.5 ps (run record 021). Until run record 023 the top counted its 83 clk_ring
+registers, which have no clock gate and a tree of their own, among the free-running registers, and
+their mean came out about 125 ps early; the figures above were read that way. Counting clk_core's
+registers alone, the free-running registers of run record 023's tree came 22.8 ps after the gated
+ones on the estimate, and one buffer of the chain was taken out. Read the old way on the same tree,
+the stage had added four copies, and the first repair round after routing read the free-running
+port registers about 87 ps after the mean of the clock's registers at SS, 81 of them with no
+earlier leaf of their kind within reach. In the lane, the conflict flag register taps the tree
 60 ps early, which gives its data path room inside the conflict pin's budget (section 5.3).
+
+The tree builder roots the free-running registers' subtree at the centre of their bounding box and
+moves the root to the nearest free site. The sequencer's 12 growth and busy registers capture the
+lanes' status at the pins in the west channel, about 110 um above the strip, which puts that
+centre inside lane 2, about as far from the strip as from the channel beside the corner turn.
+Which of the two the root took followed small changes of placement. In run record 022's second
+placement it went to the channel, a leaf in the strip took 260 ps of slew at FF on the estimate,
+and the stage ended with -23.7 ps of hold. The top's free-running registers more than 20 um above
+the strip are therefore kept off the net while the tree is built, and each then joins the leaf of
+the nearest free-running register in the strip, where it gets a leaf buffer of its own as the
+far registers below do. On that placement the root then stands in the strip at (155, 18) um.
 
 The top's tree drives the partitions' clock pins and the top's own registers. The tree builder
 balances a partition's pin by the latest sink of its view (max_clock_tree_path, 503 ps in the corner
@@ -700,7 +718,14 @@ of the 250 ps that its own crossings asked for. A chain can only delay a pin, so
 crossings alone, the shifts clocked lane 2 after the corner turn by about 70 ps on routed builds,
 and its conflict reached the corner turn's pin 132 ps after the corner turn's mean, against 100
 (run records 018 and 019). The top's tree has a repeater every 60 um of its wires,
-because the stream registers follow the south pins over 300 um.
+because the stream registers follow the south pins over 300 um. Before the shifts are chosen, a
+partition pin whose tree driver lies more than 30 um away gets a buffer of its own at the pin, so
+that the partition's clock net, which runs on inside the partition to its root buffers, is driven
+from beside the pin, as the partition's own sign-off drives it. In run record 022 lane 2's pin hung
+on a buffer of a balancing chain in the strip, 164 um of wire away; its root buffers took 124.5 ps
+and 137.2 ps at FF behind that net, on two branches that part only inside the lane, and the flat
+check read hold -2.20 ps and setup -1.88 ps between them, inside lane 2, where the lane's own
+sign-off passes.
 
 Before the chains are set, a partition pin whose clock would have to cross another partition is
 moved to the latest tree net on its own side that is not later than its old driver. The way back
@@ -821,21 +846,18 @@ inputs at nominal delay: the 5% derates on a partition's own capture clock and o
 from the pin are not in them. At the corner turn's unload registers the view's hold check is
 80.7 ps where the corner turn's own derated timer reads 92.6 ps at FF, and the flat check read
 -1.66 ps at three crossings from the lanes' results that the top's timer passed at +20.3 ps (run
-record 021). The top's SDC therefore raises the hold uncertainty at each partition's clock pin
-from the clocks' 10 ps to 22 ps, so that the top's hold repair and its sign-off see those
-crossings as the flat layout has them. Setup at the partitions' inputs is left to the flat check,
-which times the partitions' own cells.
-
-A pin's uncertainty replaces its clock's for setup as well as for hold: set for hold alone, it
-leaves the setup checks at every partition input without the clocks' 25 ps. On the top of run
-record 021 the least setup slack at a partition input was +87.4 ps (lane 0's pass_start) and is
-+62.4 ps with the 25 ps, while the top's worst path (+12.3 ps) ends at its own registers. With
-the clocks' own uncertainty at the lanes' pins and 22 ps of hold at the corner turn's alone, the
-top's placement changed (its timing-driven step reads the setup checks at the lanes' inputs; the
-corner turn's 25 ps of setup made no difference to it), and its tree put the free-running
-registers' root in the channel beside the corner turn, with -23.7 ps of hold left at the tree
-stage and 260 ps of estimated slew at a leaf buffer at FF; those builds were stopped (run record
-022). The record top keeps the SDC of run record 021.
+record 021). These were the only holds that the flat check failed in run record 020, where every
+crossing into a lane held by 87 ps or more. The top's SDC therefore raises the hold uncertainty at
+the corner turn's clock pin from the clocks' 10 ps to 22 ps, so that the top's hold repair and its
+sign-off see those crossings as the flat layout has them. With 22 ps at the lanes' pins as well,
+run record 021's hold repair put two buffers on u_sequencer's pass_start before it crosses to lane
+0 and five on lane 0's conflict, and the flat check read setup -7.99 ps on the first and the
+conflict at the corner turn's pin 104 ps after its mean against 100 ps. A pin's uncertainty
+replaces its clock's for setup too, so the corner turn's pin also takes the clocks' 25 ps of setup
+uncertainty. Set for hold alone at every partition pin in run records 021 and 022, it left the
+setup checks at the partitions' inputs without uncertainty (lane 0's pass_start read +87.4 ps, and
++62.4 ps with it). Setup at the partitions' inputs is also covered by the flat check, which times
+the partitions' own cells.
 
 10.3  Cells and Threshold Voltages
 ----------------------------------

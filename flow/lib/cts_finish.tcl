@@ -100,6 +100,13 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [clock_driver_of $net] eq "NULL"} {
         continue
     }
+
+    # clk_core's registers alone: the top's 83 clk_ring registers have no
+    # gate and a tree of their own, and counted as free-running they put
+    # that mean about 125 ps early
+    if {[lsearch -exact [get_full_name [get_property [get_pins "[$inst getName]/CLK"] clocks]] clk_core] < 0} {
+        continue
+    }
     set name [$net getName]
     if {![dict exists $ungated_nets $name]} {
         dict set ungated_nets $name [clock_ungated $net]

@@ -96,6 +96,11 @@ if {![info exists ::env(ECO_INPUT)]} {
         if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [set net [clock_pin_net $inst]] eq "NULL"} {
             continue
         }
+
+        # clk_core's registers alone (cts_finish.tcl)
+        if {[lsearch -exact [get_full_name [get_property [get_pins "[$inst getName]/CLK"] clocks]] clk_core] < 0} {
+            continue
+        }
         if {![dict exists $paths [$net getName]]} {
             dict set paths [$net getName] [clock_path_of $net]
         }
