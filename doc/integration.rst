@@ -235,16 +235,16 @@ toggle handshake between the ring node and the core registers, with two-flop syn
 and every path between the clocks is bounded to 888.8 ps without the clock trees.
 
 The insertion of clk_core at the register clock pins is listed below in ps (latest arrival, with
-the derates), from the flat timing of run record 022. The partitions' pins are delayed on purpose
+the derates), from the flat timing of run record 023. The partitions' pins are delayed on purpose
 (specification, section 9.4).
 
 =============  =====================  =====================
 Registers      SS, min / mean / max   FF, min / mean / max
 =============  =====================  =====================
-Top            737.4 / 769.0 / 808.5  455.8 / 501.4 / 538.8
-Corner turn    706.9 / 774.6 / 806.4  476.2 / 518.4 / 545.2
-Lanes 0 to 3   649.5 to 793.3         409.6 to 533.7
-All levels     649.5 to 808.5         409.6 to 545.2
+Top            657.1 / 690.2 / 729.4  400.8 / 429.8 / 469.0
+Corner turn    633.9 / 701.6 / 733.4  409.4 / 451.5 / 478.3
+Lanes 0 to 3   591.9 to 738.9         383.2 to 470.6
+All levels     591.9 to 738.9         383.2 to 478.3
 =============  =====================  =====================
 
 No insertion of clk_ring is recorded, and integration must read it from the top's timing.
@@ -294,8 +294,10 @@ The port budgets of the top are listed below (the locked limits and sign-off con
 top, and its SDC by mode). They assume a BUFx2_ASAP7_75t_R driving every input and 10 fF on every
 output, which integration must confirm against the chip's drivers and loads. The delays count from
 the mean clock arrival at the top's registers of the named clock, so the chip's registers at the
-far end must be clocked at that arrival, for clk_core 832.0 ps at SS and 510.3 ps at FF (section
-5.1). Every minimum delay is 0.
+far end must be clocked at that arrival. For clk_core it is 643.4 ps at SS, 487.5 ps at TT and
+402.1 ps at FF, and for clk_ring 108.8 ps, 76.7 ps and 59.3 ps, each register taken midway
+between its early and late arrival (sign-off's clock arrival figures, run record 023); section 5.1
+lists the latest arrivals. Every minimum delay is 0.
 
 ===============================================  ====  ========  ===========  ===============
 Ports                                            Dir   Clock     Mode         Max delay
@@ -377,11 +379,9 @@ The model writer holds the setup and hold checks of a view's inputs at nominal d
 derates of the level's own capture clock and of its data path from the pin are not in them. At
 the corner turn's unload registers the fast view's hold check is 80.7 ps where the corner turn's
 own derated timer reads 92.6 ps (run record 021). The top's SDC raises the hold uncertainty at
-each partition's clock pin from 10 to 22 ps for this (noe_partition_views.sdc). That pin
-uncertainty replaces the clock's for setup as well, so the top's own timing reads the setup checks
-at the partitions' inputs without the clocks' 25 ps; with it, the least of them on the top of run
-record 021 is +62.4 ps (lane 0's pass_start), and the top's worst path ends at its own registers
-(run record 022). A chip-level
+the corner turn's clock pin from 10 to 22 ps for this, and gives that pin the clocks' 25 ps of setup
+uncertainty as well, since a pin's uncertainty replaces its clock's (noe_partition_views.sdc); the
+lanes' pins keep the clocks' own. A chip-level
 timer that reads the top's or a partition's Liberty view should likewise add about 5% of the
 level's clock insertion at FF (the top's clk_core insertion is in its NAME_clock.txt at SS) to the
 hold uncertainty of the level's inputs, and the same to their setup uncertainty at SS.
@@ -391,7 +391,7 @@ hold uncertainty of the level's inputs, and the same to their setup uncertainty 
 
 The design is not signed off. The lane, the corner turn (build of run record 019) and revision B's
 lane (run record 020) end SIGNOFF PASS in their release runs; the top and revision B's top of run
-record 022 pass every item but the tool's lumped IR drop, which stays open as a fault of the tool.
+record 023 pass every item but the tool's lumped IR drop, which stays open as a fault of the tool.
 Only SIGNOFF PASS at every level signs the block off. The open items are listed below, from the
 sign-off pending list and the README's Open section.
 
@@ -400,21 +400,12 @@ Item            Level             Figure
 ==============  ================  ===================================================================
 IR drop         top               sign-off reads each partition as one node, pending as a fault of
                                   the tool; the own check stands in (section 4.2)
-Flat timing     all               setup -18.96 ps at SS at the output m_axis_tdata[73], whose budget
-                                  the flat check counts from the mean of every register of the flat
-                                  layout (the top's sign-off, counting from its own registers,
-                                  reads +10.3 ps); hold -2.20 ps at FF inside lane 2, behind the
-                                  top's 164 um net to lane 2's clock pin (run record 022); every
-                                  stall-loop row and every crossing's hold passes
-Setup at the    top               the top's timing and sign-off read the setup checks at the
-partitions'                       partitions' inputs without the clocks' 25 ps of uncertainty
-inputs                            (section 8); least +62.4 ps with it
 Utilization     corner turn       48.1% against 46% +- 2
 ==============  ================  ===================================================================
 
 The hand-off views of section 8 were made from the databases of run record 020 (the partitions of
 run record 019) for the lane, the corner turn and revision B's lane, and from those of run record
-022 for the top and revision B's top (make views-noe_top and views-noe_top_half_even): GDS, LEF,
+023 for the top and revision B's top (make views-noe_top and views-noe_top_half_even): GDS, LEF,
 Liberty at SS, TT and FF, each written in a session of its own, the netlist, sign-off's SPEF at each
 corner and the SDC of each mode.
 

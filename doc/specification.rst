@@ -681,7 +681,7 @@ registers, which have no clock gate and a tree of their own, among the free-runn
 their mean came out about 125 ps early; the figures above were read that way. Counting clk_core's
 registers alone, the free-running registers of run record 023's tree came 22.8 ps after the gated
 ones on the estimate, and one buffer of the chain was taken out. Read the old way on the same tree,
-the stage had added four copies, and the first repair round after routing read the free-running
+the stage had added three copies, and the first repair round after routing read the free-running
 port registers about 87 ps after the mean of the clock's registers at SS, 81 of them with no
 earlier leaf of their kind within reach. In the lane, the conflict flag register taps the tree
 60 ps early, which gives its data path room inside the conflict pin's budget (section 5.3).
@@ -1060,7 +1060,9 @@ SS at one stream output register and 46.0 ps at FF at 42 free-running port regis
 u_stream_out and u_sequencer, which lead the gated registers by about 22 ps at SS and 46 ps at FF,
 with no free-running leaf within reach that is later at FF. In run record 022 the rounds moved 7
 port registers onto leaves and put 49 behind 7 delay buffers (one of them behind two), and sign-off
-read 41.4 ps at the worst corner. Below sign-off's 44.4 ps, the bound of 40 ps covers the rounds'
+read 41.4 ps at the worst corner. In run record 023, with the free-running registers' chain set on
+clk_core's registers alone (section 9.4), the rounds moved 7, 0 and 4 port registers and put none
+behind a delay buffer, and sign-off read 36.6 ps. Below sign-off's 44.4 ps, the bound of 40 ps covers the rounds'
 own reading, which lay within 3 ps of sign-off's, and leaves alone the port registers between 35
 and 40 ps, whose paths would each lose a buffer's delay. The top's repair rounds also move the
 cells that they add as its placement does (section 11.1); a cell that was there before the round
@@ -1206,10 +1208,11 @@ noe_lane_half_even and noe_top_half_even.
 | Four-state reset           | No control output unknown after reset, run on the  | pass, in CI              |
 | simulation                 | project's bank model.                              |                          |
 +----------------------------+----------------------------------------------------+--------------------------+
-| Flat timing                | Stall loop at each partition pin and derated loop  | fails: setup -7.95 ps,   |
-|                            | slack, crossings between partitions, hold at FF,   | hold -11.48 ps, the      |
-|                            | clk_core insertion of each level and its spread.   | corner turn's conflict   |
-|                            |                                                    | pins (run record 019)    |
+| Flat timing                | Stall loop at each partition pin and derated loop  | pass: setup +8.90 ps,    |
+|                            | slack, crossings between partitions, hold at FF,   | hold +6.15 ps, loop      |
+|                            | clk_core insertion of each level and its spread.   | +196.2 ps (run record    |
+|                            | The top's port budgets count from its own          | 023)                     |
+|                            | registers' mean, as in its sign-off.               |                          |
 +----------------------------+----------------------------------------------------+--------------------------+
 | Floorplan checks           | Utilization within 2 points, keep-outs, pin edges, | in CI; on the routed     |
 |                            | macro orientation, chains, routing layers, the     | levels pass but for the  |
@@ -1219,8 +1222,8 @@ noe_lane_half_even and noe_top_half_even.
 |                            |                                                    |                          |
 +----------------------------+----------------------------------------------------+--------------------------+
 | Top IR drop at the         | The top's share from the bumps to the partitions'  | pass: top at most 1.41%, |
-| partition pins             | M6 pins (section 12), and its sum with each        | sum at most 1.95%        |
-|                            | partition's own drop.                              | (run record 016)         |
+| partition pins             | M6 pins (section 12), and its sum with each        | sum at most 2.31%        |
+|                            | partition's own drop.                              | (run record 023)         |
 +----------------------------+----------------------------------------------------+--------------------------+
 
 13.4  RTL Freeze

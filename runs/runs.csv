@@ -80,3 +80,8 @@ route,noe_top,-0.7,-1.1,,0,0,,7ae4cd4
 route,noe_top,5.0,,21.1,0,0,,6f005b5
 signoff,noe_top,3.4,,21.8,,0,3365,2720726
 signoff,noe_top_half_even,3.4,,21.8,,0,3365,2720726
+cts,noe_top,0.8,,-16.4,,,,28c92d0
+cts,noe_top,1.3,,24.7,,,,f5433d0
+route,noe_top,5.7,,16.2,0,0,,f5433d0
+signoff,noe_top,8.9,,20.0,,0,3330,f5433d0
+signoff,noe_top_half_even,8.9,,20.0,,0,3330,f5433d0

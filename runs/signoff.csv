@@ -44,33 +44,33 @@ noe_lane_half_even,timed_endpoints,11418
 noe_lane_half_even,wire_length_um,225090
 noe_top,bench_frame_cycles,30101
 noe_top,bench_stall_cycles,0
-noe_top,cell_area_um2,3365.12
+noe_top,cell_area_um2,3329.81
 noe_top,core_area_um2,144635
 noe_top,die_area_um2,146410
 noe_top,excepted_endpoints,1378
 noe_top,exceptions,18
 noe_top,frame_cycles_without_stalls,30101
-noe_top,hold_slack_ns,0.021769
+noe_top,hold_slack_ns,0.019996
 noe_top,max_delays_ns,0.8888
 noe_top,period_ns,0.8888
-noe_top,power_mw,298.327
-noe_top,setup_slack_ns,0.00336
+noe_top,power_mw,298.139
+noe_top,setup_slack_ns,0.0089
 noe_top,synth_cells,11777
 noe_top,timed_endpoints,22988
-noe_top,wire_length_um,221515
+noe_top,wire_length_um,221967
 noe_top_half_even,bench_frame_cycles,30101
 noe_top_half_even,bench_stall_cycles,0
-noe_top_half_even,cell_area_um2,3365.12
+noe_top_half_even,cell_area_um2,3329.81
 noe_top_half_even,core_area_um2,144635
 noe_top_half_even,die_area_um2,146410
 noe_top_half_even,excepted_endpoints,1378
 noe_top_half_even,exceptions,18
 noe_top_half_even,frame_cycles_without_stalls,30101
-noe_top_half_even,hold_slack_ns,0.021769
+noe_top_half_even,hold_slack_ns,0.019996
 noe_top_half_even,max_delays_ns,0.8888
 noe_top_half_even,period_ns,0.8888
-noe_top_half_even,power_mw,298.474
-noe_top_half_even,setup_slack_ns,0.00336
+noe_top_half_even,power_mw,298.287
+noe_top_half_even,setup_slack_ns,0.0089
 noe_top_half_even,synth_cells,11777
 noe_top_half_even,timed_endpoints,22988
-noe_top_half_even,wire_length_um,221515
+noe_top_half_even,wire_length_um,221967

@@ -9,65 +9,64 @@ and noe_top. doc/specification.rst is the datasheet, doc/interface.rst the port 
 reference, doc/design_review.rst the review table, doc/integration.rst the datasheet for chip
 integration.
 
-The routed top of runs/022, drawn by flow/lib/placement_picture.py from its final database
+The routed top of runs/023, drawn by flow/lib/placement_picture.py from its final database
 (partitions in blue, the top's own cells in grey, in the south strip and the channels):
 
 ![Routed top](runs/images/noe_top_route.png)
 
 ## Status
 
-Closed: the second review's cases on the register ring, the M7 track check of the second review,
-the trial netlist, the first full pass, and the top's port skew. Open: closure to `SIGNOFF PASS` at
-every level, and revision B with its release 1.0, which has not been made. The lane, the corner
-turn and revision B's lane are signed off (`SIGNOFF PASS` in their release runs); the top and
-revision B's top are not: each ends `SIGNOFF OPEN` with every item passing but the tool's lumped IR
-drop (28 and 29 items pass), which stays open as a fault of the tool, so the design is not signed
-off. The project's own flat timing check fails two rows (below).
+Closed: the second review's cases on the register ring, the M7 track check of the second review, the
+trial netlist, the first full pass, the top's port skew, and flat timing across the hierarchy. Open:
+closure to `SIGNOFF PASS` at every level, and revision B with its release 1.0, which has not been
+made. The lane, the corner turn and revision B's lane are signed off (`SIGNOFF PASS` in their
+release runs); the top and revision B's top are not: each ends `SIGNOFF OPEN` with every item
+passing but the tool's lumped IR drop (28 and 29 items pass), which stays open as a fault of the
+tool, so the design is not signed off. The project's own checks pass on the routed top, flat timing
+among them.
 
-Where the figures come from. The partitions are those of run record 019, the first build of
-these scripts from an empty folder, at 8 threads (partition inputs of commit 71b040e, their third
-repair round at ef1c098, the corner turn's fourth round at 968f3f5); their `signoff run --record`
-was made at commit aab5911 (run record 020) and their release runs are those of run record 019.
-Run record 021 built the partitions again from an empty folder at commit d1b744c: their views,
-netlists and DEF are byte for byte those of run record 019; sign-off takes a partition's run only
-for the layout that it was made on, so the record folder keeps run record 019's databases with
-their runs. Revision B's lane is that of run record 020 (`make eco-noe_lane` at 76fbee0). The top
-comes from run record 022, made by `make -f flow/flow.mk flow-noe_top-final` with the partitions'
-views held: floorplan and placement of run record 021 (commit 571d783), the tree stage again at
-7ae4cd4 (same figures as run record 021), routing at 7ae4cd4, the threshold swap, its three repair
-rounds and the finish at 6f005b5; revision B's top by `make eco-noe_top` at 2720726. Their `signoff
-run --record` and `--release` runs and the top's drop check ran at 2720726 with its pending rows;
-the flat check and the top's floorplan and scan checks at 6f005b5, which differs from 2720726 in
-the pending list alone. The single `make signoff` from an empty folder has not been run with these
-scripts (the partitions were, in run record 021; the top and revision B were made in steps).
-runs/signoff.csv holds the runs' figures. Every miss is listed in signoff/pending with its figure
-and cause. The top's ir item is pending as a fault of the tool ('tool:'): sign-off lumps each
-partition into one node, and the project's own check checks/ir_top stands in for it. Figures on
-the typical-only bank view (bank paths, power, IR drop) are estimates.
+Where the figures come from. The partitions are those of run record 019, the first build of these
+scripts from an empty folder, at 8 threads (partition inputs of commit 71b040e, their third repair
+round at ef1c098, the corner turn's fourth round at 968f3f5); their `signoff run --record` was made
+at commit aab5911 (run record 020), and their release runs ran again in run record 023 with the
+present bench. Run record 021 built the partitions again from an empty folder at commit d1b744c:
+their views, netlists and DEF are byte for byte those of run record 019; sign-off takes a
+partition's run only for the layout that it was made on, so the record folder keeps run record 019's
+databases with their runs. Revision B's lane is that of run record 020 (`make eco-noe_lane` at
+76fbee0). The top comes from run record 023, made by `make -f flow/flow.mk flow-noe_top-final` with
+the partitions' views held, from synthesis at 28c92d0 and again from the tree stage at f5433d0
+(tree, routing, threshold swap, three repair rounds and finish); revision B's top by `make
+eco-noe_top` there. Their `signoff run --record` and `--release` runs, the flat check and the top's
+floorplan, scan and drop checks ran at f5433d0 in the record folder. The single `make signoff` from
+an empty folder has not been run with these scripts (the partitions were, in run record 021; the top
+and revision B were made in steps). runs/signoff.csv holds the runs' figures. Every miss is listed
+in signoff/pending with its figure and cause. The top's ir item is pending as a fault of the tool
+('tool:'): sign-off lumps each partition into one node, and the project's own check checks/ir_top
+stands in for it. Figures on the typical-only bank view (bank paths, power, IR drop) are estimates.
 
-What changed since run record 021: the top's repair rounds balance its port registers at SS and FF
-against the mean of every register of the clock, as sign-off reads port skew (port_clock_balance.tcl):
-a port register more than 40 ps from it moves onto a leaf of its gate nearer the mean, or, early at
-every corner, goes with its leaf's other early port registers behind a delay buffer fed from that
-leaf; the top takes a third round with its route cleanup. Port skew at the top went from 45.9 ps
-at SS and 46.0 ps at FF to 41.4 ps at the worst corner. The top's SDC sets hold uncertainty alone at
-the partitions' clock pins, and a pin's uncertainty replaces its clock's, so the top's own timing
-and its sign-off read the setup checks at the partitions' inputs without the clocks' 25 ps: the least
-of them is +62.4 ps with it (specification 10.2). Setting the clocks' uncertainty back at the lanes'
-pins, with a buffer at each partition pin far from its driver, changed the top's placement and gave
-a tree whose free-running registers' root sat in the channel beside the corner turn; those builds
-were stopped and the changes taken back (run record 022, section 6).
+What changed since run record 022: the top's tree stage holds the sequencer's 12 growth and
+busy registers, which sit by the lanes' status pins 110 um above the strip, off the tree while it
+is built, because they put the centre of the free-running registers' bounding box, where the tree
+builder roots their subtree, inside lane 2 and the root then went to the channel or the strip with
+small changes of placement. The tree stage and the first repair round count clk_core's registers
+alone when they balance the free-running registers against the gated ones; the ring's 83
+registers had put that mean about 125 ps early. The corner turn's clock pin takes the clocks' 25 ps
+of setup uncertainty with its 22 ps of hold, and the lanes' pins the clocks' own, so the top's
+timing and sign-off read setup at the partitions' inputs with uncertainty again; a partition clock
+pin more than 30 um from its tree driver gets a buffer of its own. The flat check counts the top's
+port budgets from the top's own registers, as its sign-off and the integration notes do. The
+top-level bench catches two more mutants (runs/023, section 6).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Verdict, revision A | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run, 27 items; release run of runs/019, 28 items); corner turn `SIGNOFF PASS` (record run, 27 items; release run of runs/019, 28 items); top `SIGNOFF OPEN` (28 pass; open: ir, pending as a fault of the tool) | `signoff run`, runs/022, runs/020 and runs/019 |
-| Verdict, revision B | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run, 29 items; release run, 30 items); top `SIGNOFF OPEN` (29 pass, frozen, equivalence, clocks, DRC, LVS, levels and goals among them; open: ir, as at the top) | `signoff run`, runs/020 and runs/022 |
-| Setup at SS, sign-off | 0 | lane +5.1 ps, corner turn +9.3 ps, revision B's lane +4.3 ps, top +3.4 ps (s_axis_tvalid to u_sequencer.cycle_count[25]; the partitions' inputs read without the clocks' setup uncertainty, least +62.4 ps with it on the top of runs/021) | `signoff run`, runs/019, runs/020 and runs/022 |
-| Hold at FF, sign-off | 0 | lane +11.7 ps, corner turn +6.2 ps (hold margin 6 ps), revision B's lane +11.8 ps, top +21.8 ps (with 22 ps of hold uncertainty at the partitions' clock pins) | `signoff run`, runs/019, runs/020 and runs/022 |
-| Port skew, every corner | 44.4 ps | lane 42.3 ps, corner turn 29.8 ps, revision B's lane 42.2 ps (SS); top 41.4 ps at the worst corner, every corner and mode passing (45.9 ps at SS and 46.0 ps at FF in runs/021) | `signoff run`, runs/019, runs/020 and runs/022 |
-| Clock slew at TT | 60 ps | lane 26.6 ps, corner turn 27.8 ps, top 35.0 ps | `signoff run`, runs/019 and runs/022 |
-| Slew at SS | 320 ps | lane 258.6 ps, corner turn 288.2 ps, top 292.5 ps (clkbuf_0_clk_core/A) | `signoff run`, runs/019 and runs/022 |
-| Setup and hold, flat; stall loop | 0; port budgets at each partition pin (specification 5.3) | open: setup -18.96 ps (SS, u_stream_out.present_select to m_axis_tdata[73], whose budget the flat check counts from the mean of every register of the flat layout; the top's sign-off reads +10.3 ps), hold -2.20 ps (FF, inside lane 2); every stall row passes: lane conflict pin 60 ps (80), corner turn conflict pins 81 ps (100), corner turn stall pins 257 ps (330), lane stall pin 326 ps (483.8), stall pin to enables 282 ps (330), loop +140.8 ps derated; every hold at a partition crossing passes (lanes to the corner turn +17.84 ps) | checks/flat_timing, runs/022 |
+| Verdict, revision A | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run, 27 items; release run of runs/023, 28 items); corner turn `SIGNOFF PASS` (record run, 27 items; release run of runs/023, 28 items); top `SIGNOFF OPEN` (28 pass; open: ir, pending as a fault of the tool) | `signoff run`, runs/023 and runs/020 |
+| Verdict, revision B | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run, 29 items; release run of runs/023, 30 items); top `SIGNOFF OPEN` (29 pass, frozen, equivalence, clocks, DRC, LVS, levels and goals among them; open: ir, as at the top) | `signoff run`, runs/020 and runs/023 |
+| Setup at SS, sign-off | 0 | lane +5.1 ps, corner turn +9.3 ps, revision B's lane +4.3 ps, top +8.9 ps (s_axis_tuser to u_stream_in.beat_count[0]; the partitions' inputs with the clocks' setup uncertainty) | `signoff run`, runs/019, runs/020 and runs/023 |
+| Hold at FF, sign-off | 0 | lane +11.7 ps, corner turn +6.2 ps (hold margin 6 ps), revision B's lane +11.8 ps, top +20.0 ps (with 22 ps of hold uncertainty at the corner turn's clock pin) | `signoff run`, runs/019, runs/020 and runs/023 |
+| Port skew, every corner | 44.4 ps | lane 42.3 ps, corner turn 29.8 ps, revision B's lane 42.2 ps (SS); top 36.6 ps at the worst corner, every corner and mode passing (41.4 ps in runs/022) | `signoff run`, runs/019, runs/020 and runs/023 |
+| Clock slew at TT | 60 ps | lane 26.6 ps, corner turn 27.8 ps, top 53.8 ps (u_stream_out.stage_data[266], moved onto another leaf of its gate by the port balance; 35.0 ps in runs/022) | `signoff run`, runs/019 and runs/023 |
+| Slew at SS | 320 ps | lane 258.6 ps, corner turn 288.2 ps, top 278.7 ps (_15882_/Y) | `signoff run`, runs/019 and runs/023 |
+| Setup and hold, flat; stall loop | 0; port budgets at each partition pin (specification 5.3) | pass: setup +8.90 ps (SS), hold +6.15 ps (FF), the top's port budgets counted from its own registers as in its sign-off; lane conflict pin 48 ps (80), corner turn conflict pins 40 ps (100), corner turn stall pins 208 ps (330), lane stall pin 273 ps (483.8), stall pin to enables 281 ps (330), loop +196.2 ps derated; hold at partition crossings at least +17.05 ps | checks/flat_timing, runs/023 |
 | Frame cycles without stalls | 31,500 | 30,101 | bench run workload (`FIGURE frame_cycles`) |
 | Conflict stalls per frame | counted by the model | 0 (model and bench agree) | runs/006, bench run workload |
 | Lane read-to-write-back latency | 11 cycles | 10 | lane assertion in every bench run |
@@ -77,38 +76,28 @@ were stopped and the changes taken back (run record 022, section 6).
 | SLVT share | 32% | lane 13.1%, corner turn 1.6% | floorplan check, runs/019 |
 | Outline, die area | 2:1 within one 0.048 um step, at most 152,000 um2 | 541.104 x 270.576 um (height 0.024 um from 2:1), 146,410 um2 | floorplan check, specification 11.1 |
 | Static IR drop, partition share | 1.0% | lane 0.90%, corner turn 0.80%, revision B's lane 0.90% | `signoff run`, runs/019 and runs/020 |
-| Static IR drop, top share / top plus partition | 2.0% / 3.0% | own check: top at most 1.41% at the partitions' pins (VDD at u_lane0), sum at most 2.31%, pass (planted tenfold partition power caught); sign-off's ir reads 4.09% at one node per partition (pending, 'tool:') | checks/ir_top, runs/022 |
-| Router violations, DRC, LVS | none | lane, corner turn, revision B's lane: 0 router violations, DRC and LVS pass (stock-rule markers aside); top and revision B's top 0 router violations, DRC and LVS pass | `signoff run`, runs/019, runs/020 and runs/022 |
-| Bench, coverage, mutants | pass, release bars on the own bench | pass at every level; the partitions' and revision B's lane's release runs pass their bars | CI, `signoff run --release`, runs/019 and runs/020 |
+| Static IR drop, top share / top plus partition | 2.0% / 3.0% | own check: top at most 1.41% at the partitions' pins (VDD at u_lane0), sum at most 2.31%, pass (planted tenfold partition power caught); sign-off's ir reads 4.09% at one node per partition (pending, 'tool:') | checks/ir_top, runs/023 |
+| Router violations, DRC, LVS | none | lane, corner turn, revision B's lane: 0 router violations, DRC and LVS pass (stock-rule markers aside); top and revision B's top 0 router violations, DRC and LVS pass | `signoff run`, runs/019, runs/020 and runs/023 |
+| Bench, coverage, mutants | pass, release bars on the own bench | pass at every level; the partitions' and revision B's lane's release runs pass their bars; the top-level bench kills 28 of 30 mutants at the top at both revisions (three survivors listed below) | CI, `signoff run --release`, runs/019, runs/020 and runs/023 |
 | Revision B ECO, cells added plus moved | 500 | 177 (176 added, 1 moved, 44 resized in two passes); clock tree, ports, pins and outline unchanged; equivalence with the resynthesized revision B RTL proved | `signoff run` of noe_lane_half_even, runs/020 |
 
 ## Open
 
 Open items stand in signoff/pending with their figures. The rows of the project's own checks have
 keys without a colon; the floorplan check reads its rows (a row may hold for one stage's database)
-and fails on a listed item that passes, and the flat timing row is kept by hand. By class:
+and fails on a listed item that passes. By class:
 
-- Flat timing: setup -18.96 ps at SS from u_stream_out.present_select to the output
-  m_axis_tdata[73] (TNS -431 ps on the stream ports' registers that the top's port balance
-  moved). The flat check counts the output's 400 ps budget from the register nearest the mean
-  clock arrival of every register of the flat layout (u_lane2/line_valid[7]), where the top and
-  its sign-off count it from the top's own registers and read +10.3 ps. Hold -2.20 ps at FF
-  inside lane 2, whose root clock buffer takes 124.6 ps behind the top's net to its clock pin,
-  164 um from its driver in the strip; a buffer at the pin was tried with the other SDC of run
-  record 022 and taken back with it. Every stall-loop row and every crossing's hold passes.
-- Setup uncertainty at the partitions' pins: the top's SDC sets hold uncertainty alone there,
-  which leaves the setup checks at the partitions' inputs without the clocks' 25 ps in the top's
-  timing and sign-off (least +62.4 ps with it, on the top of runs/021). Setting it changes the
-  top's placement, and the tree of the one placement tried put the free-running registers' root
-  in the channel beside the corner turn (run record 022, section 6).
 - Utilization: the routed corner turn uses 48.1% of its core against 46% +-2 with 1,235 hold
   buffers at the 6 ps margin; a wider corner turn in a new 2:1 outline is what is left.
 - IR drop at the top: sign-off's ir lumps each partition into one node (tool, see above; tried
-  again with signoff 1.6d in runs/022: 4.09% on VDD at u_lane2, 3.74% on VSS at u_lane1).
+  again with signoff 1.6d on the top of runs/022 and in the record run of runs/023: 4.09% on VDD
+  at u_lane2, 3.74% on VSS at u_lane1).
 - The build: one `make signoff` from an empty folder with these scripts, then `make release`.
+  The partitions were built from an empty folder in run record 021 and the top from synthesis in
+  run record 023, in separate steps; the single run takes about seven hours.
 - Hand-off views: built for the lane, the corner turn and revision B's lane from the databases of
   run record 020 (the partitions of run record 019), and for the top and revision B's top of run
-  record 022 (make views-LEVEL, each with its GDS held by -o in the record folder); the single
+  record 023 (make views-LEVEL, each with its GDS held by -o in the record folder); the single
   build from an empty folder has not made them.
 
 Mutants of the lane and the corner turn that survive with the top-level bench alone act only during
@@ -124,7 +113,8 @@ specification, not a proof, and the mutants stay listed as survivors.
 | The clock gate enable of a butterfly register in lane 2 or 3 (the twiddle index, a slice of stage 2) stuck at 1 | The gate's enable is the lane's advance, which is low only between passes and in idle, because no stall reaches the lanes. No valid word is in the pipeline then. The next stage takes the register's value only in the first cycle after such a gap, for an empty slot, whose result leaves with result_valid low. |
 | The kernel store's port_read taken as 0 in the logic of port_write | The two differ only when a kernel beat is written during the pass 14 read. Kernel frames are taken only while no image frame is in progress, and a core reset clears the read, so a kernel write never meets it. |
 
-Two survivors of the release runs of runs/022 are now caught in both revisions. The core_reset run
+Two survivors of the release runs of runs/022 are now caught in both revisions (release runs of
+runs/023). The core_reset run
 times reads against the end of the core's handshake clear (interface specification, section 3.2),
 which catches the core-clear synchronizer output stuck at 0. The thresholds case holds a small
 sample that makes a class misjudged in pass 3 change the output in revision B as well (testbench
@@ -133,11 +123,14 @@ vectors, section 2), which catches bit 12 of the constant in lane 2's
 
 ## Release
 
-Release 1.0 has not been made: of the five levels the lane, the corner turn and revision B's lane
-pass `signoff run --release` (runs/019 and runs/020). The top's and revision B's top's release runs
-(runs/022, commit 2720726) end `SIGNOFF FAIL` on the tool's lumped IR drop alone (29 and 30 items
-pass), since a release run takes no pending row. `make release`, after `make signoff`, is the
-release run.
+Release 1.0 has not been made. `signoff run --release` of every level ran at commit f5433d0 in
+the record folder of runs/023: the lane, the corner turn and revision B's lane end `SIGNOFF PASS`
+(28, 28 and 30 items) on the databases of runs/019 and runs/020 with the present bench; the top
+and revision B's top end `SIGNOFF FAIL` on the tool's lumped IR drop alone (29 and 30 items pass),
+since a release run takes no pending row. Every other item passes at the release bars, the
+mutants of the top-level bench among them (28 of 30 at the top at both revisions, 26 of 30 in the
+lane, 27 of 30 in the corner turn and in revision B's lane). `make release`, after `make signoff`,
+is the release run.
 
 ## Tools
 
@@ -173,7 +166,7 @@ build/ holds every generated file; it starts empty in a fresh clone.
 | rtl/ | SystemVerilog, one module per file (noe_twiddle_rom.sv is generated by model/gen_twiddle.py) |
 | tb/, tests/ | top-level bench, lane and corner-turn benches, simulation models; tests/cases holds vectors generated by model/gen_cases.py |
 | model/ | bit-exact and stall-exact reference model and generators |
-| constraints/ | SDC by level and mode; the top's hold uncertainty at the partitions' clock pins (noe_partition_views.sdc) |
+| constraints/ | SDC by level and mode; the top's uncertainty at the corner turn's clock pin (noe_partition_views.sdc) |
 | flow/ | stage scripts, floorplans and settings of each level |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | checks/ | the project's own checks: scan shift, four-state reset, flat timing, placement IR estimate, the top's IR drop at the partitions' pins |
