@@ -724,8 +724,9 @@ that the partition's clock net, which runs on inside the partition to its root b
 from beside the pin, as the partition's own sign-off drives it. In run record 022 lane 2's pin hung
 on a buffer of a balancing chain in the strip, 164 um of wire away; its root buffers took 124.5 ps
 and 137.2 ps at FF behind that net, on two branches that part only inside the lane, and the flat
-check read hold -2.20 ps and setup -1.88 ps between them, inside lane 2, where the lane's own
-sign-off passes.
+check read hold -2.20 ps between them, inside lane 2, where the lane's own sign-off passes, and
+setup -1.88 ps inside lane 2 as well. With the buffer at the pin both were gone in run record
+023.
 
 Before the chains are set, a partition pin whose clock would have to cross another partition is
 moved to the latest tree net on its own side that is not later than its old driver. The way back

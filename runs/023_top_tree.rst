@@ -134,8 +134,10 @@ record 022's levels, before and after:
 
 The rows left failing were both inside lane 2: setup from lane_index_q[0]
 to the twiddle register wr[12] and hold from u_line.g_slice[2].slice_q[90]
-to unload_beat[3]/SI, between branches that part inside the lane behind
-the 164 um net to its clock pin (section 4).
+to unload_beat[3]/SI, behind the 164 um net to its clock pin (section 4).
+That the net causes the setup miss as well as the hold miss was not shown
+path by path; on this run record's top, with the pin buffers, both are
+gone (section 8).
 
 6 Mutant survivors
 ------------------
@@ -258,8 +260,8 @@ bench's two kills are at the top.
 11 Continuous integration
 -------------------------
 
-``.ci/run`` on a clean clone of c5c956b, empty HOME: 4 passed, 0 failed.
-
+``.ci/run`` on clean clones of c5c956b and 79d4183, empty HOME: 4 passed,
+0 failed each.
 
 12 Not done
 -----------
@@ -278,6 +280,9 @@ bench's two kills are at the top.
 - The clock slew at the top, 53.8 ps against 60 ps at TT, is closer to
   its limit than before; the leaf that the port balance loaded was not
   examined further.
+- The message of commit f5433d0 says that the first tree stage added four
+  copies to the chain; its log shows three (31 chain buffers and three
+  copies, the 34 that the first round read).
 - The clock.mk comment on FREE_RUNNING_MAX_LEAD gives the earlier runs'
   figures, which were read with the ring's registers among the free-running
   ones (specification 9.4); it was left as it is, since a change to the
