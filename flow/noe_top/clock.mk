@@ -47,7 +47,12 @@ export ECO_MOVES_TCL = $(NOE_ROOT)/flow/noe_top/place_channels.tcl
 # before to 21 ps after the mean of the clock's registers at SS, but up to
 # 46 ps before it at FF. At most 50 ps (four copies) ended the stage's
 # repair at -7.7 ps of setup and -17.5 ps of hold, at most 60 ps at +0.9
-# ps and +24.0 ps (run record 021; cts_finish.tcl)
+# ps and +24.0 ps (run record 021; cts_finish.tcl). Those leads counted
+# the ring's 83 registers, which have no gate, as free-running, which put
+# the free-running mean about 125 ps early. Counted on clk_core's
+# registers alone (run record 023), the stage took one copy out of the
+# chain (741.7 ps against the gated registers' 735.2 ps on the estimate)
+# and its repair ended at +1.26 ps of setup and +24.67 ps of hold.
 export FREE_RUNNING_MAX_LEAD = 60
 # The stall loop's budgets at the partition pins, from each partition's mean
 # register clock (specification 5.3; the partitions' SDC): the corner turn's
