@@ -148,7 +148,7 @@ reason = "scan inputs, constant in the functional mode; shift is timed in the sh
 # Goals
 # =============================================================================
 # The die derived from the routed partitions and the utilization targets
-# (specification, section 11.1): 545.424 x 272.688 um
+# (specification, section 11.1): 541.104 x 270.576 um
 [[goal]]
 figure = "die_area_um2"
-max    = 148731
+max    = 146410

@@ -44,14 +44,14 @@ export ABC_AREA               = 1
 # =============================================================================
 # Floorplan
 # =============================================================================
-# Two lanes and a channel high. 117.072 um wide, 46% of the core held the
-# first synthesis with its scan flops, banks and taps (run record 001); the
-# routed corner turn used 48.1% of that core with its port, repair and hold
-# buffers (run record 019). 4.32 um wider (ten steps of 0.432 um, where the
-# sites and the vertical tracks meet) brings those cells to 46.4% and keeps
-# the top 2:1 with a strip on the M4 and M6 grid (specification, section 11.1).
-export DIE_AREA           = 0 0 121.392 240.960
-export CORE_AREA          = 1.080 1.080 120.312 239.760
+# Two lanes and a channel high; 46% of the core holds the first synthesis
+# with its scan flops, banks and taps (run record 001). Routed, 48.1% of it
+# is used (run record 019). 4.32 um wider, the routed corner turn used
+# 46.5%, but sign-off read 1.14% of IR drop where the register tree's root
+# and a bank's clock buffer stood side by side, 60.2 ps of port skew and
+# 334 ps of slew on a 98-load net (run record 024).
+export DIE_AREA           = 0 0 117.072 240.960
+export CORE_AREA          = 1.080 1.080 115.992 239.760
 export FOOTPRINT_TCL      = $(NOE_ROOT)/flow/noe_corner_turn/floorplan.tcl
 export LANE_FLOORPLAN_DB  = $(NOE_ROOT)/build/flow/noe_lane/results/2_1_floorplan.odb
 export POST_FLOORPLAN_TCL = $(NOE_ROOT)/flow/lib/scan_swap.tcl

@@ -51,8 +51,8 @@ export ABC_AREA               = 1
 # Two lanes and the corner turn across, 12 um channels and a 2.16 um margin;
 # the top's own logic stands in a strip along the south edge, whose height
 # (floorplan.tcl) makes the die 2:1. The core ends on whole sites and rows.
-export DIE_AREA           = 0 0 545.424 272.688
-export CORE_AREA          = 1.080 1.080 544.320 271.350
+export DIE_AREA           = 0 0 541.104 270.576
+export CORE_AREA          = 1.080 1.080 540.000 269.460
 export FOOTPRINT_TCL      = $(NOE_ROOT)/flow/noe_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(NOE_ROOT)/flow/lib/scan_swap.tcl
 export PDN_TCL            = $(NOE_ROOT)/flow/noe_top/pdn.tcl

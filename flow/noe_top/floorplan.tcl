@@ -19,11 +19,9 @@ set height [microns [$die dy]]
 # the stream buffer. At 16.32 um its horizontal layers ended global routing
 # one or two tracks over capacity (run record 011), and four nets found no way
 # past the corner turn but over it. 27.456 um (a multiple of the M4 and M6
-# pitches, like the old height) gave it 68% more tracks and made the die 2:1;
-# with the corner turn 4.32 um wider (run record 024), 29.568 um (154 steps
-# of 0.192 um) keeps the height within 0.024 um of half the width.
+# pitches, like the old height) gives it 68% more tracks and makes the die 2:1.
 set margin 2.16
-set strip  29.568
+set strip  27.456
 
 set lane_master        [[ord::get_db] findMaster noe_lane]
 set corner_turn_master [[ord::get_db] findMaster noe_corner_turn]
