@@ -166,6 +166,7 @@ $$($(1)_results)/5_3_fillcell.odb: $$($(1)_results)/4_cts.odb
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),do-route)
 
 $$($(1)_results)/5_route.odb: $$($(1)_results)/5_3_fillcell.odb $$($(1)_stamp_route)
+	rm -f $$($(1)_results)/5_route_round3.done $$($(1)_results)/5_route_round4.done
 	cp -p $$($(1)_results)/5_3_fillcell.odb $$($(1)_results)/5_route.odb
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco)
 	$(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply)
@@ -182,14 +183,19 @@ $$($(1)_results)/5_route.odb: $$($(1)_results)/5_3_fillcell.odb $$($(1)_stamp_ro
 	fi
 
 # The third round reads the second round's database (5_route_eco2.odb) and
-# its extraction, and writes 5_route.odb again
+# its extraction, and writes 5_route.odb again, as the fourth round does
+# after it. 5_route.odb is therefore an order-only prerequisite of the later
+# rounds, and the first two rounds remove their markers: with a plain one,
+# the fourth round's write left the third round's marker older than
+# 5_route.odb, and each later make (make signoff runs several) ran the third
+# and fourth rounds again on the finished corner turn (run record 024).
 $(1)_stamp_round3 := $(FLOW_BUILD)/$(1)/inputs_round3.md5
-$$($(1)_stamp_round3): $$($(1)_results)/5_route.odb flow-force
+$$($(1)_stamp_round3): flow-force | $$($(1)_results)/5_route.odb
 	cd $(FLOW_ROOT) && md5sum flow/lib/eco_repair.tcl flow/lib/far_leaf.tcl flow/lib/port_clock_balance.tcl flow/lib/eco_extract.tcl > $$@.new
 	echo "ECO round 3" >> $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$$($(1)_results)/5_route_round3.done: $$($(1)_results)/5_route.odb $$($(1)_stamp_round3)
+$$($(1)_results)/5_route_round3.done: $$($(1)_stamp_round3) | $$($(1)_results)/5_route.odb
 	cp -p $$($(1)_results)/5_route.odb $$($(1)_results)/5_route_eco2.odb
 	ECO_INPUT=5_route_eco2 $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_extract)
 	ECO_INPUT=5_route_eco2 SLEW_MARGIN=10 $$(port_clock_balance_$(1)) $(call flow_orfs,$(1),$(FLOW_DONT_USE),run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_10_eco)
