@@ -389,9 +389,10 @@ hold uncertainty of the level's inputs, and the same to their setup uncertainty 
 9  Open Items
 =============
 
-The design is not signed off. The lane, the corner turn (build of run record 019) and revision B's
-lane (run record 020) end SIGNOFF PASS in their release runs; the top and revision B's top of run
-record 023 pass every item but the tool's lumped IR drop, which stays open as a fault of the tool.
+The design is not signed off. In the build of every level from an empty folder (run record 024,
+which made the databases of run records 019, 020 and 023 again), the lane, the corner turn and
+revision B's lane end SIGNOFF PASS in their release runs; the top and revision B's top pass every
+item but the tool's lumped IR drop, which stays open as a fault of the tool.
 Only SIGNOFF PASS at every level signs the block off. The open items are listed below, from the
 sign-off pending list and the README's Open section.
 
@@ -403,11 +404,9 @@ IR drop         top               sign-off reads each partition as one node, pen
 Utilization     corner turn       48.1% against 46% +- 2
 ==============  ================  ===================================================================
 
-The hand-off views of section 8 were made from the databases of run record 020 (the partitions of
-run record 019) for the lane, the corner turn and revision B's lane, and from those of run record
-023 for the top and revision B's top (make views-noe_top and views-noe_top_half_even): GDS, LEF,
-Liberty at SS, TT and FF, each written in a session of its own, the netlist, sign-off's SPEF at each
-corner and the SDC of each mode.
+The hand-off views of section 8 were made by the last step of make signoff in run record 024, for
+all five levels: GDS, LEF, Liberty at SS, TT and FF, each written in a session of its own, the
+netlist, sign-off's SPEF at each corner and the SDC of each mode.
 
 Integration must obtain or confirm the items listed below before the block is placed.
 

@@ -909,9 +909,14 @@ Chosen size                                156 x 104 = 16,224 um2  138 x 220 = 3
 The routed partitions of the first full pass hold more cells than the first synthesis, so the
 outline is derived again from their measured areas (standard cells, taps and banks, run record
 010) and the utilization targets, keeping 12 um channels and the 2.16 um margin. The corner turn
-keeps its first outline, of which 49.8% is used. That is 3.8 points over its 46% target, more than
-the 2 points that the floorplan check now accepts, so the corner turn must shed cells or widen
-(its row in signoff/pending). The lane keeps
+keeps its first outline, of which 49.8% was used then and 48.1% after the changes of section 13.4
+(run record 019), over the 2 points around its 46% target that the floorplan check accepts (its row
+in signoff/pending). A corner turn 4.32 um wider (121.392 um, ten steps of 0.432 um) in a 545.424 x
+272.688 um die with a 29.568 um strip was built from an empty folder in run record 024: 46.5% of
+its core was used, but its sign-off failed on IR drop (1.14%, where the register tree's root, a
+delay buffer and three banks' clock buffers stood side by side), port skew (60.2 ps at a register
+behind a far-leaf buffer of the wider tree) and slew (334 ps on a 98-load select net), so the
+outline below stays. The lane keeps
 its height, which the corner turn fixes (two lanes and a channel), and is widened to 52%. The strip
 takes the height that makes the die 2:1.
 

@@ -85,3 +85,11 @@ cts,noe_top,1.3,,24.7,,,,f5433d0
 route,noe_top,5.7,,16.2,0,0,,f5433d0
 signoff,noe_top,8.9,,20.0,,0,3330,f5433d0
 signoff,noe_top_half_even,8.9,,20.0,,0,3330,f5433d0
+cts,noe_corner_turn,-19.0,-36.8,5.6,,,,13ed440
+route,noe_corner_turn,5.9,,6.0,0,0,,13ed440
+signoff,noe_corner_turn,6.4,,2.0,,0,1780,13ed440
+signoff,noe_lane,5.1,,11.7,,0,5774,911b055
+signoff,noe_corner_turn,9.3,,6.2,,0,1733,911b055
+signoff,noe_lane_half_even,4.3,,11.8,,0,5792,911b055
+signoff,noe_top,8.9,,20.0,,0,3330,911b055
+signoff,noe_top_half_even,8.9,,20.0,,0,3330,911b055

@@ -9,7 +9,8 @@ and noe_top. doc/specification.rst is the datasheet, doc/interface.rst the port 
 reference, doc/design_review.rst the review table, doc/integration.rst the datasheet for chip
 integration.
 
-The routed top of runs/023, drawn by flow/lib/placement_picture.py from its final database
+The routed top of runs/023, which runs/024 built again to the same final database, drawn by
+flow/lib/placement_picture.py from that database
 (partitions in blue, the top's own cells in grey, in the south strip and the channels):
 
 ![Routed top](runs/images/noe_top_route.png)
@@ -17,69 +18,59 @@ The routed top of runs/023, drawn by flow/lib/placement_picture.py from its fina
 ## Status
 
 Closed: the second review's cases on the register ring, the M7 track check of the second review, the
-trial netlist, the first full pass, the top's port skew, and flat timing across the hierarchy. Open:
-closure to `SIGNOFF PASS` at every level, and revision B with its release 1.0, which has not been
-made. The lane, the corner turn and revision B's lane are signed off (`SIGNOFF PASS` in their
-release runs); the top and revision B's top are not: each ends `SIGNOFF OPEN` with every item
-passing but the tool's lumped IR drop (28 and 29 items pass), which stays open as a fault of the
-tool, so the design is not signed off. The project's own checks pass on the routed top, flat timing
-among them.
+trial netlist, the first full pass, the top's port skew, flat timing across the hierarchy, and the
+single build of every level from an empty folder. Open: closure to `SIGNOFF PASS` at every level,
+and revision B with its release 1.0, which has not been made. The lane, the corner turn and
+revision B's lane are signed off (`SIGNOFF PASS` in their record and release runs); the top and
+revision B's top are not: each ends `SIGNOFF OPEN` in its record run, with every item passing but
+the tool's lumped IR drop (28 and 29 items pass), which stays open as a fault of the tool, so the
+design is not signed off. The corner turn's utilization is open (48.1% against 46% +-2). The
+project's own checks pass on the routed top, flat timing among them.
 
-Where the figures come from. The partitions are those of run record 019, the first build of these
-scripts from an empty folder, at 8 threads (partition inputs of commit 71b040e, their third repair
-round at ef1c098, the corner turn's fourth round at 968f3f5); their `signoff run --record` was made
-at commit aab5911 (run record 020), and their release runs ran again in run record 023 with the
-present bench. Run record 021 built the partitions again from an empty folder at commit d1b744c:
-their views, netlists and DEF are byte for byte those of run record 019; sign-off takes a
-partition's run only for the layout that it was made on, so the record folder keeps run record 019's
-databases with their runs. Revision B's lane is that of run record 020 (`make eco-noe_lane` at
-76fbee0). The top comes from run record 023, made by `make -f flow/flow.mk flow-noe_top-final` with
-the partitions' views held, from synthesis at 28c92d0 and again from the tree stage at f5433d0
-(tree, routing, threshold swap, three repair rounds and finish); revision B's top by `make
-eco-noe_top` there. Their `signoff run --record` and `--release` runs, the flat check and the top's
-floorplan, scan and drop checks ran at f5433d0 in the record folder. The single `make signoff` from
-an empty folder has not been run with these scripts (the partitions were, in run record 021; the top
-and revision B were made in steps). runs/signoff.csv holds the runs' figures. Every miss is listed
-in signoff/pending with its figure and cause. The top's ir item is pending as a fault of the tool
-('tool:'): sign-off lumps each partition into one node, and the project's own check checks/ir_top
-stands in for it. Figures on the typical-only bank view (bank paths, power, IR drop) are estimates.
+Where the figures come from. Every figure below comes from one `make -j3 signoff` from an empty
+folder at 8 threads, run record 024. It started at 13ed440 with a corner turn 4.32 um wider,
+whose sign-off failed (run record 024, section 2), was stopped while the top was in global
+routing, and ran again in the same folder at 911b055 with run record 019's outline; the lane of
+the first start was kept, since none of its inputs had changed. The lane and the corner turn came
+out as in run record 019 (views, netlists and DEF with the same md5), revision B's lane as in run
+record 020 and the top's final database as in run record 023, so the figures equal those runs'
+figures. A fault of the make rules, fixed at 21a8d5c, ran the corner turn's last two repair rounds
+again in the second make; they changed no cell, but wrote its database and GDS again after its
+first sign-off run, so that run and the top's first run (which then failed levels) were made
+again by `make signoff-run-noe_corner_turn` and `make signoff-run-noe_top` in the same folder.
+The release runs (`make release-run-LEVEL`) ran there after the record runs. runs/signoff.csv
+holds the runs' figures. Every miss is listed in signoff/pending with its figure and cause. The
+top's ir item is pending as a fault of the tool ('tool:'): sign-off lumps each partition into one
+node, and the project's own check checks/ir_top stands in for it. Figures on the typical-only
+bank view (bank paths, power, IR drop) are estimates.
 
-What changed since run record 022: the top's tree stage holds the sequencer's 12 growth and
-busy registers, which sit by the lanes' status pins 110 um above the strip, off the tree while it
-is built, because they put the centre of the free-running registers' bounding box, where the tree
-builder roots their subtree, inside lane 2 and the root then went to the channel or the strip with
-small changes of placement. The tree stage and the first repair round count clk_core's registers
-alone when they balance the free-running registers against the gated ones; the ring's 83
-registers had put that mean about 125 ps early. The corner turn's clock pin takes the clocks' 25 ps
-of setup uncertainty with its 22 ps of hold, and the lanes' pins the clocks' own, so the top's
-timing and sign-off read setup at the partitions' inputs with uncertainty again; a partition clock
-pin more than 30 um from its tree driver gets a buffer of its own. The flat check counts the top's
-port budgets from the top's own registers, as its sign-off and the integration notes do. The
-top-level bench catches two more mutants (runs/023, section 6).
+What changed since run record 023: the build from an empty folder (run record 024), a wider corner
+turn tried and taken back (its utilization met, its IR drop, port skew and slew not), and the make
+rules of the third and fourth repair rounds.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Verdict, revision A | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run, 27 items; release run of runs/023, 28 items); corner turn `SIGNOFF PASS` (record run, 27 items; release run of runs/023, 28 items); top `SIGNOFF OPEN` (28 pass; open: ir, pending as a fault of the tool) | `signoff run`, runs/023 and runs/020 |
-| Verdict, revision B | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run, 29 items; release run of runs/023, 30 items); top `SIGNOFF OPEN` (29 pass, frozen, equivalence, clocks, DRC, LVS, levels and goals among them; open: ir, as at the top) | `signoff run`, runs/020 and runs/023 |
-| Setup at SS, sign-off | 0 | lane +5.1 ps, corner turn +9.3 ps, revision B's lane +4.3 ps, top +8.9 ps (s_axis_tuser to u_stream_in.beat_count[0]; the partitions' inputs with the clocks' setup uncertainty) | `signoff run`, runs/019, runs/020 and runs/023 |
-| Hold at FF, sign-off | 0 | lane +11.7 ps, corner turn +6.2 ps (hold margin 6 ps), revision B's lane +11.8 ps, top +20.0 ps (with 22 ps of hold uncertainty at the corner turn's clock pin) | `signoff run`, runs/019, runs/020 and runs/023 |
-| Port skew, every corner | 44.4 ps | lane 42.3 ps, corner turn 29.8 ps, revision B's lane 42.2 ps (SS); top 36.6 ps at the worst corner, every corner and mode passing (41.4 ps in runs/022) | `signoff run`, runs/019, runs/020 and runs/023 |
-| Clock slew at TT | 60 ps | lane 26.6 ps, corner turn 27.8 ps, top 53.8 ps (u_stream_out.stage_data[266], moved onto another leaf of its gate by the port balance; 35.0 ps in runs/022) | `signoff run`, runs/019 and runs/023 |
-| Slew at SS | 320 ps | lane 258.6 ps, corner turn 288.2 ps, top 278.7 ps (_15882_/Y) | `signoff run`, runs/019 and runs/023 |
-| Setup and hold, flat; stall loop | 0; port budgets at each partition pin (specification 5.3) | pass: setup +8.90 ps (SS), hold +6.15 ps (FF), the top's port budgets counted from its own registers as in its sign-off; lane conflict pin 48 ps (80), corner turn conflict pins 40 ps (100), corner turn stall pins 208 ps (330), lane stall pin 273 ps (483.8), stall pin to enables 281 ps (330), loop +196.2 ps derated; hold at partition crossings at least +17.05 ps | checks/flat_timing, runs/023 |
+| Verdict, revision A | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run, 27 items; release run of runs/024, 28 items); corner turn `SIGNOFF PASS` (record run, 27 items; release run of runs/024, 28 items); top `SIGNOFF OPEN` (28 pass; open: ir, pending as a fault of the tool) | `signoff run`, runs/024 |
+| Verdict, revision B | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run, 29 items; release run of runs/024, 30 items); top `SIGNOFF OPEN` (29 pass, frozen, equivalence, clocks, DRC, LVS, levels and goals among them; open: ir, as at the top) | `signoff run`, runs/024 |
+| Setup at SS, sign-off | 0 | lane +5.1 ps, corner turn +9.3 ps, revision B's lane +4.3 ps, top +8.9 ps (s_axis_tuser to u_stream_in.beat_count[0]; the partitions' inputs with the clocks' setup uncertainty) | `signoff run`, runs/024 |
+| Hold at FF, sign-off | 0 | lane +11.7 ps, corner turn +6.2 ps (hold margin 6 ps), revision B's lane +11.8 ps, top +20.0 ps (with 22 ps of hold uncertainty at the corner turn's clock pin) | `signoff run`, runs/024 |
+| Port skew, every corner | 44.4 ps | lane 42.3 ps, corner turn 29.8 ps, revision B's lane 42.2 ps (SS); top 36.6 ps at the worst corner, every corner and mode passing (41.4 ps in runs/022) | `signoff run`, runs/024 |
+| Clock slew at TT | 60 ps | lane 26.6 ps, corner turn 27.8 ps, top 53.8 ps (u_stream_out.stage_data[266], moved onto another leaf of its gate by the port balance; 35.0 ps in runs/022) | `signoff run`, runs/024 |
+| Slew at SS | 320 ps | lane 258.6 ps, corner turn 288.2 ps, top 278.7 ps (_15882_/Y) | `signoff run`, runs/024 |
+| Setup and hold, flat; stall loop | 0; port budgets at each partition pin (specification 5.3) | pass: setup +8.90 ps (SS), hold +6.15 ps (FF), the top's port budgets counted from its own registers as in its sign-off; lane conflict pin 48 ps (80), corner turn conflict pins 40 ps (100), corner turn stall pins 208 ps (330), lane stall pin 273 ps (483.8), stall pin to enables 281 ps (330), loop +196.2 ps derated; hold at partition crossings at least +17.05 ps | checks/flat_timing, runs/024 |
 | Frame cycles without stalls | 31,500 | 30,101 | bench run workload (`FIGURE frame_cycles`) |
 | Conflict stalls per frame | counted by the model | 0 (model and bench agree) | runs/006, bench run workload |
 | Lane read-to-write-back latency | 11 cycles | 10 | lane assertion in every bench run |
-| Synthesized cells, lane / corner turn / top own | at most 1.5 times 44,000 / 40,000 / 20,000 | 40,133 / 9,762 / 11,777 (routed, taps aside: 51,381 / 13,956; the top not counted) | `signoff run` size item, flow/lib/cell_census.py, runs/019 |
-| Hold buffers, lane / corner turn | (utilization) | 2,856 / 1,235 | flow/lib/cell_census.py, runs/019 |
-| Utilization, lane / corner turn | 52% / 46% (+-2 points) | 52.3% / 48.1% (open) | floorplan check on the routed levels, runs/019 |
-| SLVT share | 32% | lane 13.1%, corner turn 1.6% | floorplan check, runs/019 |
+| Synthesized cells, lane / corner turn / top own | at most 1.5 times 44,000 / 40,000 / 20,000 | 40,133 / 9,762 / 11,777 (routed, taps aside: 51,381 / 13,956; the top not counted) | `signoff run` size item, flow/lib/cell_census.py, runs/024 |
+| Hold buffers, lane / corner turn | (utilization) | 2,856 / 1,235 | flow/lib/cell_census.py, runs/024 |
+| Utilization, lane / corner turn | 52% / 46% (+-2 points) | 52.3% / 48.1% (open) | floorplan check on the routed levels, runs/024 |
+| SLVT share | 32% | lane 13.1%, corner turn 1.6% | floorplan check, runs/024 |
 | Outline, die area | 2:1 within one 0.048 um step, at most 152,000 um2 | 541.104 x 270.576 um (height 0.024 um from 2:1), 146,410 um2 | floorplan check, specification 11.1 |
-| Static IR drop, partition share | 1.0% | lane 0.90%, corner turn 0.80%, revision B's lane 0.90% | `signoff run`, runs/019 and runs/020 |
-| Static IR drop, top share / top plus partition | 2.0% / 3.0% | own check: top at most 1.41% at the partitions' pins (VDD at u_lane0), sum at most 2.31%, pass (planted tenfold partition power caught); sign-off's ir reads 4.09% at one node per partition (pending, 'tool:') | checks/ir_top, runs/023 |
-| Router violations, DRC, LVS | none | lane, corner turn, revision B's lane: 0 router violations, DRC and LVS pass (stock-rule markers aside); top and revision B's top 0 router violations, DRC and LVS pass | `signoff run`, runs/019, runs/020 and runs/023 |
-| Bench, coverage, mutants | pass, release bars on the own bench | pass at every level; the partitions' and revision B's lane's release runs pass their bars; the top-level bench kills 28 of 30 mutants at the top at both revisions (three survivors listed below) | CI, `signoff run --release`, runs/019, runs/020 and runs/023 |
-| Revision B ECO, cells added plus moved | 500 | 177 (176 added, 1 moved, 44 resized in two passes); clock tree, ports, pins and outline unchanged; equivalence with the resynthesized revision B RTL proved | `signoff run` of noe_lane_half_even, runs/020 |
+| Static IR drop, partition share | 1.0% | lane 0.90%, corner turn 0.80%, revision B's lane 0.90% | `signoff run`, runs/024 |
+| Static IR drop, top share / top plus partition | 2.0% / 3.0% | own check: top at most 1.41% at the partitions' pins (VDD at u_lane0), sum at most 2.31%, pass (planted tenfold partition power caught); sign-off's ir reads 4.09% at one node per partition (pending, 'tool:') | checks/ir_top, runs/024 |
+| Router violations, DRC, LVS | none | lane, corner turn, revision B's lane: 0 router violations, DRC and LVS pass (stock-rule markers aside); top and revision B's top 0 router violations, DRC and LVS pass | `signoff run`, runs/024 |
+| Bench, coverage, mutants | pass, release bars on the own bench | pass at every level; the partitions' and revision B's lane's release runs pass their bars; the top-level bench kills 28 of 30 mutants at the top at both revisions (three survivors listed below) | CI, `signoff run --release`, runs/024 |
+| Revision B ECO, cells added plus moved | 500 | 177 (176 added, 1 moved, 44 resized in two passes); clock tree, ports, pins and outline unchanged; equivalence with the resynthesized revision B RTL proved | `signoff run` of noe_lane_half_even, runs/024 |
 
 ## Open
 
@@ -88,17 +79,15 @@ keys without a colon; the floorplan check reads its rows (a row may hold for one
 and fails on a listed item that passes. By class:
 
 - Utilization: the routed corner turn uses 48.1% of its core against 46% +-2 with 1,235 hold
-  buffers at the 6 ps margin; a wider corner turn in a new 2:1 outline is what is left.
+  buffers at the 6 ps margin. A corner turn 4.32 um wider in a 545.424 x 272.688 um die used 46.5%
+  (run record 024, section 2), but its sign-off failed on IR drop (1.14%, six clock buffers side
+  by side at the register tree's root), port skew (60.2 ps at a register behind a far-leaf buffer)
+  and slew (334 ps on a 98-load select net); the outline went back to run record 019's.
 - IR drop at the top: sign-off's ir lumps each partition into one node (tool, see above; tried
-  again with signoff 1.6d on the top of runs/022 and in the record run of runs/023: 4.09% on VDD
-  at u_lane2, 3.74% on VSS at u_lane1).
-- The build: one `make signoff` from an empty folder with these scripts, then `make release`.
-  The partitions were built from an empty folder in run record 021 and the top from synthesis in
-  run record 023, in separate steps; the single run takes about seven hours.
-- Hand-off views: built for the lane, the corner turn and revision B's lane from the databases of
-  run record 020 (the partitions of run record 019), and for the top and revision B's top of run
-  record 023 (make views-LEVEL, each with its GDS held by -o in the record folder); the single
-  build from an empty folder has not made them.
+  again with signoff 1.6d in the record run of runs/024: 4.09% on VDD at u_lane2, 3.74% on VSS at
+  u_lane1).
+- Release 1.0: `make release` after `make signoff` runs the release bars, which take no pending
+  row, so both tops end `SIGNOFF FAIL` on the tool's IR drop alone (runs/024, section 7).
 
 Mutants of the lane and the corner turn that survive with the top-level bench alone act only during
 a stall, which the full design never has (specification 4.2), or change a value that is already
@@ -123,14 +112,13 @@ vectors, section 2), which catches bit 12 of the constant in lane 2's
 
 ## Release
 
-Release 1.0 has not been made. `signoff run --release` of every level ran at commit f5433d0 in
-the record folder of runs/023: the lane, the corner turn and revision B's lane end `SIGNOFF PASS`
-(28, 28 and 30 items) on the databases of runs/019 and runs/020 with the present bench; the top
-and revision B's top end `SIGNOFF FAIL` on the tool's lumped IR drop alone (29 and 30 items pass),
-since a release run takes no pending row. Every other item passes at the release bars, the
-mutants of the top-level bench among them (28 of 30 at the top at both revisions, 26 of 30 in the
-lane, 27 of 30 in the corner turn and in revision B's lane). `make release`, after `make signoff`,
-is the release run.
+Release 1.0 has not been made. `make release-run-LEVEL` of every level ran in the folder of run
+record 024 after its record runs: the lane, the corner turn and revision B's lane end `SIGNOFF
+PASS` (28, 28 and 30 items); the top and revision B's top end `SIGNOFF FAIL` on the tool's lumped
+IR drop alone (29 and 30 items pass), since a release run takes no pending row. Every other item
+passes at the release bars, the mutants of the top-level bench among them (28 of 30 at the top at
+both revisions, 26 of 30 in the lane, 27 of 30 in the corner turn and in revision B's lane). `make
+release`, after `make signoff`, is the release run.
 
 ## Tools
 
