@@ -41,7 +41,8 @@ on their own extraction:
     round 1                    [INFO FLW-0977] 29 leaf buffers for registers far from their clock driver (0 in run record 021's build)
                                [INFO FLW-0978] free-running registers 28.7 ps after the gated ones, 1 of 11 delay buffers of 19.3 ps out
 
-Its sign-off (``signoff run --record``) ended SIGNOFF FAIL, 24 passed,
+Its sign-off (``signoff run --record``, runs/reports/signoff_024_noe_corner_turn_wider.txt)
+ended SIGNOFF FAIL, 24 passed,
 where run record 019's corner turn passes every item:
 
 ::
@@ -131,7 +132,9 @@ release-run-noe_corner_turn`` ran again on the corner turn's new GDS.
 
 ``signoff run NAME.toml -j 4 --record`` by ``make signoff`` (the corner
 turn's and the top's again by ``make signoff-run-LEVEL``, section 4),
-signoff 1.6d:
+signoff 1.6d (runs/reports/signoff_024_LEVEL.txt; those of the lane,
+revision B's lane and revision B's top are written from their report.json,
+since their console lines are interleaved in the make log):
 
 ::
 
@@ -159,7 +162,8 @@ every level.
 6 Own checks
 ------------
 
-``make checks`` inside ``make signoff``:
+``make checks`` inside ``make signoff`` (flat timing in
+runs/reports/flat_timing_024_final.txt):
 
 - Flat timing: FLAT TIMING PASS. Setup +8.90 ps at SS, hold +6.15 ps at
   FF (func), shift +194.75 ps and +6.15 ps; every stall-loop budget row
