@@ -196,7 +196,11 @@ runs/reports/flat_timing_024_final.txt):
 --------------
 
 ``make release-run-LEVEL`` (``signoff run NAME.toml -j 4 --release --out
-build/signoff/NAME.release``) after each level's record run:
+build/signoff/NAME.release``), the partitions' after their record runs,
+the tops' beside their record runs (the top's second one and revision B's
+top's in make signoff), with runs/signoff.csv holding the same figures
+that those runs then wrote (the first top run's power of 225.653 mW was
+taken out of the file before they started):
 
 ::
 

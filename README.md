@@ -38,7 +38,8 @@ figures. A fault of the make rules, fixed at 21a8d5c, ran the corner turn's last
 again in the second make; they changed no cell, but wrote its database and GDS again after its
 first sign-off run, so that run and the top's first run (which then failed levels) were made
 again by `make signoff-run-noe_corner_turn` and `make signoff-run-noe_top` in the same folder.
-The release runs (`make release-run-LEVEL`) ran there after the record runs. runs/signoff.csv
+The release runs (`make release-run-LEVEL`) ran there, the partitions' after their record runs
+and the tops' beside them, against the figures that runs/signoff.csv already held. runs/signoff.csv
 holds the runs' figures. Every miss is listed in signoff/pending with its figure and cause. The
 top's ir item is pending as a fault of the tool ('tool:'): sign-off lumps each partition into one
 node, and the project's own check checks/ir_top stands in for it. Figures on the typical-only
@@ -113,7 +114,7 @@ vectors, section 2), which catches bit 12 of the constant in lane 2's
 ## Release
 
 Release 1.0 has not been made. `make release-run-LEVEL` of every level ran in the folder of run
-record 024 after its record runs: the lane, the corner turn and revision B's lane end `SIGNOFF
+record 024 (the tops' beside their record runs): the lane, the corner turn and revision B's lane end `SIGNOFF
 PASS` (28, 28 and 30 items); the top and revision B's top end `SIGNOFF FAIL` on the tool's lumped
 IR drop alone (29 and 30 items pass), since a release run takes no pending row. Every other item
 passes at the release bars, the mutants of the top-level bench among them (28 of 30 at the top at
