@@ -18,6 +18,7 @@ include flow/views.mk
 
 .PHONY: all ci ci-flow model round-bench lock function early floorplan-check pictures pictures-route clean
 .PHONY: power-sources signoff release checks checks-reset checks-floorplan checks-scan checks-flat checks-ir checks-ir-top
+.PHONY: checks-half-even checks-scan-half-even checks-floorplan-half-even checks-flat-half-even
 
 all: ci
 
@@ -91,10 +92,11 @@ checks-reset:
 # Scan shift through every chain, on the placed partitions in CI and on the
 # routed levels at sign-off
 SCAN_STAGE ?= 6_final
+SCAN_INPUT := $(if $(filter 6_final,$(SCAN_STAGE)),6_final.gds,$(SCAN_STAGE).odb)
 scan_blocks = --block noe_lane=$(noe_lane_results)/../reports/scan_chains.tsv \
               --block noe_corner_turn=$(noe_corner_turn_results)/../reports/scan_chains.tsv
 
-checks-scan-%:
+checks-scan-%: $(FLOW_BUILD)/%/results/$(SCAN_INPUT)
 	python3 checks/scan_shift/run.py $* --odb build/flow/$*/results/$(SCAN_STAGE).odb \
 	    --chains build/flow/$*/reports/scan_chains.tsv --build build/checks/scan_shift/$(SCAN_STAGE) \
 	    $(if $(filter noe_top,$*),$(scan_blocks))
@@ -104,6 +106,17 @@ checks-scan-%:
 
 checks-scan: $(addprefix checks-scan-,$(LEVELS))
 
+# Revision B's routed lane shifts through revision A's chain list, which the
+# ECO keeps; its top is revision A's database with revision B lanes
+checks-scan-half-even: $(ECO_RESULTS)/6_final.gds $(ECO_TOP_RESULTS)/6_final.gds
+	python3 checks/scan_shift/run.py noe_lane --odb $(ECO_RESULTS)/6_final.odb \
+	    --chains $(noe_lane_results)/../reports/scan_chains.tsv --build build/checks/scan_shift/6_final_half_even
+	python3 checks/scan_shift/run.py noe_lane --odb $(ECO_RESULTS)/6_final.odb \
+	    --chains $(noe_lane_results)/../reports/scan_chains.tsv --build build/checks/scan_shift/6_final_half_even --plant
+	python3 checks/scan_shift/run.py noe_top --odb $(ECO_TOP_RESULTS)/6_final.odb \
+	    --chains $(noe_top_results)/../reports/scan_chains.tsv --build build/checks/scan_shift/6_final_half_even \
+	    $(scan_blocks)
+
 # Floorplan, scan, layer, SLVT and reserved M7 targets on the routed levels
 checks-floorplan-%: $(FLOW_BUILD)/%/results/6_final.gds
 	openroad -python -exit flow/check_floorplan.py $* $(FLOW_BUILD)/$*/results/6_final.odb
@@ -112,17 +125,30 @@ checks-floorplan: $(addprefix checks-floorplan-,$(LEVELS))
 	openroad -python -exit flow/check_floorplan.py noe_top $(noe_top_results)/6_final.odb --plant m7; test $$? -eq 1
 	openroad -python -exit flow/check_floorplan.py noe_top $(noe_top_results)/6_final.odb --plant outline; test $$? -eq 1
 
+checks-floorplan-half-even: $(ECO_RESULTS)/6_final.gds $(ECO_TOP_RESULTS)/6_final.gds
+	openroad -python -exit flow/check_floorplan.py noe_lane $(ECO_RESULTS)/6_final.odb
+	openroad -python -exit flow/check_floorplan.py noe_top $(ECO_TOP_RESULTS)/6_final.odb
+
 # Flat timing of the whole hierarchy from the routed netlists and SPEF; its
 # report is made again with the corner turn's mean clock arrival taken 100 ps
 # earlier, where the corner turn's conflict-pin budget row must fail
-checks-flat:
+flat_inputs := $(noe_lane_results)/6_final.gds $(noe_corner_turn_results)/6_final.gds $(noe_top_results)/6_final.gds
+
+checks-flat: $(flat_inputs)
 	python3 checks/flat_timing/run_flat_timing.py --name final; status=$$?; \
 	python3 checks/flat_timing/flat_timing_report.py build/checks/flat_timing/final --plant u_corner_turn=100 > /dev/null; \
 	grep -q "stall loop: Corner turn conflict pins" build/checks/flat_timing/final/report_planted.txt || exit 1; \
 	exit $$status
 
+checks-flat-half-even: $(flat_inputs) $(ECO_RESULTS)/6_final.gds $(ECO_TOP_RESULTS)/6_final.gds
+	python3 checks/flat_timing/run_flat_timing.py --name final_half_even \
+	    --results noe_lane=$(ECO_RESULTS) --results noe_top=$(ECO_TOP_RESULTS); status=$$?; \
+	python3 checks/flat_timing/flat_timing_report.py build/checks/flat_timing/final_half_even --plant u_corner_turn=100 > /dev/null; \
+	grep -q "stall loop: Corner turn conflict pins" build/checks/flat_timing/final_half_even/report_planted.txt || exit 1; \
+	exit $$status
+
 # First IR estimate of the placed partitions with 5 mW per bank
-checks-ir:
+checks-ir: $(noe_lane_results)/3_place.odb $(noe_corner_turn_results)/3_place.odb
 	python3 checks/ir_estimate/run.py noe_lane --db $(noe_lane_results)/3_place.odb
 	python3 checks/ir_estimate/run.py noe_corner_turn --db $(noe_corner_turn_results)/3_place.odb
 	python3 checks/ir_estimate/run.py noe_lane --db $(noe_lane_results)/3_place.odb --plant banks; test $$? -eq 1
@@ -130,17 +156,17 @@ checks-ir:
 # The top's drop at the partitions' pins with their current spread over the
 # vias onto their M6 pins, and its sum with each partition's own drop, from
 # the sign-off runs' power (stands in for sign-off's ir at the top)
-checks-ir-top:
+checks-ir-top: $(noe_top_results)/6_final.gds $(if $(SIGNOFF_CHAIN),| signoff-status-noe_top)
 	python3 checks/ir_top/run.py --db $(noe_top_results)/6_final.odb
 	python3 checks/ir_top/run.py --db $(noe_top_results)/6_final.odb --plant; test $$? -eq 1
 
-checks: checks-reset checks-scan checks-floorplan checks-flat checks-ir checks-ir-top
+checks-half-even: checks-scan-half-even checks-floorplan-half-even checks-flat-half-even
+
+checks: checks-reset checks-scan checks-floorplan checks-flat checks-ir checks-ir-top checks-half-even
 
 # =============================================================================
 # Sign-off of every level, partitions first
 # =============================================================================
-# Every level to GDS, the partitions' views for the top, the whole signoff
-# run of each level and the own checks. Hours; not part of CI.
 signoff-run-noe_lane: $(noe_lane_results)/6_final.gds
 signoff-run-noe_corner_turn: $(noe_corner_turn_results)/6_final.gds
 signoff-run-noe_top: $(noe_top_results)/6_final.gds
@@ -151,6 +177,27 @@ signoff-run-noe_top: $(noe_top_results)/6_final.gds
 # signoff, into build/signoff/NAME.release.
 signoff-run-%:
 	signoff run signoff/$*.toml -j $(JOBS) --record
+
+# Inside make signoff, each run writes its exit status, so that a level's
+# later steps wait for its run whatever its verdict: the top's run reads the
+# partitions' verdicts, and fails on a partition that failed. A level's
+# views and make's status then follow that exit status (0 for SIGNOFF PASS,
+# and for SIGNOFF OPEN, where every failure is listed in signoff/pending).
+SIGNOFF_NAMES := noe_lane noe_corner_turn noe_lane_half_even noe_top noe_top_half_even
+
+signoff-status-noe_lane: $(noe_lane_results)/6_final.gds
+signoff-status-noe_corner_turn: $(noe_corner_turn_results)/6_final.gds
+signoff-status-noe_top: $(noe_top_results)/6_final.gds | signoff-status-noe_lane signoff-status-noe_corner_turn
+signoff-status-noe_lane_half_even: eco-noe_lane $(NOE_RTL_HALF_EVEN)/noe_round.sv
+signoff-status-noe_top_half_even: eco-noe_top $(NOE_RTL_HALF_EVEN)/noe_round.sv | signoff-status-noe_lane_half_even signoff-status-noe_corner_turn
+
+signoff-status-%:
+	mkdir -p build/signoff
+	rm -f build/signoff/$*.status
+	signoff run signoff/$*.toml -j $(JOBS) --record; echo $$? > build/signoff/$*.status
+
+$(addprefix signoff-passed-,$(SIGNOFF_NAMES)): signoff-passed-%: signoff-status-%
+	@status=$$(cat build/signoff/$*.status); echo "$*: signoff run exit status $$status"; test "$$status" = 0
 
 RELEASE_LEVELS := noe_lane noe_corner_turn noe_top noe_lane_half_even noe_top_half_even
 
@@ -164,18 +211,12 @@ release: $(addprefix release-run-,$(RELEASE_LEVELS))
 power-sources: $(noe_top_results)/2_floorplan.odb
 	openroad -python -exit flow/bump_sources.py $< signoff/noe_top.power.toml
 
-# Partitions first: the top's run reads their verdicts, and the top's drop
-# check reads the top's run. With make -j, the top's flow runs beside the
-# partitions' sign-off, and revision B's lane (the ECO on revision A's
-# routed lane) beside the top's sign-off. Revision B's top reads revision
-# B's lane run. The hand-off views come last, from the sign-off runs. A
-# level whose run does not pass stops none of the later steps; each run
-# prints its own verdict, and make's status is that of the views.
+# Every level of both revisions to GDS, the signoff run of each, the own
+# checks of both revisions and the hand-off views, in one make (-k): a failed
+# step stops only the steps that need it, and make exits non-zero when any
+# level's run ends SIGNOFF FAIL or any own check fails. Hours; not part of CI.
 signoff:
-	-$(MAKE) -k signoff-run-noe_lane signoff-run-noe_corner_turn $(noe_top_results)/6_final.gds
-	-$(MAKE) -k signoff-run-noe_top signoff-run-noe_lane_half_even
-	-$(MAKE) -k signoff-run-noe_top_half_even checks
-	$(MAKE) -k views
+	$(MAKE) -k SIGNOFF_CHAIN=1 $(noe_top_results)/6_final.gds views checks
 
 # =============================================================================
 # Continuous integration

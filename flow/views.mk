@@ -19,7 +19,8 @@
 #   NAME.func.sdc, NAME.shift.sdc
 #                              the constraints of each mode as sign-off read
 #                              them at SS (with the built tree's reference pins)
-# A view whose sign-off run is missing stops the target.
+# A level whose sign-off run is missing or ended SIGNOFF FAIL gets no views.
+# Inside make signoff, each level's views wait for its own run.
 
 VIEWS_BUILD := $(FLOW_ROOT)/build/views
 
@@ -43,8 +44,8 @@ views_args_noe_top_half_even  := 'NOE_BLOCKS=$(views_blocks_b)'
 
 # 1 view name, 2 ORFS design, 3 build folder of the level's database
 define views_level
-$(VIEWS_BUILD)/$(1)/$(1).lef: $(3)/results/6_final.gds
-	test -f $(FLOW_ROOT)/build/signoff/$(1)/report.json
+$(VIEWS_BUILD)/$(1)/$(1).lef: $(3)/results/6_final.gds $(if $(SIGNOFF_CHAIN),| signoff-passed-$(1))
+	python3 -c "import json, sys; verdict = json.load(open(sys.argv[1]))['verdict']; print('$(1): sign-off', verdict); sys.exit(verdict not in ('PASS', 'OPEN'))" $(FLOW_ROOT)/build/signoff/$(1)/report.json
 	rm -rf $$(dir $$@) && mkdir -p $$(dir $$@)
 	$(call eco_orfs,$(2),$(3),$(FLOW_DONT_USE),run CORNERS=slow ABSTRACT_SOURCE=6_final VIEWS_FOLDER=$$(dir $$@) VIEWS_LEF_BLOAT=0 $(views_args_$(1)) RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/write_abstract.tcl RUN_LOG_NAME_STEM=views_slow)
 	$(call eco_orfs,$(2),$(3),$(FLOW_DONT_USE),run CORNERS=fast ABSTRACT_SOURCE=6_final VIEWS_FOLDER=$$(dir $$@) $(views_args_$(1)) RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/write_abstract.tcl RUN_LOG_NAME_STEM=views_fast)

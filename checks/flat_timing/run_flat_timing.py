@@ -32,8 +32,14 @@ def fail(message):
     sys.exit(1)
 
 
+# Result folders that take the place of build/flow/LEVEL/results (--results)
+RESULTS = {}
+
+
 def project_path(pattern, level):
     path = pattern.format(level=level)
+    if level in RESULTS and path.startswith(f"build/flow/{level}/results/"):
+        path = os.path.join(RESULTS[level], path[len(f"build/flow/{level}/results/"):])
     return path if os.path.isabs(path) else os.path.join(ROOT, path)
 
 
@@ -126,7 +132,15 @@ def main():
     parser.add_argument("--negative", action="store_true",
                         help="plant a copy of the functional SDC with an 800 ps clk_core period")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each sta run")
+    parser.add_argument("--results", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="read a level's netlist and parasitics from FOLDER (revision B)")
     arguments = parser.parse_args()
+
+    for item in arguments.results:
+        level, _, folder = item.partition("=")
+        if level not in LEVELS or not folder:
+            fail(f"--results {item}: expected LEVEL=FOLDER with LEVEL in {', '.join(LEVELS)}")
+        RESULTS[level] = folder
 
     name = arguments.name or ("negative" if arguments.negative else "final")
     build = os.path.join(ROOT, "build", "checks", "flat_timing")
@@ -181,7 +195,7 @@ def main():
         runs.append({"name": f"{mode}_{corner}", "mode": mode, "corner": corner,
                      "stall_loop": mode == "func" and corner == "ss", "crossings": corner == "ff"})
 
-    inputs = {"data": data, "netlists": {level: shown(path) for level, path in netlists.items()},
+    inputs = {"data": data, "results": dict(RESULTS), "netlists": {level: shown(path) for level, path in netlists.items()},
               "parasitics": [(instance, shown(path)) for instance, path in parasitics],
               "clocks": arguments.clocks, "sdc": {mode: shown(path) for mode, path in sdc.items()},
               "liberty": {corner.upper(): files for corner, files in libraries.items()},
