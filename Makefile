@@ -215,8 +215,11 @@ power-sources: $(noe_top_results)/2_floorplan.odb
 # checks of both revisions and the hand-off views, in one make (-k): a failed
 # step stops only the steps that need it, and make exits non-zero when any
 # level's run ends SIGNOFF FAIL or any own check fails. Hours; not part of CI.
+# SIGNOFF_KEEP_RUNS=1 keeps the last runs and their exit statuses, and makes
+# the checks and any missing views again.
 signoff:
-	$(MAKE) -k SIGNOFF_CHAIN=1 $(noe_top_results)/6_final.gds views checks
+	$(MAKE) -k SIGNOFF_CHAIN=1 $(if $(SIGNOFF_KEEP_RUNS),$(addprefix -o signoff-status-,$(SIGNOFF_NAMES))) \
+	    $(noe_top_results)/6_final.gds views checks
 
 # =============================================================================
 # Continuous integration
