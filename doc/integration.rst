@@ -162,18 +162,18 @@ supply pins, from which their M5 and M6 straps and M1 rails carry it on. The dro
 
 The 3% static IR drop limit is split between the levels as listed below, because their drops add
 (specification, section 12, and the locked limits of each level). The top's share runs from the
-bumps to the partitions' M6 pins, with M8 and M9 at the kit's 0.401 ohm a square.
+bumps to the partitions' M6 pins, with M8 and M9 at the kit's 0.401 ohm a square. The measured
+drops are those of run record 024.
 
 ==================================  =====  =====================================================
 Level                               Share  Measured
 ==================================  =====  =====================================================
-Top (bumps to partition M6 pins)    2.0%   1.39% by the own check (specification, section 13.3)
-Each partition (M6 pins to cells)   1.0%   lane 0.60%, corner turn 0.79% (sign-off, run record 014)
-Worst path, top plus one partition  3.0%   2.00% by the own check (specification, section 13.3)
+Top (bumps to partition M6 pins)    2.0%   1.41% by the own check (specification, section 13.3)
+Each partition (M6 pins to cells)   1.0%   lane 0.90%, corner turn 0.80% (sign-off)
+Worst path, top plus one partition  3.0%   2.31% by the own check (specification, section 13.3)
 ==================================  =====  =====================================================
 
-The shares were 0.5% a partition and 2.5% the top until the limits changed after run record 014,
-whose own check read 1.25% and 1.85%. Sign-off's ir check at the top reads 4.06% (section 9).
+Sign-off's ir check at the top, which takes each partition as one node, reads 4.09% (section 9).
 
 4.3  Power
 ----------
@@ -257,10 +257,10 @@ The reset pins are listed below (specification, sections 9.2 and 9.3).
 ==========  ======  =====================================  =======  ================================
 Pin         Active  Synchronization                        Minimum  Ready after release
 ==========  ======  =====================================  =======  ================================
-rst_core_n  low     two flops on clk_core, registered      40 ns    s_axis_tready within 8 clk_core
-                    again in the top and each partition             cycles
-rst_ring_n  low     two flops on clk_ring                  40 ns    ring_in_ready within 6 clk_ring
-                                                                    cycles
+rst_core_n  low     two flops on clk_core, registered      40 ns    s_axis_tready is 1 by the 8th
+                    again in the top and each partition             rising clk_core edge
+rst_ring_n  low     two flops on clk_ring                  40 ns    ring_in_ready is 1 by the 6th
+                                                                    rising clk_ring edge
 ==========  ======  =====================================  =======  ================================
 
 Both pins are asynchronous, and each synchronized reset is also synchronized into the other domain.
@@ -315,8 +315,7 @@ rst_core_n, rst_ring_n                           in    none      func, shift  88
 
 In func the scan ports keep 533.3 ps on clk_core (6,000 ps on clk_ring for bit 47) with setup
 unchecked, since scan data moves only in shift, and their hold is checked. scan_en and test_mode
-are set by case analysis at sign-off and have no budget. The top's one setup miss starts at
-m_axis_tready (section 9).
+are set by case analysis at sign-off and have no budget.
 
 7  Scan
 =======

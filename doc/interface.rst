@@ -118,15 +118,16 @@ incremented. A kernel frame changes none of the three.
 | Idle        | 1             | 0             | a beat is accepted. Its s_axis_tuser selects a     |
 |             |               |               | kernel frame or an image frame.                    |
 +-------------+---------------+---------------+----------------------------------------------------+
-| Kernel load | 1             | 0             | the 1,024th beat is written into the kernel banks. |
-|             |               |               | The state returns to idle.                         |
+| Kernel load | 1             | 0             | the 1,024th beat is accepted. The state returns to |
+|             |               |               | idle.                                              |
 +-------------+---------------+---------------+----------------------------------------------------+
 | Image load  | 1             | 0             | the 512th beat is accepted.                        |
 +-------------+---------------+---------------+----------------------------------------------------+
 | Passes      | 0             | 0             | pass 28 has ended and the exponent is fixed.       |
 +-------------+---------------+---------------+----------------------------------------------------+
 | Unload      | 0             | with each     | the 512th output beat is accepted (frame end). The |
-|             |               | buffered beat | state returns to idle.                             |
+|             |               | buffered beat | state returns to idle, and s_axis_tready is 1 from |
+|             |               |               | the next cycle.                                    |
 +-------------+---------------+---------------+----------------------------------------------------+
 | Core reset  | 0             | 0             | the synchronized core reset and the partitions'    |
 |             |               |               | reset registers are released.                      |
@@ -169,9 +170,10 @@ Reply refused  header, data  0
 A request whose hop count is 0 is for this node. The node forwards any other request with its hop
 count decreased by one, and its data word unchanged. Replies are forwarded unchanged. Every request
 gets exactly one reply, which carries the request's address, a hop count of 0 and then the data word.
-The node that serves a request holds ring_in_ready low from the request's last word until the data
-word of its reply has left on ring_out. With ring_out_ready held at 1 the reply leaves within
-16 clk_ring cycles of the request's last word.
+The node that serves a request holds ring_in_ready low from the request's last word up to and
+including the cycle in which the data word of its reply leaves on ring_out. With ring_out_ready held
+at 1 the reply's data word leaves within 16 clk_ring cycles of the cycle in which the request's last
+word is taken.
 
 A request gets a refused reply and changes nothing when it names an address outside the map, writes
 a read-only register, or reaches a core register while the ring domain sees the core in reset. While
@@ -191,7 +193,8 @@ pending, in the cycle in which the ring domain stops seeing the core in reset.
 -----------------
 
 The registers are listed below. Registers of the core domain take their reset values on the core
-reset, and those of the ring domain on the ring reset.
+reset, and those of the ring domain on the ring reset. Status bits and counters take their new
+values within 2 clk_core cycles of the port event that causes them.
 
 +---------+-------------+--------+--------+--------+--------------------------------------------------+
 | Address | Name        | Domain | Access | Reset  | Description                                      |
@@ -219,9 +222,9 @@ reset, and those of the ring domain on the ring reset.
 +---------+-------------+--------+--------+--------+--------------------------------------------------+
 | 0x15    | STALLS_HI   | core   | R      | 0x0000 | Holding register of bits [31:16].                |
 +---------+-------------+--------+--------+--------+--------------------------------------------------+
-| 0x16    | CORE_STATUS | core   | R, W1C | 0x0000 | Bit 0 is 1 while a frame is in progress. Bit 1   |
-|         |             |        |        |        | is FRAMING_ERROR, sticky, cleared by writing 1.  |
-|         |             |        |        |        | Bits [15:2] read 0.                              |
+| 0x16    | CORE_STATUS | core   | R, W1C | 0x0000 | Bit 0 is 1 while a kernel or an image frame is   |
+|         |             |        |        |        | in progress. Bit 1 is FRAMING_ERROR, sticky,     |
+|         |             |        |        |        | cleared by writing 1. Bits [15:2] read 0.        |
 +---------+-------------+--------+--------+--------+--------------------------------------------------+
 | 0x17    | SCRATCH     | core   | RW     | 0x0000 | Free for software.                               |
 +---------+-------------+--------+--------+--------+--------------------------------------------------+
@@ -480,16 +483,19 @@ table says that a case cannot happen, the order is fixed by the sequencer and ne
 | FRAMING_ERROR as the   |                |                                                      |
 | core sets it           |                |                                                      |
 +------------------------+----------------+------------------------------------------------------+
-| Access during a reset  | all ports      | s_axis_tready is 0 during the core reset and         |
-|                        |                | ring_in_ready is 0 during the ring reset.            |
-|                        |                | m_axis_tvalid and ring_out_valid are 0 in the same   |
-|                        |                | cases. Nothing is accepted or sent.                  |
+| Access during a reset  | all ports      | A domain's ready and valid outputs fall within three |
+|                        |                | cycles of its clock after its reset pin falls, as    |
+|                        |                | its synchronized reset acts. A transfer before then  |
+|                        |                | completes normally. s_axis_tready is 0 during the    |
+|                        |                | core reset and ring_in_ready is 0 during the ring    |
+|                        |                | reset. m_axis_tvalid and ring_out_valid are 0 in the |
+|                        |                | same cases. Nothing is accepted or sent.             |
 +------------------------+----------------+------------------------------------------------------+
 | Access in the first    | s_axis,        | The ready output is still 0, so the word waits with  |
-| cycle after a reset    | ring_in        | its valid held. s_axis_tready rises within 8         |
-|                        |                | clk_core cycles of the rst_core_n release, and       |
-|                        |                | ring_in_ready within 6 clk_ring cycles of the        |
-|                        |                | rst_ring_n release. The word is then accepted        |
+| cycle after a reset    | ring_in        | its valid held. s_axis_tready is 1 by the 8th rising |
+|                        |                | clk_core edge after rst_core_n rises, and            |
+|                        |                | ring_in_ready by the 6th rising clk_ring edge after  |
+|                        |                | rst_ring_n rises. The word is then accepted          |
 |                        |                | normally.                                            |
 +------------------------+----------------+------------------------------------------------------+
 | Core register access   | ring node      | Refused reply. No register changes.                  |
@@ -503,9 +509,10 @@ table says that a case cannot happen, the order is fixed by the sequencer and ne
 | Ring access pending    | handshake      | No reply is sent. The core performs the access once  |
 | when the ring is reset |                | or not at all, and never after the reset.            |
 +------------------------+----------------+------------------------------------------------------+
-| Back-to-back requests  | ring_in        | The node holds ring_in_ready low from the last word  |
-| for this node          |                | of a request until the data word of its reply has    |
-|                        |                | left. The second request waits.                      |
+| Back-to-back requests  | ring_in        | The node holds ring_in_ready low from the request's  |
+| for this node          |                | last word up to and including the cycle in which the |
+|                        |                | data word of its reply leaves. The second request    |
+|                        |                | waits.                                               |
 +------------------------+----------------+------------------------------------------------------+
 | Reply meeting          | ring_out       | Cannot happen. While the node serves a request its   |
 | forwarded traffic      |                | ring_in_ready is low, so no forwarded word enters    |

@@ -505,8 +505,8 @@ map a kernel frame to the banks and to the natural frequency order K[kr][kc] are
 |                          | of pass 14.                                                  |
 +--------------------------+--------------------------------------------------------------+
 | That word                | Row layout word (r, w) in lane l with r[1:0] = l, r[6:2] =   |
-|                          | p[8:4], w[4:2] = p[2:0], w[1] = p[3] and w[0] = b ^ r[0],    |
-|                          | where p = n >> 1 and b = n & 1.                              |
+|                          | p[8:4], w[4:2] = p[2:0], w[1] = p[3] and w[0] = b, where     |
+|                          | p = n >> 1 and b = n & 1.                                    |
 +--------------------------+--------------------------------------------------------------+
 | Value in natural order   | ``K[bitrev7(r)][bitrev7(4w + j)]``, because pass 14 leaves   |
 |                          | both axes bit-reversed.                                      |
@@ -601,8 +601,13 @@ does alone is listed below.
 | rst_core_n alone | The frame in progress (aborted),     | Bank contents (frame data  | s_axis_tready and          |
 |                  | sequencer, pipeline valid bits,      | and kernel), the ring node | m_axis_tvalid are 0. Core  |
 |                  | conflict flags, output buffer,       | and the ring registers.    | register accesses from the |
-|                  | counters, core registers and the     |                            | ring are refused.          |
-|                  | core end of the handshake.           |                            |                            |
+|                  | counters, core registers and the     | Kernel beats accepted in   | ring are refused.          |
+|                  | core end of the handshake.           | the 8 clk_core cycles      |                            |
+|                  |                                      | before rst_core_n falls    |                            |
+|                  |                                      | may or may not be written, |                            |
+|                  |                                      | so a kernel frame that     |                            |
+|                  |                                      | meets a core reset must be |                            |
+|                  |                                      | sent again.                |                            |
 +------------------+--------------------------------------+----------------------------+----------------------------+
 | rst_ring_n alone | Ring node, ring end of the handshake | The core keeps running,    | ring_in_ready and          |
 |                  | and, through the synchronized ring   | and the frame and the core | ring_out_valid are 0.      |
@@ -613,16 +618,18 @@ does alone is listed below.
 +------------------+--------------------------------------+----------------------------+----------------------------+
 
 A core register access that is requested while the ring domain sees the core in reset, or that is
-pending when the ring domain sees the core reset, gets a refused reply. No port accepts a transfer
-while the logic behind it is in reset. The ready outputs rise within the limits below after the
-reset pin is released, and a word offered earlier waits with its valid held.
+pending when the ring domain sees the core reset, gets a refused reply. A domain's ready and valid
+outputs fall within three cycles of its clock after its reset pin falls, as its synchronized reset
+acts. A transfer before then completes normally. No port accepts a transfer while the logic behind
+it is in reset. The ready outputs rise after the reset pin rises as listed below, and a word offered
+earlier waits with its valid held.
 
-=============  ====================================================  ========================================
-Port           Low while                                             Rises after the reset pin rises, at most
-=============  ====================================================  ========================================
-s_axis_tready  core reset, and until the partitions have left reset  8 clk_core cycles
-ring_in_ready  ring reset                                            6 clk_ring cycles
-=============  ====================================================  ========================================
+=============  ====================================================  ===================================================
+Port           Low while                                             Is 1 by
+=============  ====================================================  ===================================================
+s_axis_tready  core reset, and until the partitions have left reset  the 8th rising clk_core edge after rst_core_n rises
+ring_in_ready  ring reset                                            the 6th rising clk_ring edge after rst_ring_n rises
+=============  ====================================================  ===================================================
 
 9.3  Minimum Reset Length
 -------------------------
