@@ -79,12 +79,16 @@ $(ECO_RESULTS)/1_synth.v: $(eco_lane_files)
 # The patch netlist holds the changed outputs' cones, which stop at the
 # signal that equals revision A's output; the edit list gives each rounding
 # instance of revision A a copy
-$(ECO_RESULTS)/round_patch.json: $(NOE_RTL_HALF_EVEN)/noe_round.sv rtl/noe_round.sv eco/round_patch_synth.tcl
-	mkdir -p $(ECO_BUILD)/logs
+# It waits for the revision B synthesis, which makes the same build folder
+$(ECO_RESULTS)/round_patch.json: $(NOE_RTL_HALF_EVEN)/noe_round.sv rtl/noe_round.sv eco/round_patch_synth.tcl | $(ECO_RESULTS)/1_synth.v
+	mkdir -p $(ECO_BUILD)/logs $(ECO_RESULTS)
 	ECO_RTL_A=$(ECO_ROOT)/rtl/noe_round.sv ECO_RTL_B=$(ECO_ROOT)/$(NOE_RTL_HALF_EVEN)/noe_round.sv \
 	ECO_CUT=rounded_up ECO_PATCH=$(ECO_RESULTS)/round_patch \
 	$(call eco_orfs,noe_lane,$(ECO_BUILD),$(FLOW_SYNTH_DONT_USE),run-yosys \
 	    'RUN_YOSYS_ARGS=-c $(ECO_ROOT)/eco/round_patch_synth.tcl -l $(ECO_BUILD)/logs/5_eco_patch.log')
+
+# Revision A's synthesized netlist comes with its synthesis database
+$(ECO_START)/1_synth.v: $(ECO_START)/1_synth.odb ;
 
 $(ECO_RESULTS)/round_patch_edits.tcl: $(ECO_RESULTS)/round_patch.json $(ECO_START)/1_synth.v eco/round_patch.py
 	python3 eco/round_patch.py --patch $< --changed $(ECO_RESULTS)/round_patch.changed.txt \
