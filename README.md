@@ -18,14 +18,19 @@ flow/lib/placement_picture.py from that database
 ## Status
 
 Closed: the second review's cases on the register ring, the M7 track check of the second review, the
-trial netlist, the first full pass, the top's port skew, flat timing across the hierarchy, and the
-single build of every level from an empty folder. Open: closure to `SIGNOFF PASS` at every level,
+trial netlist, the first full pass, the top's port skew, flat timing across the hierarchy, the
+single build of every level from an empty folder, and the documents' kernel frame order, kernel
+frame end, reset, ring and status timing. Open: closure to `SIGNOFF PASS` at every level,
 and revision B with its release 1.0, which has not been made. The lane, the corner turn and
 revision B's lane are signed off (`SIGNOFF PASS` in their record and release runs); the top and
 revision B's top are not: each ends `SIGNOFF OPEN` in its record run, with every item passing but
 the tool's lumped IR drop (28 and 29 items pass), which stays open as a fault of the tool, so the
 design is not signed off. The corner turn's utilization is open (48.1% against 46% +-2). The
-project's own checks pass on the routed top, flat timing among them.
+project's own checks pass on the routed top of revision A, flat timing among them. `make signoff`
+now exits non-zero when a level's run ends `SIGNOFF FAIL` or an own check fails, and it runs the
+flat timing, scan shift and floorplan checks on revision B's routed lane and top as well; neither
+has been through a complete `make signoff` yet (run record 025), so those checks have no figures
+for revision B.
 
 Where the figures come from. Every figure below comes from one `make -j3 signoff` from an empty
 folder at 8 threads, run record 024. It started at 13ed440 with a corner turn 4.32 um wider,
@@ -45,9 +50,13 @@ top's ir item is pending as a fault of the tool ('tool:'): sign-off lumps each p
 node, and the project's own check checks/ir_top stands in for it. Figures on the typical-only
 bank view (bank paths, power, IR drop) are estimates.
 
-What changed since run record 023: the build from an empty folder (run record 024), a wider corner
-turn tried and taken back (its utilization met, its IR drop, port skew and slew not), and the make
-rules of the third and fourth repair rounds.
+What changed since run record 024: `make signoff` is one `make -k` whose status fails with any
+level's run or own check, revision B's routed lane and top get the flat timing, scan shift and
+floorplan checks, and the documents give the kernel frame order, the kernel frame's end and the
+reset, ring and status timing. A build from an empty folder on these rules (run record 025, at
+f900d5c) had finished the partitions, byte for byte as in run record 024, and their record runs
+(`SIGNOFF PASS`, the same figures), but not the top when this was landed, so the figures below
+stay those of run record 024.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,14 +67,14 @@ rules of the third and fourth repair rounds.
 | Port skew, every corner | 44.4 ps | lane 42.3 ps, corner turn 29.8 ps, revision B's lane 42.2 ps (SS); top 36.6 ps at the worst corner, every corner and mode passing (41.4 ps in runs/022) | `signoff run`, runs/024 |
 | Clock slew at TT | 60 ps | lane 26.6 ps, corner turn 27.8 ps, top 53.8 ps (u_stream_out.stage_data[266], moved onto another leaf of its gate by the port balance; 35.0 ps in runs/022) | `signoff run`, runs/024 |
 | Slew at SS | 320 ps | lane 258.6 ps, corner turn 288.2 ps, top 278.7 ps (_15882_/Y) | `signoff run`, runs/024 |
-| Setup and hold, flat; stall loop | 0; port budgets at each partition pin (specification 5.3) | pass: setup +8.90 ps (SS), hold +6.15 ps (FF), the top's port budgets counted from its own registers as in its sign-off; lane conflict pin 48 ps (80), corner turn conflict pins 40 ps (100), corner turn stall pins 208 ps (330), lane stall pin 273 ps (483.8), stall pin to enables 281 ps (330), loop +196.2 ps derated; hold at partition crossings at least +17.05 ps | checks/flat_timing, runs/024 |
+| Setup and hold, flat; stall loop | 0; port budgets at each partition pin (specification 5.3) | revision A pass (revision B not run yet, run record 025): setup +8.90 ps (SS), hold +6.15 ps (FF), the top's port budgets counted from its own registers as in its sign-off; lane conflict pin 48 ps (80), corner turn conflict pins 40 ps (100), corner turn stall pins 208 ps (330), lane stall pin 273 ps (483.8), stall pin to enables 281 ps (330), loop +196.2 ps derated; hold at partition crossings at least +17.05 ps | checks/flat_timing, runs/024 |
 | Frame cycles without stalls | 31,500 | 30,101 | bench run workload (`FIGURE frame_cycles`) |
 | Conflict stalls per frame | counted by the model | 0 (model and bench agree) | runs/006, bench run workload |
 | Lane read-to-write-back latency | 11 cycles | 10 | lane assertion in every bench run |
 | Synthesized cells, lane / corner turn / top own | at most 1.5 times 44,000 / 40,000 / 20,000 | 40,133 / 9,762 / 11,777 (routed, taps aside: 51,381 / 13,956; the top not counted) | `signoff run` size item, flow/lib/cell_census.py, runs/024 |
 | Hold buffers, lane / corner turn | (utilization) | 2,856 / 1,235 | flow/lib/cell_census.py, runs/024 |
 | Utilization, lane / corner turn | 52% / 46% (+-2 points) | 52.3% / 48.1% (open) | floorplan check on the routed levels, runs/024 |
-| SLVT share | 32% | lane 13.1%, corner turn 1.6% | floorplan check, runs/024 |
+| SLVT share | 32% | lane 13.1%, corner turn 1.6% (runs/024); top 0.3% (runs/023, whose final database runs/024 built again) | floorplan check, runs/023 and runs/024 |
 | Outline, die area | 2:1 within one 0.048 um step, at most 152,000 um2 | 541.104 x 270.576 um (height 0.024 um from 2:1), 146,410 um2 | floorplan check, specification 11.1 |
 | Static IR drop, partition share | 1.0% | lane 0.90%, corner turn 0.80%, revision B's lane 0.90% | `signoff run`, runs/024 |
 | Static IR drop, top share / top plus partition | 2.0% / 3.0% | own check: top at most 1.41% at the partitions' pins (VDD at u_lane0), sum at most 2.31%, pass (planted tenfold partition power caught); sign-off's ir reads 4.09% at one node per partition (pending, 'tool:') | checks/ir_top, runs/024 |
@@ -87,6 +96,10 @@ and fails on a listed item that passes. By class:
 - IR drop at the top: sign-off's ir lumps each partition into one node (tool, see above; tried
   again with signoff 1.6d in the record run of runs/024: 4.09% on VDD at u_lane2, 3.74% on VSS at
   u_lane1).
+- Revision B's own checks: the flat timing, scan shift and floorplan checks of revision B's routed
+  lane and top have not run (pending row checks-half-even), and no complete `make signoff` has yet
+  shown the gate's status. A build from an empty folder takes longer than one working session
+  here (run record 025, section 4), and its runs end with the session.
 - Release 1.0: `make release` after `make signoff` runs the release bars, which take no pending
   row, so both tops end `SIGNOFF FAIL` on the tool's IR drop alone (runs/024, section 7).
 
@@ -132,10 +145,10 @@ Icarus Verilog, Python 3 with NumPy, and pytest (installed by `.ci/run` from PyP
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model and vectors, lock, bench, coverage and mutants of every level, the partitions through placement, the floorplan checks, the four-state reset simulation, scan shift of the placed partitions, early sign-off of every level |
-| `make signoff` | every level of both revisions to GDS, the whole `signoff run --record` of each level (partitions first, revision B's lane beside the top's run), the own checks and the hand-off views (hours) |
+| `make signoff` | every level of both revisions to GDS, the whole `signoff run --record` of each level (each top after its partitions' runs), the own checks of both revisions and the hand-off views, in one `make -k`; it exits non-zero when a level's run ends `SIGNOFF FAIL` or an own check fails, and a level whose run failed gets no views (hours; `SIGNOFF_KEEP_RUNS=1` keeps the last runs and makes the checks again) |
 | `make release` | `signoff run --release` of every level of both revisions into build/signoff/NAME.release, after `make signoff`, whose record it compares with (signoff takes the release bars in a run of their own) |
-| `make views` | hand-off views of each level and revision in build/views/NAME/: GDS, LEF by shape, Liberty at SS, TT and FF, netlist, sign-off's SPEF at each corner, SDC of each mode, the mean register clock arrival (NAME_clock.txt) (flow/views.mk; needs the level's sign-off run) |
-| `make checks` | the own checks on the routed levels: scan shift, four-state reset, floorplan targets, flat timing, placement IR estimate, the top's drop at the partitions' pins (after the sign-off runs, whose power it reads) |
+| `make views` | hand-off views of each level and revision in build/views/NAME/: GDS, LEF by shape, Liberty at SS, TT and FF, netlist, sign-off's SPEF at each corner, SDC of each mode, the mean register clock arrival (NAME_clock.txt) (flow/views.mk; needs the level's sign-off run, ended `SIGNOFF PASS` or `SIGNOFF OPEN`) |
+| `make checks` | the own checks on the routed levels: scan shift, four-state reset, floorplan targets, flat timing, placement IR estimate, the top's drop at the partitions' pins (after the sign-off runs, whose power it reads); scan shift, floorplan targets and flat timing of revision B's lane and top (`make checks-half-even`) |
 | `make pictures-route` | pictures of the routed levels in runs/images (`make pictures`: the placed lane and top) |
 | `make model` | model report, vector and twiddle table checks, model tests |
 | `make flow-noe_lane-final` | lane synthesis to GDS (also `noe_corner_turn`, `noe_top`; stages synth, floorplan, place, cts, route, final); after detailed routing, a stage of its own on the routed database: the swap to SLVT cells and an ECO round (leaf buffers for far clock sinks, the free-running registers' delay chain, slew, hold and sizing repair, routing of what changed) on extracted wires, a second round on the first round's extraction at every level, a third at the lane and the corner turn, and at the corner turn a fourth in the functional mode as sign-off reads it (scan ports timed); at the top, port registers far from their clock's mean moved onto a leaf nearer it in each round, and routing again of the nets that the last round left with markers |
