@@ -191,6 +191,12 @@ signoff-status-noe_top: $(noe_top_results)/6_final.gds | signoff-status-noe_lane
 signoff-status-noe_lane_half_even: eco-noe_lane $(NOE_RTL_HALF_EVEN)/noe_round.sv
 signoff-status-noe_top_half_even: eco-noe_top $(NOE_RTL_HALF_EVEN)/noe_round.sv | signoff-status-noe_lane_half_even signoff-status-noe_corner_turn
 
+# Inside make signoff the partitions' runs wait for the top's tree stage, so
+# that the top's routing, the longest step, takes a job slot first: at -j3
+# the partitions' runs had taken every slot while the top's routing waited
+signoff-status-noe_lane signoff-status-noe_corner_turn signoff-status-noe_lane_half_even: \
+    $(if $(SIGNOFF_CHAIN),| $(noe_top_results)/4_cts.odb)
+
 signoff-status-%:
 	mkdir -p build/signoff
 	rm -f build/signoff/$*.status
