@@ -221,10 +221,12 @@ power-sources: $(noe_top_results)/2_floorplan.odb
 # checks of both revisions and the hand-off views, in one make (-k): a failed
 # step stops only the steps that need it, and make exits non-zero when any
 # level's run ends SIGNOFF FAIL or any own check fails. Hours; not part of CI.
-# SIGNOFF_KEEP_RUNS=1 keeps the last runs and their exit statuses, and makes
-# the checks and any missing views again.
+# SIGNOFF_KEEP_RUNS=1 keeps the last runs that wrote an exit status, runs
+# the others, and makes the checks and any missing views again.
+signoff_kept_runs = $(patsubst build/signoff/%.status,%,$(wildcard $(addprefix build/signoff/,$(addsuffix .status,$(SIGNOFF_NAMES)))))
+
 signoff:
-	$(MAKE) -k SIGNOFF_CHAIN=1 $(if $(SIGNOFF_KEEP_RUNS),$(addprefix -o signoff-status-,$(SIGNOFF_NAMES))) \
+	$(MAKE) -k SIGNOFF_CHAIN=1 $(if $(SIGNOFF_KEEP_RUNS),$(addprefix -o signoff-status-,$(signoff_kept_runs))) \
 	    $(noe_top_results)/6_final.gds views checks
 
 # =============================================================================

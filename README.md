@@ -19,66 +19,56 @@ flow/lib/placement_picture.py from that database
 
 Closed: the second review's cases on the register ring, the M7 track check of the second review, the
 trial netlist, the first full pass, the top's port skew, flat timing across the hierarchy, the
-single build of every level from an empty folder, and the documents' kernel frame order, kernel
-frame end, reset, ring and status timing. Open: closure to `SIGNOFF PASS` at every level,
-and revision B with its release 1.0, which has not been made. The lane, the corner turn and
-revision B's lane are signed off (`SIGNOFF PASS` in their record and release runs); the top and
-revision B's top are not: each ends `SIGNOFF OPEN` in its record run, with every item passing but
-the tool's lumped IR drop (28 and 29 items pass), which stays open as a fault of the tool, so the
-design is not signed off. The corner turn's utilization is open (48.1% against 46% +-2). The
-project's own checks pass on the routed top of revision A, flat timing among them. `make signoff`
-now exits non-zero when a level's run ends `SIGNOFF FAIL` or an own check fails, and it runs the
-flat timing, scan shift and floorplan checks on revision B's routed lane and top as well; neither
-has been through a complete `make signoff` yet (run record 025), so those checks have no figures
-for revision B.
+single build of every level from an empty folder, the documents' kernel frame order, kernel
+frame end, reset, ring and status timing, and revision B's own checks. Open: closure to `SIGNOFF
+PASS` at every level, the sign-off gate's exit status as seen in a complete `make signoff`, and
+release 1.0, which has not been made. The lane, the corner turn and revision B's lane are signed
+off (`SIGNOFF PASS` in their record runs of run record 026 and their release runs of run record
+024); the top and revision B's top are not: each ended `SIGNOFF OPEN` in its record run of run
+record 024, with every item passing but the tool's lumped IR drop (28 and 29 items pass), which
+stays open as a fault of the tool, so the design is not signed off. The corner turn's utilization
+is open (48.1% against 46% +-2). The project's own checks pass on the routed levels of both
+revisions: flat timing, scan shift and floorplan targets of revision B's lane and top among them
+(run record 026). `make signoff` exits non-zero when a level's run ends `SIGNOFF FAIL` or an own
+check fails; no `make signoff` has yet run to its end on these rules, so neither its status 0
+nor its non-zero status on a planted failing check has been seen (run record 026, section 4).
 
-Where the figures come from. Every figure below comes from one `make -j3 signoff` from an empty
-folder at 8 threads, run record 024. It started at 13ed440 with a corner turn 4.32 um wider,
-whose sign-off failed (run record 024, section 2), was stopped while the top was in global
-routing, and ran again in the same folder at 911b055 with run record 019's outline; the lane of
-the first start was kept, since none of its inputs had changed. The lane and the corner turn came
-out as in run record 019 (views, netlists and DEF with the same md5), revision B's lane as in run
-record 020 and the top's final database as in run record 023, so the figures equal those runs'
-figures. A fault of the make rules, fixed at 21a8d5c, ran the corner turn's last two repair rounds
-again in the second make; they changed no cell, but wrote its database and GDS again after its
-first sign-off run, so that run and the top's first run (which then failed levels) were made
-again by `make signoff-run-noe_corner_turn` and `make signoff-run-noe_top` in the same folder.
-The release runs (`make release-run-LEVEL`) ran there, the partitions' after their record runs
-and the tops' beside them, against the figures that runs/signoff.csv already held. runs/signoff.csv
-holds the runs' figures. Every miss is listed in signoff/pending with its figure and cause. The
-top's ir item is pending as a fault of the tool ('tool:'): sign-off lumps each partition into one
-node, and the project's own check checks/ir_top stands in for it. Figures on the typical-only
-bank view (bank paths, power, IR drop) are estimates.
-
-What changed since run record 024: `make signoff` is one `make -k` whose status fails with any
-level's run or own check, revision B's routed lane and top get the flat timing, scan shift and
-floorplan checks, and the documents give the kernel frame order, the kernel frame's end and the
-reset, ring and status timing. A build from an empty folder on these rules (run record 025, at
-f900d5c) had finished the partitions, byte for byte as in run record 024, and their record runs
-(`SIGNOFF PASS`, the same figures), but not the top when this was landed, so the figures below
-stay those of run record 024.
+Where the figures come from. The partitions' sign-off figures and every own check's figure come
+from run record 026: one `make -j3 signoff` at 5d96497 in the build folder of run record 025,
+which had built every level from an empty folder at f900d5c. The make kept each stage whose
+inputs were unchanged, made the top from its global route, ran each partition's `signoff run
+--record` (`SIGNOFF PASS`, with runs/signoff.csv unchanged) and the own checks of both revisions,
+and was in the tops' record runs, in their DRC item, when this was landed; the make ended with the
+session. Every item of those two runs that had ended by then matched run record 024: all passed but
+ir, open as pending. The tops' sign-off figures therefore come from run record 024, a build from
+an empty folder whose partitions came out byte for byte as in run record 026 and whose top gave
+the same flat timing to 0.01 ps. The release runs are those of run record 024, on the same
+databases. Every miss is listed in signoff/pending with its figure and cause. The top's ir item is
+pending as a fault of the tool ('tool:'): sign-off lumps each partition into one node, and the
+project's own check checks/ir_top stands in for it. Figures on the typical-only bank view (bank
+paths, power, IR drop) are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Verdict, revision A | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run, 27 items; release run of runs/024, 28 items); corner turn `SIGNOFF PASS` (record run, 27 items; release run of runs/024, 28 items); top `SIGNOFF OPEN` (28 pass; open: ir, pending as a fault of the tool) | `signoff run`, runs/024 |
-| Verdict, revision B | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run, 29 items; release run of runs/024, 30 items); top `SIGNOFF OPEN` (29 pass, frozen, equivalence, clocks, DRC, LVS, levels and goals among them; open: ir, as at the top) | `signoff run`, runs/024 |
-| Setup at SS, sign-off | 0 | lane +5.1 ps, corner turn +9.3 ps, revision B's lane +4.3 ps, top +8.9 ps (s_axis_tuser to u_stream_in.beat_count[0]; the partitions' inputs with the clocks' setup uncertainty) | `signoff run`, runs/024 |
-| Hold at FF, sign-off | 0 | lane +11.7 ps, corner turn +6.2 ps (hold margin 6 ps), revision B's lane +11.8 ps, top +20.0 ps (with 22 ps of hold uncertainty at the corner turn's clock pin) | `signoff run`, runs/024 |
-| Port skew, every corner | 44.4 ps | lane 42.3 ps, corner turn 29.8 ps, revision B's lane 42.2 ps (SS); top 36.6 ps at the worst corner, every corner and mode passing (41.4 ps in runs/022) | `signoff run`, runs/024 |
-| Clock slew at TT | 60 ps | lane 26.6 ps, corner turn 27.8 ps, top 53.8 ps (u_stream_out.stage_data[266], moved onto another leaf of its gate by the port balance; 35.0 ps in runs/022) | `signoff run`, runs/024 |
-| Slew at SS | 320 ps | lane 258.6 ps, corner turn 288.2 ps, top 278.7 ps (_15882_/Y) | `signoff run`, runs/024 |
-| Setup and hold, flat; stall loop | 0; port budgets at each partition pin (specification 5.3) | revision A pass (revision B not run yet, run record 025): setup +8.90 ps (SS), hold +6.15 ps (FF), the top's port budgets counted from its own registers as in its sign-off; lane conflict pin 48 ps (80), corner turn conflict pins 40 ps (100), corner turn stall pins 208 ps (330), lane stall pin 273 ps (483.8), stall pin to enables 281 ps (330), loop +196.2 ps derated; hold at partition crossings at least +17.05 ps | checks/flat_timing, runs/024 |
+| Verdict, revision A | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run of runs/026, 27 items; release run of runs/024, 28 items); corner turn `SIGNOFF PASS` (record run of runs/026, 27 items; release run of runs/024, 28 items); top `SIGNOFF OPEN` (28 pass; open: ir, pending as a fault of the tool) | `signoff run`: partitions runs/026, tops runs/024 |
+| Verdict, revision B | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run of runs/026, 29 items; release run of runs/024, 30 items); top `SIGNOFF OPEN` (29 pass, frozen, equivalence, clocks, DRC, LVS, levels and goals among them; open: ir, as at the top) | `signoff run`: partitions runs/026, tops runs/024 |
+| Setup at SS, sign-off | 0 | lane +5.1 ps, corner turn +9.3 ps, revision B's lane +4.3 ps, top +8.9 ps (s_axis_tuser to u_stream_in.beat_count[0]; the partitions' inputs with the clocks' setup uncertainty) | `signoff run`: partitions runs/026, tops runs/024 |
+| Hold at FF, sign-off | 0 | lane +11.7 ps, corner turn +6.2 ps (hold margin 6 ps), revision B's lane +11.8 ps, top +20.0 ps (with 22 ps of hold uncertainty at the corner turn's clock pin) | `signoff run`: partitions runs/026, tops runs/024 |
+| Port skew, every corner | 44.4 ps | lane 42.3 ps, corner turn 29.8 ps, revision B's lane 42.2 ps (SS); top 36.6 ps at the worst corner, every corner and mode passing (41.4 ps in runs/022) | `signoff run`: partitions runs/026, tops runs/024 |
+| Clock slew at TT | 60 ps | lane 26.6 ps, corner turn 27.8 ps, top 53.8 ps (u_stream_out.stage_data[266], moved onto another leaf of its gate by the port balance; 35.0 ps in runs/022) | `signoff run`: partitions runs/026, tops runs/024 |
+| Slew at SS | 320 ps | lane 258.6 ps, corner turn 288.2 ps, top 278.7 ps (_15882_/Y) | `signoff run`: partitions runs/026, tops runs/024 |
+| Setup and hold, flat; stall loop | 0; port budgets at each partition pin (specification 5.3) | pass at both revisions. Revision A: setup +8.90 ps (SS), hold +6.15 ps (FF), the top's port budgets counted from its own registers as in its sign-off; lane conflict pin 48 ps (80), corner turn conflict pins 40 ps (100), corner turn stall pins 208 ps (330), lane stall pin 273 ps (483.8), stall pin to enables 281 ps (330), loop +196.2 ps derated; hold at partition crossings at least +17.05 ps. Revision B: setup +8.90 ps, hold +6.15 ps, lane conflict pin 49 ps, stall pin to enables 282 ps, loop +195.3 ps, crossings at least +17.16 ps, the other rows as revision A | checks/flat_timing, runs/026 |
 | Frame cycles without stalls | 31,500 | 30,101 | bench run workload (`FIGURE frame_cycles`) |
 | Conflict stalls per frame | counted by the model | 0 (model and bench agree) | runs/006, bench run workload |
 | Lane read-to-write-back latency | 11 cycles | 10 | lane assertion in every bench run |
 | Synthesized cells, lane / corner turn / top own | at most 1.5 times 44,000 / 40,000 / 20,000 | 40,133 / 9,762 / 11,777 (routed, taps aside: 51,381 / 13,956; the top not counted) | `signoff run` size item, flow/lib/cell_census.py, runs/024 |
 | Hold buffers, lane / corner turn | (utilization) | 2,856 / 1,235 | flow/lib/cell_census.py, runs/024 |
-| Utilization, lane / corner turn | 52% / 46% (+-2 points) | 52.3% / 48.1% (open) | floorplan check on the routed levels, runs/024 |
-| SLVT share | 32% | lane 13.1%, corner turn 1.6% (runs/024); top 0.3% (runs/023, whose final database runs/024 built again) | floorplan check, runs/023 and runs/024 |
+| Utilization, lane / corner turn | 52% / 46% (+-2 points) | 52.3% / 48.1% (open); revision B's lane 52.4% | floorplan check on the routed levels, runs/026 |
+| SLVT share | 32% | lane 13.1%, corner turn 1.6%, top 0.3%; revision B's lane 13.1%, revision B's top 0.3% | floorplan check, runs/026 |
 | Outline, die area | 2:1 within one 0.048 um step, at most 152,000 um2 | 541.104 x 270.576 um (height 0.024 um from 2:1), 146,410 um2 | floorplan check, specification 11.1 |
-| Static IR drop, partition share | 1.0% | lane 0.90%, corner turn 0.80%, revision B's lane 0.90% | `signoff run`, runs/024 |
+| Static IR drop, partition share | 1.0% | lane 0.90%, corner turn 0.80%, revision B's lane 0.90% | `signoff run`: partitions runs/026, tops runs/024 |
 | Static IR drop, top share / top plus partition | 2.0% / 3.0% | own check: top at most 1.41% at the partitions' pins (VDD at u_lane0), sum at most 2.31%, pass (planted tenfold partition power caught); sign-off's ir reads 4.09% at one node per partition (pending, 'tool:') | checks/ir_top, runs/024 |
-| Router violations, DRC, LVS | none | lane, corner turn, revision B's lane: 0 router violations, DRC and LVS pass (stock-rule markers aside); top and revision B's top 0 router violations, DRC and LVS pass | `signoff run`, runs/024 |
+| Router violations, DRC, LVS | none | lane, corner turn, revision B's lane: 0 router violations, DRC and LVS pass (stock-rule markers aside); top and revision B's top 0 router violations, DRC and LVS pass | `signoff run`: partitions runs/026, tops runs/024 |
 | Bench, coverage, mutants | pass, release bars on the own bench | pass at every level; the partitions' and revision B's lane's release runs pass their bars; the top-level bench kills 28 of 30 mutants at the top at both revisions (three survivors listed below) | CI, `signoff run --release`, runs/024 |
 | Revision B ECO, cells added plus moved | 500 | 177 (176 added, 1 moved, 44 resized in two passes); clock tree, ports, pins and outline unchanged; equivalence with the resynthesized revision B RTL proved | `signoff run` of noe_lane_half_even, runs/024 |
 
@@ -93,13 +83,14 @@ and fails on a listed item that passes. By class:
   (run record 024, section 2), but its sign-off failed on IR drop (1.14%, six clock buffers side
   by side at the register tree's root), port skew (60.2 ps at a register behind a far-leaf buffer)
   and slew (334 ps on a 98-load select net); the outline went back to run record 019's.
-- IR drop at the top: sign-off's ir lumps each partition into one node (tool, see above; tried
-  again with signoff 1.6d in the record run of runs/024: 4.09% on VDD at u_lane2, 3.74% on VSS at
-  u_lane1).
-- Revision B's own checks: the flat timing, scan shift and floorplan checks of revision B's routed
-  lane and top have not run (pending row checks-half-even), and no complete `make signoff` has yet
-  shown the gate's status. A build from an empty folder takes longer than one working session
-  here (run record 025, section 4), and its runs end with the session.
+- IR drop at the top: sign-off's ir lumps each partition into one node (tool, see above; with
+  signoff 1.6d in the record runs of run record 026: 4.09% on VDD at u_lane2, 3.74% on VSS at
+  u_lane1, and 3.75% at revision B's top).
+- The gate: no `make signoff` has yet run to its end on the gate's rules. The tops' record runs
+  had run for two hours and were in their DRC item when run record 026 was landed, so
+  the build folder of run records 025 and 026, with its partitions' runs kept (`make signoff
+  SIGNOFF_KEEP_RUNS=1`), needs three hours or more, and a make from an empty folder about ten;
+  the planted failing check needs a make of its own after that.
 - Release 1.0: `make release` after `make signoff` runs the release bars, which take no pending
   row, so both tops end `SIGNOFF FAIL` on the tool's IR drop alone (runs/024, section 7).
 
@@ -145,7 +136,7 @@ Icarus Verilog, Python 3 with NumPy, and pytest (installed by `.ci/run` from PyP
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model and vectors, lock, bench, coverage and mutants of every level, the partitions through placement, the floorplan checks, the four-state reset simulation, scan shift of the placed partitions, early sign-off of every level |
-| `make signoff` | every level of both revisions to GDS, the whole `signoff run --record` of each level (each top after its partitions' runs), the own checks of both revisions and the hand-off views, in one `make -k`; it exits non-zero when a level's run ends `SIGNOFF FAIL` or an own check fails, and a level whose run failed gets no views (hours; `SIGNOFF_KEEP_RUNS=1` keeps the last runs and makes the checks again) |
+| `make signoff` | every level of both revisions to GDS, the whole `signoff run --record` of each level (each top after its partitions' runs), the own checks of both revisions and the hand-off views, in one `make -k`; it exits non-zero when a level's run ends `SIGNOFF FAIL` or an own check fails, and a level whose run failed gets no views (hours; `SIGNOFF_KEEP_RUNS=1` keeps the last runs that wrote an exit status, runs the others and makes the checks again) |
 | `make release` | `signoff run --release` of every level of both revisions into build/signoff/NAME.release, after `make signoff`, whose record it compares with (signoff takes the release bars in a run of their own) |
 | `make views` | hand-off views of each level and revision in build/views/NAME/: GDS, LEF by shape, Liberty at SS, TT and FF, netlist, sign-off's SPEF at each corner, SDC of each mode, the mean register clock arrival (NAME_clock.txt) (flow/views.mk; needs the level's sign-off run, ended `SIGNOFF PASS` or `SIGNOFF OPEN`) |
 | `make checks` | the own checks on the routed levels: scan shift, four-state reset, floorplan targets, flat timing, placement IR estimate, the top's drop at the partitions' pins (after the sign-off runs, whose power it reads); scan shift, floorplan targets and flat timing of revision B's lane and top (`make checks-half-even`) |
@@ -174,5 +165,5 @@ build/ holds every generated file; it starts empty in a fresh clone.
 | checks/ | the project's own checks: scan shift, four-state reset, flat timing, placement IR estimate, the top's IR drop at the partitions' pins |
 | designs/ | design files of the levels for signoff, both revisions |
 | eco/ | revision B: the rounding patch, the ECO scripts and their make targets |
-| runs/ | run table, run records, runs/signoff.csv (the figures that sign-off's record check holds), pictures |
+| runs/ | run table, run records, report excerpts (written by runs/report_excerpt.py), runs/signoff.csv (the figures that sign-off's record check holds), pictures |
 | doc/ | specification, interface, review table, integration datasheet |
