@@ -33,16 +33,16 @@ revisions: flat timing, scan shift and floorplan targets of revision B's lane an
 check fails; no `make signoff` has yet run to its end on these rules, so neither its status 0
 nor its non-zero status on a planted failing check has been seen (run record 026, section 4).
 
-Where the figures come from. The partitions' sign-off figures and every own check's figure come
-from run record 026: one `make -j3 signoff` at 5d96497 in the build folder of run record 025,
+Where the figures come from. The partitions' sign-off figures and the own checks' figures (but the top's
+drop check, run record 024) come from run record 026: one `make -j3 signoff` at 5d96497 in the build folder of run record 025,
 which had built every level from an empty folder at f900d5c. The make kept each stage whose
 inputs were unchanged, made the top from its global route, ran each partition's `signoff run
 --record` (`SIGNOFF PASS`, with runs/signoff.csv unchanged) and the own checks of both revisions,
 and was in the tops' record runs, in their DRC item, when this was landed; the make ended with the
-session. Every item of those two runs that had ended by then matched run record 024: all passed but
-ir, open as pending. The tops' sign-off figures therefore come from run record 024, a build from
-an empty folder whose partitions came out byte for byte as in run record 026 and whose top gave
-the same flat timing to 0.01 ps. The release runs are those of run record 024, on the same
+session. Every item of those two runs that had ended by then passed, as in run record 024, but ir, open as
+pending. The tops' sign-off figures therefore come from run record 024, a build from
+an empty folder whose partitions are byte for byte those of run records 025 and 026 and whose top
+gave the same flat timing to 0.01 ps. The release runs are those of run record 024, on those
 databases. Every miss is listed in signoff/pending with its figure and cause. The top's ir item is
 pending as a fault of the tool ('tool:'): sign-off lumps each partition into one node, and the
 project's own check checks/ir_top stands in for it. Figures on the typical-only bank view (bank
