@@ -28,7 +28,7 @@ prerequisite), and the make started again at 00:36:
     lane's run                                       00:37 - 01:38
     revision B's lane's run, then its views          after 01:14 - 02:10
     revision B's top (the ECO top)                   to 03:28
-    tops' runs                                       03:28 - still running at landing (05:25)
+    tops' runs                                       03:28 - still running at landing (05:58)
     own checks of both revisions                     00:37 - 03:53, but the top's drop check
 
 The top came out as in run record 024 as far as its figures show: the
@@ -75,7 +75,7 @@ Their ir items read, with signoff 1.6d, each partition still one node:
     noe_top_half_even   drop/VDD 4.092 %, 28.6 mV at u_lane2; drop/VSS 3.7463 % at u_lane1
 
 Both were in their DRC item (308 windows each, four at a time) when the
-work was landed: at 05:25, 197 of 308 windows of the top and 149 of revision B's top had ended. The make ends with the session, so the
+work was landed: at 05:58, 276 of 308 windows of the top and 224 of revision B's top had ended. The make ends with the session, so the
 tops' verdicts, levels and goals items, statuses, views and the top's
 drop check (checks-ir-top, which waits for the top's run) were not
 reached.

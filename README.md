@@ -87,7 +87,7 @@ and fails on a listed item that passes. By class:
   signoff 1.6d in the record runs of run record 026: 4.09% on VDD at u_lane2, 3.74% on VSS at
   u_lane1, and 3.75% at revision B's top).
 - The gate: no `make signoff` has yet run to its end on the gate's rules. The tops' record runs
-  had run for two hours and were in their DRC item when run record 026 was landed, so
+  had run for two and a half hours and were in their DRC item when run record 026 was landed, so
   the build folder of run records 025 and 026, with its partitions' runs kept (`make signoff
   SIGNOFF_KEEP_RUNS=1`), needs three hours or more, and a make from an empty folder about ten;
   the planted failing check needs a make of its own after that.
