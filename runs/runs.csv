@@ -98,3 +98,6 @@ signoff,noe_corner_turn,9.3,,6.2,,0,1733,f900d5c
 signoff,noe_lane,5.1,,11.7,,0,5774,5d96497
 signoff,noe_corner_turn,9.3,,6.2,,0,1733,5d96497
 signoff,noe_lane_half_even,4.3,,11.8,,0,5792,5d96497
+signoff,noe_lane,5.1,,11.7,,0,5774,1e3a7be
+signoff,noe_corner_turn,9.3,,6.2,,0,1733,1e3a7be
+signoff,noe_lane_half_even,4.3,,11.8,,0,5792,1e3a7be

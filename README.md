@@ -23,15 +23,15 @@ single build of every level from an empty folder, the documents' kernel frame or
 frame end, reset, ring and status timing, and revision B's own checks. Open: closure to `SIGNOFF
 PASS` at every level, the sign-off gate's exit status as seen in a complete `make signoff`, and
 release 1.0, which has not been made. The lane, the corner turn and revision B's lane are signed
-off (`SIGNOFF PASS` in their record runs of run record 026 and their release runs of run record
-024); the top and revision B's top are not: each ended `SIGNOFF OPEN` in its record run of run
+off (`SIGNOFF PASS` in their record runs of run records 026 and 027 and their release runs of run
+record 024); the top and revision B's top are not: each ended `SIGNOFF OPEN` in its record run of run
 record 024, with every item passing but the tool's lumped IR drop (28 and 29 items pass), which
 stays open as a fault of the tool, so the design is not signed off. The corner turn's utilization
 is open (48.1% against 46% +-2). The project's own checks pass on the routed levels of both
 revisions: flat timing, scan shift and floorplan targets of revision B's lane and top among them
 (run record 026). `make signoff` exits non-zero when a level's run ends `SIGNOFF FAIL` or an own
 check fails; no `make signoff` has yet run to its end on these rules, so neither its status 0
-nor its non-zero status on a planted failing check has been seen (run record 026, section 4).
+nor its non-zero status on a planted failing check has been seen (run records 026 and 027).
 
 Where the figures come from. The partitions' sign-off figures and the own checks' figures (but the top's
 drop check, run record 024) come from run record 026: one `make -j3 signoff` at 5d96497 in the build folder of run record 025,
@@ -40,7 +40,12 @@ inputs were unchanged, made the top from its global route, ran each partition's 
 --record` (`SIGNOFF PASS`, with runs/signoff.csv unchanged) and the own checks of both revisions,
 and was in the tops' record runs, in their DRC item, when this was landed; the make ended with the
 session. Every item of those two runs that had ended by then passed, as in run record 024, but ir, open as
-pending. The tops' sign-off figures therefore come from run record 024, a build from
+pending. Run record 027 is one `make -j3 signoff` at 1e3a7be from an empty folder on a new
+machine: every level came out byte for byte as before (GDS of every level in 3 h 38 min), the
+partitions' record runs ended `SIGNOFF PASS` with the same figures (their lock item read no
+locked limits beside that checkout; `signoff run --only lock` of each then passed), the own
+checks of both revisions passed again, and the tops' runs were in their DRC item at landing,
+with every ended item passing but ir. The tops' sign-off figures therefore come from run record 024, a build from
 an empty folder whose partitions are byte for byte those of run records 025 and 026 and whose top
 gave the same flat timing to 0.01 ps. The release runs are those of run record 024, on those
 databases. Every miss is listed in signoff/pending with its figure and cause. The top's ir item is
@@ -84,13 +89,14 @@ and fails on a listed item that passes. By class:
   by side at the register tree's root), port skew (60.2 ps at a register behind a far-leaf buffer)
   and slew (334 ps on a 98-load select net); the outline went back to run record 019's.
 - IR drop at the top: sign-off's ir lumps each partition into one node (tool, see above; with
-  signoff 1.6d in the record runs of run record 026: 4.09% on VDD at u_lane2, 3.74% on VSS at
-  u_lane1, and 3.75% at revision B's top).
-- The gate: no `make signoff` has yet run to its end on the gate's rules. The tops' record runs
-  had run for two and a half hours and were in their DRC item when run record 026 was landed, so
-  the build folder of run records 025 and 026, with its partitions' runs kept (`make signoff
-  SIGNOFF_KEEP_RUNS=1`), needs three hours or more, and a make from an empty folder about ten;
-  the planted failing check needs a make of its own after that.
+  signoff 1.6d in the record runs of run records 026 and 027: 4.09% on VDD at u_lane2, 3.74% on
+  VSS at u_lane1, and 3.75% at revision B's top).
+- The gate: no `make signoff` has yet run to its end on the gate's rules. From an empty folder
+  (run record 027) every level's GDS took 3 h 38 min and the partitions' runs ended inside it,
+  but the tops' DRC item, at signoff's `-j 4` (JOBS), takes about three hours, so the make takes
+  about seven, more than a session leaves before landing. `make -j3 signoff JOBS=8` passes more
+  DRC windows at once to every run (not run yet); the planted failing check needs a make of its
+  own after that.
 - Release 1.0: `make release` after `make signoff` runs the release bars, which take no pending
   row, so both tops end `SIGNOFF FAIL` on the tool's IR drop alone (runs/024, section 7).
 
