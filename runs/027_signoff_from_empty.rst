@@ -59,9 +59,8 @@ signoff_027_noe_lane_half_even.txt):
     noe_lane_half_even  SIGNOFF PASS   28      +4.3 ps   +11.8 ps  55.88 mW
 
 Every item and figure equals run record 026's but one: the lock item was
-not applicable ("there is no ../shared/lock, so nothing was compared"),
-since signoff looks for the locked limits beside the checkout, and the
-checkout of this build folder had none beside it. The top's run, which
+not applicable: signoff found no locked limits beside the checkout of
+this build folder, so it compared nothing. The top's run, which
 started at 18:14, read the lock the same way. The locked limits were
 laid beside the checkout at 18:19; revision B's top's run, which started
 at 18:24, compares them, and ``signoff run --only lock`` of the lane,
