@@ -69,7 +69,7 @@ its own (build/signoff/NAME.lock), passed (2 of 2 items each). CI's
 ``make lock`` compares them at every landing. runs/signoff.csv was left
 unchanged by the three runs.
 
-The tops' ir item was tried again, as asked of every 'tool:' row, with
+The tops' ir item, a 'tool:' row, was tried again with
 signoff 1.6d. It still lists each partition as one node, with the same
 figures as in run record 026:
 
