@@ -23,7 +23,8 @@ a half times as fast as in run record 025:
     revision B's top            GDS 18:14
     partitions' record runs     lane 16:39 - 17:19, corner turn 16:57 - 17:17,
                                 revision B's lane 17:23 - 17:55
-    tops' record runs           noe_top from 18:14, noe_top_half_even from 18:24
+    tops' record runs           noe_top 18:14 - 19:49, noe_top_half_even 18:24 - 19:58
+    tops' views, top's drop check, end of the make    about 20:00, make exit status 0
 
 Every level came out byte for byte as in run records 024 to 026 where
 md5 sums were taken (the GDS files carry a date, so they differ):
@@ -78,42 +79,72 @@ figures as in run record 026:
     noe_top             drop/VDD 4.0894 % (at most 2), 28.6 mV at u_lane2 (101.088, 85.983); drop/VSS 3.7439 %, 26.2 mV at u_lane1 (440.016, 209.529)
     noe_top_half_even   drop/VDD 4.092 %, 28.6 mV at u_lane2; drop/VSS 3.7463 % at u_lane1
 
-Every other item of the two tops' runs that had ended by 19:15 passed:
-lock (revision B's top), design, structure, grid, frozen (revision B),
-clocks, exceptions, constrained, sdc, macros, equiv, parasitics,
-electrical, slack, crossings, corners, routing, bench, coverage, rtl,
-gatesim, lvs and power. Their DRC item (308 windows, four at a time)
-had ended 120 windows of the top and 71 of revision B's top at 19:14,
-about 1.7 windows a minute each; at that rate the top's DRC ends about
-21:10, after this session's landing.
+Every other item of the two tops' runs passed; both ended SIGNOFF OPEN
+on ir alone, which signoff/pending lists, with exit status 0, and their
+views followed (runs/reports/signoff_027_noe_top.txt,
+signoff_027_noe_top_half_even.txt):
+
+::
+
+    SIGNOFF OPEN noe_top (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    noe_top: signoff run exit status 0
+    SIGNOFF OPEN noe_top_half_even (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+    noe_top_half_even: signoff run exit status 0
+
+    level               setup     hold       power
+    noe_top             +8.9 ps   +20.0 ps   298.14 mW
+    noe_top_half_even   +8.9 ps   +20.0 ps   298.29 mW
+
+These are run record 024's figures; runs/signoff.csv was left unchanged.
+The DRC item took 5,665 s at the top (308 windows, four at a time).
 
 3 Own checks
 ------------
 
 Every own check that does not wait for the tops' runs ran on both
-revisions, and no make step failed up to 19:20 (the log has no make
-error): flat timing (FLAT TIMING PASS at each revision, loop +196.2 ps
+revisions, and no make step failed (the log has no make error): flat timing (FLAT TIMING PASS at each revision, loop +196.2 ps
 at revision A and +195.3 ps at revision B), scan shift of every level of
 both revisions with its planted faults caught, the floorplan checks
 (the lane PASSED at 52.3%, revision B's lane at 52.4%, the tops PASSED
 with their planted M7 strap and 2.037:1 outline failing, the corner turn
 OPEN on its listed utilization row, 48.1%), the four-state reset with
 its negative run, and the placement IR estimate with its planted run.
-The top's drop check (checks-ir-top) waits for the top's run and had not
-run.
+The top's drop check (checks-ir-top) ran after the top's run: top at
+most 1.41% at the partitions' pins (VDD at u_lane0), sum at most 2.31%,
+RESULT PASS, and its planted tenfold partition power fails (RESULT FAIL,
+22 items), as in run record 024.
 
-4 Not done
+4 The gate
 ----------
 
-- The end of ``make signoff``: the tops' runs, their views, the top's
-  drop check and the make's exit status. At signoff's ``-j 4`` the
-  tops' DRC item alone takes about three hours here, while seven of the
-  fifteen cores stood idle, so the whole make from an empty folder takes
-  about 7 hours, more than a session leaves before landing. JOBS on
-  make's command line (``make -j3 signoff JOBS=8``) is passed to every
-  ``signoff run`` of the make; it changes how many windows run at once,
-  not what is checked. It was not changed in this run, which had
-  started with the settings of run records 025 and 026.
-- The planted failing check of ``make signoff`` (a make of its own,
-  ``SIGNOFF_KEEP_RUNS=1``, after the first has ended).
-- The make ends with this session; the build folder may not survive it.
+The make of section 1 ended with ``make exit 0`` at about 20:00: every
+level's run wrote exit status 0 (SIGNOFF PASS, or SIGNOFF OPEN with its
+open item listed), every level's views followed its status, and every
+own check of both revisions passed.
+
+A second make then planted a failing check in the same folder:
+build/flow/noe_lane/reports/scan_chains.tsv renamed, and ``make -j6
+signoff SIGNOFF_KEEP_RUNS=1`` at 20:02, which kept the five runs and
+made the checks again. The three scan checks that read the lane's chain
+list failed, make went on with every other check (both flat timing
+checks passed, the floorplan and drop checks ran), and the make exited
+2:
+
+::
+
+    make[1]: *** [Makefile:100: checks-scan-noe_lane] Error 1
+    make[1]: *** [Makefile:100: checks-scan-noe_top] Error 1
+    make[1]: *** [Makefile:112: checks-scan-half-even] Error 1
+    make: *** [Makefile:229: signoff] Error 2
+
+The file was put back after it, at 20:18.
+
+5 Not done
+----------
+
+- Release runs: not made again; those of run record 024 stand, on the
+  databases that this run made again byte for byte.
+- The lock item in the record runs of the lane, the corner turn,
+  revision B's lane and the top (section 2).
+- JOBS was left at 4. With it the tops' DRC item took 95 minutes, while
+  seven of the fifteen cores stood idle.

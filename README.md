@@ -20,60 +20,56 @@ flow/lib/placement_picture.py from that database
 Closed: the second review's cases on the register ring, the M7 track check of the second review, the
 trial netlist, the first full pass, the top's port skew, flat timing across the hierarchy, the
 single build of every level from an empty folder, the documents' kernel frame order, kernel
-frame end, reset, ring and status timing, and revision B's own checks. Open: closure to `SIGNOFF
-PASS` at every level, the sign-off gate's exit status as seen in a complete `make signoff`, and
-release 1.0, which has not been made. The lane, the corner turn and revision B's lane are signed
-off (`SIGNOFF PASS` in their record runs of run records 026 and 027 and their release runs of run
-record 024); the top and revision B's top are not: each ended `SIGNOFF OPEN` in its record run of run
-record 024, with every item passing but the tool's lumped IR drop (28 and 29 items pass), which
-stays open as a fault of the tool, so the design is not signed off. The corner turn's utilization
-is open (48.1% against 46% +-2). The project's own checks pass on the routed levels of both
-revisions: flat timing, scan shift and floorplan targets of revision B's lane and top among them
-(run record 026). `make signoff` exits non-zero when a level's run ends `SIGNOFF FAIL` or an own
-check fails; no `make signoff` has yet run to its end on these rules, so neither its status 0
-nor its non-zero status on a planted failing check has been seen (run records 026 and 027).
+frame end, reset, ring and status timing, revision B's own checks, and the sign-off gate's exit
+status in a complete `make signoff`. Open: closure to `SIGNOFF PASS` at every level, and release
+1.0, which has not been made. The lane, the corner turn and revision B's lane are signed off
+(`SIGNOFF PASS` in their record runs of run record 027 and their release runs of run record 024);
+the top and revision B's top are not: each ended `SIGNOFF OPEN` in its record run of run record
+027, with every item passing but the tool's lumped IR drop (27 and 29 items pass), which stays
+open as a fault of the tool, so the design is not signed off. The corner turn's utilization is
+open (48.1% against 46% +-2). The project's own checks pass on the routed levels of both
+revisions, flat timing, scan shift and floorplan targets of revision B's lane and top among them
+(run record 027). `make signoff` exits non-zero when a level's run ends `SIGNOFF FAIL` or an own
+check fails: from an empty folder it ran to its end with status 0, and again with a planted
+failing check it exited non-zero (run record 027, section 4).
 
-Where the figures come from. The partitions' sign-off figures and the own checks' figures (but the top's
-drop check, run record 024) come from run record 026: one `make -j3 signoff` at 5d96497 in the build folder of run record 025,
-which had built every level from an empty folder at f900d5c. The make kept each stage whose
-inputs were unchanged, made the top from its global route, ran each partition's `signoff run
---record` (`SIGNOFF PASS`, with runs/signoff.csv unchanged) and the own checks of both revisions,
-and was in the tops' record runs, in their DRC item, when this was landed; the make ended with the
-session. Every item of those two runs that had ended by then passed, as in run record 024, but ir, open as
-pending. Run record 027 is one `make -j3 signoff` at 1e3a7be from an empty folder on a new
-machine: every level came out byte for byte as before (GDS of every level in 3 h 38 min), the
-partitions' record runs ended `SIGNOFF PASS` with the same figures (their lock item read no
-locked limits beside that checkout; `signoff run --only lock` of each then passed), the own
-checks of both revisions passed again, and the tops' runs were in their DRC item at landing,
-with every ended item passing but ir. The tops' sign-off figures therefore come from run record 024, a build from
-an empty folder whose partitions are byte for byte those of run records 025 and 026 and whose top
-gave the same flat timing to 0.01 ps. The release runs are those of run record 024, on those
-databases. Every miss is listed in signoff/pending with its figure and cause. The top's ir item is
+Where the figures come from. The sign-off figures, the top's drop check and the utilization come
+from run record 027; the flat timing and SLVT rows name run record 026, which ran the same checks
+on the same databases (run record 027 repeated their verdicts, and the loop slack, +196.2 ps and
++195.3 ps): one `make -j3 signoff` at 1e3a7be from an empty folder on a new machine (14:36 to
+about 20:00 UTC, 8 threads a flow step, signoff's `-j 4`), which made every level of both
+revisions byte for byte as in run records 024 to 026, ran each level's `signoff run --record`
+(runs/signoff.csv unchanged) and the own checks of both revisions, wrote every level's views and
+exited 0. In that folder signoff found no locked limits beside the checkout until 18:19, so the
+lock item was not applicable in four of the five record runs (revision B's top's compares them);
+`signoff run --only lock` of the other four passed, and CI's `make lock` compares them at every
+landing. The release runs are those of run record 024, on the databases that run record 027
+made again byte for byte. Every miss is listed in signoff/pending with its figure and cause. The top's ir item is
 pending as a fault of the tool ('tool:'): sign-off lumps each partition into one node, and the
 project's own check checks/ir_top stands in for it. Figures on the typical-only bank view (bank
 paths, power, IR drop) are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Verdict, revision A | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run of runs/026, 27 items; release run of runs/024, 28 items); corner turn `SIGNOFF PASS` (record run of runs/026, 27 items; release run of runs/024, 28 items); top `SIGNOFF OPEN` (28 pass; open: ir, pending as a fault of the tool) | `signoff run`: partitions runs/026, tops runs/024 |
-| Verdict, revision B | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run of runs/026, 29 items; release run of runs/024, 30 items); top `SIGNOFF OPEN` (29 pass, frozen, equivalence, clocks, DRC, LVS, levels and goals among them; open: ir, as at the top) | `signoff run`: partitions runs/026, tops runs/024 |
-| Setup at SS, sign-off | 0 | lane +5.1 ps, corner turn +9.3 ps, revision B's lane +4.3 ps, top +8.9 ps (s_axis_tuser to u_stream_in.beat_count[0]; the partitions' inputs with the clocks' setup uncertainty) | `signoff run`: partitions runs/026, tops runs/024 |
-| Hold at FF, sign-off | 0 | lane +11.7 ps, corner turn +6.2 ps (hold margin 6 ps), revision B's lane +11.8 ps, top +20.0 ps (with 22 ps of hold uncertainty at the corner turn's clock pin) | `signoff run`: partitions runs/026, tops runs/024 |
-| Port skew, every corner | 44.4 ps | lane 42.3 ps, corner turn 29.8 ps, revision B's lane 42.2 ps (SS); top 36.6 ps at the worst corner, every corner and mode passing (41.4 ps in runs/022) | `signoff run`: partitions runs/026, tops runs/024 |
-| Clock slew at TT | 60 ps | lane 26.6 ps, corner turn 27.8 ps, top 53.8 ps (u_stream_out.stage_data[266], moved onto another leaf of its gate by the port balance; 35.0 ps in runs/022) | `signoff run`: partitions runs/026, tops runs/024 |
-| Slew at SS | 320 ps | lane 258.6 ps, corner turn 288.2 ps, top 278.7 ps (_15882_/Y) | `signoff run`: partitions runs/026, tops runs/024 |
+| Verdict, revision A | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run of runs/027, 26 items, lock not applicable there; release run of runs/024, 28 items); corner turn `SIGNOFF PASS` (record run of runs/027, 26 items, lock as the lane; release run of runs/024, 28 items); top `SIGNOFF OPEN` (27 pass, lock as the lane; open: ir, pending as a fault of the tool) | `signoff run`, runs/027 |
+| Verdict, revision B | `SIGNOFF PASS` | lane `SIGNOFF PASS` (record run of runs/027, 28 items, lock not applicable there; release run of runs/024, 30 items); top `SIGNOFF OPEN` (29 pass, frozen, equivalence, clocks, DRC, LVS, levels and goals among them; open: ir, as at the top) | `signoff run`, runs/027 |
+| Setup at SS, sign-off | 0 | lane +5.1 ps, corner turn +9.3 ps, revision B's lane +4.3 ps, top +8.9 ps (s_axis_tuser to u_stream_in.beat_count[0]; the partitions' inputs with the clocks' setup uncertainty) | `signoff run`, runs/027 |
+| Hold at FF, sign-off | 0 | lane +11.7 ps, corner turn +6.2 ps (hold margin 6 ps), revision B's lane +11.8 ps, top +20.0 ps (with 22 ps of hold uncertainty at the corner turn's clock pin) | `signoff run`, runs/027 |
+| Port skew, every corner | 44.4 ps | lane 42.3 ps, corner turn 29.8 ps, revision B's lane 42.2 ps (SS); top 36.6 ps at the worst corner, every corner and mode passing (41.4 ps in runs/022) | `signoff run`, runs/027 |
+| Clock slew at TT | 60 ps | lane 26.6 ps, corner turn 27.8 ps, top 53.8 ps (u_stream_out.stage_data[266], moved onto another leaf of its gate by the port balance; 35.0 ps in runs/022) | `signoff run`, runs/027 |
+| Slew at SS | 320 ps | lane 258.6 ps, corner turn 288.2 ps, top 278.7 ps (_15882_/Y) | `signoff run`, runs/027 |
 | Setup and hold, flat; stall loop | 0; port budgets at each partition pin (specification 5.3) | pass at both revisions. Revision A: setup +8.90 ps (SS), hold +6.15 ps (FF), the top's port budgets counted from its own registers as in its sign-off; lane conflict pin 48 ps (80), corner turn conflict pins 40 ps (100), corner turn stall pins 208 ps (330), lane stall pin 273 ps (483.8), stall pin to enables 281 ps (330), loop +196.2 ps derated; hold at partition crossings at least +17.05 ps. Revision B: setup +8.90 ps, hold +6.15 ps, lane conflict pin 49 ps, stall pin to enables 282 ps, loop +195.3 ps, crossings at least +17.16 ps, the other rows as revision A | checks/flat_timing, runs/026 |
 | Frame cycles without stalls | 31,500 | 30,101 | bench run workload (`FIGURE frame_cycles`) |
 | Conflict stalls per frame | counted by the model | 0 (model and bench agree) | runs/006, bench run workload |
 | Lane read-to-write-back latency | 11 cycles | 10 | lane assertion in every bench run |
 | Synthesized cells, lane / corner turn / top own | at most 1.5 times 44,000 / 40,000 / 20,000 | 40,133 / 9,762 / 11,777 (routed, taps aside: 51,381 / 13,956; the top not counted) | `signoff run` size item, flow/lib/cell_census.py, runs/024 |
 | Hold buffers, lane / corner turn | (utilization) | 2,856 / 1,235 | flow/lib/cell_census.py, runs/024 |
-| Utilization, lane / corner turn | 52% / 46% (+-2 points) | 52.3% / 48.1% (open); revision B's lane 52.4% | floorplan check on the routed levels, runs/026 |
+| Utilization, lane / corner turn | 52% / 46% (+-2 points) | 52.3% / 48.1% (open); revision B's lane 52.4% | floorplan check on the routed levels, runs/027 |
 | SLVT share | 32% | lane 13.1%, corner turn 1.6%, top 0.3%; revision B's lane 13.1%, revision B's top 0.3% | floorplan check, runs/026 |
 | Outline, die area | 2:1 within one 0.048 um step, at most 152,000 um2 | 541.104 x 270.576 um (height 0.024 um from 2:1), 146,410 um2 | floorplan check, specification 11.1 |
-| Static IR drop, partition share | 1.0% | lane 0.90%, corner turn 0.80%, revision B's lane 0.90% | `signoff run`: partitions runs/026, tops runs/024 |
-| Static IR drop, top share / top plus partition | 2.0% / 3.0% | own check: top at most 1.41% at the partitions' pins (VDD at u_lane0), sum at most 2.31%, pass (planted tenfold partition power caught); sign-off's ir reads 4.09% at one node per partition (pending, 'tool:') | checks/ir_top, runs/024 |
-| Router violations, DRC, LVS | none | lane, corner turn, revision B's lane: 0 router violations, DRC and LVS pass (stock-rule markers aside); top and revision B's top 0 router violations, DRC and LVS pass | `signoff run`: partitions runs/026, tops runs/024 |
+| Static IR drop, partition share | 1.0% | lane 0.90%, corner turn 0.80%, revision B's lane 0.90% | `signoff run`, runs/027 |
+| Static IR drop, top share / top plus partition | 2.0% / 3.0% | own check: top at most 1.41% at the partitions' pins (VDD at u_lane0), sum at most 2.31%, pass (planted tenfold partition power caught); sign-off's ir reads 4.09% at one node per partition (pending, 'tool:') | checks/ir_top, runs/027 |
+| Router violations, DRC, LVS | none | lane, corner turn, revision B's lane: 0 router violations, DRC and LVS pass (stock-rule markers aside); top and revision B's top 0 router violations, DRC and LVS pass | `signoff run`, runs/027 |
 | Bench, coverage, mutants | pass, release bars on the own bench | pass at every level; the partitions' and revision B's lane's release runs pass their bars; the top-level bench kills 28 of 30 mutants at the top at both revisions (three survivors listed below) | CI, `signoff run --release`, runs/024 |
 | Revision B ECO, cells added plus moved | 500 | 177 (176 added, 1 moved, 44 resized in two passes); clock tree, ports, pins and outline unchanged; equivalence with the resynthesized revision B RTL proved | `signoff run` of noe_lane_half_even, runs/024 |
 
@@ -91,12 +87,8 @@ and fails on a listed item that passes. By class:
 - IR drop at the top: sign-off's ir lumps each partition into one node (tool, see above; with
   signoff 1.6d in the record runs of run records 026 and 027: 4.09% on VDD at u_lane2, 3.74% on
   VSS at u_lane1, and 3.75% at revision B's top).
-- The gate: no `make signoff` has yet run to its end on the gate's rules. From an empty folder
-  (run record 027) every level's GDS took 3 h 38 min and the partitions' runs ended inside it,
-  but the tops' DRC item, at signoff's `-j 4` (JOBS), takes about three hours, so the make takes
-  about seven, more than a session leaves before landing. `make -j3 signoff JOBS=8` passes more
-  DRC windows at once to every run (not run yet); the planted failing check needs a make of its
-  own after that.
+- Sign-off time: at signoff's `-j 4` (JOBS) the tops' DRC item takes about 95 minutes, and
+  `make signoff` from an empty folder about five and a half hours (run record 027).
 - Release 1.0: `make release` after `make signoff` runs the release bars, which take no pending
   row, so both tops end `SIGNOFF FAIL` on the tool's IR drop alone (runs/024, section 7).
 
